@@ -1,0 +1,190 @@
+Golconda-EC specification
+=========================
+
+Golconda-EC is the Pyramid-code erasure encode and repair engine of the
+object-storage accelerator. It is built on ASAP7 at 1.0 GHz as one top level,
+``gec_top``, and eight copies of one hardened partition, ``gec_slice``
+(``u_slice0`` to ``u_slice7``), with 64 SRAMs in all. What is seen at the ports
+and registers is given in the interface note. This note gives the structure,
+the pipeline, the clocking and the floorplan that implement it.
+
+Data layout
+-----------
+
+- A beat is 1024 bits, one 128-byte column of one shard. Slice k carries bytes
+  16k to 16k + 15 of every beat.
+- A slot holds four columns, so a shard chunk is 512 bytes. There are eight
+  slots.
+- Accumulator row = {slot[2:0], group[1:0], column[1:0]}, 128 rows. Parity row
+  p has its own bank of two 128x64 1R1W SRAMs (low and high 64 bits) in every
+  slice, so a row holds one group's 128-bit partial of one column.
+- REPAIR beats of every group accumulate in the group 0 row of their slot and
+  column, with repair output k in bank k.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``gec_top``
+   * - Partition
+     - ``gec_slice``, instances ``u_slice0`` to ``u_slice7``
+   * - Core clock and reset
+     - ``core_clk`` 1.0 GHz, ``core_rst_n``
+   * - Fabric clock and reset
+     - ``hclk`` 500 MHz, asynchronous to the core, ``hresetn``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz)
+   * - SRAM
+     - ``fakeregfile_128x64`` behind the wrapper ``gec_sram_128x64``
+   * - Sizing parameter
+     - ``MAC_COLUMNS``, 3 or 4, set by the define ``GEC_MAC_COLUMNS``
+
+Corners are SS (0.63 V, 100 C), TT and FF. Setup is met at SS with 5% OCV, and
+hold at SS and FF. The SRAM has only a typical Liberty view, so every SRAM arc
+carries a 10% derate, and figures that rest on it are estimates.
+
+``MAC_COLUMNS`` is a define rather than a top-level parameter, because the
+partition is instantiated without parameter overrides and both levels must
+agree on it.
+
+Pipeline
+--------
+
+Edges are counted from the ``core_clk`` edge that accepts a beat on
+``s_axis``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - top
+     - Input buffer takes the beat.
+   * - 1
+     - top
+     - Front end decodes it, looks up the coefficients and loads the
+       broadcast register (command word and 128 data bits for each slice).
+   * - 2
+     - slice
+     - Input port registers (stage 1).
+   * - 3
+     - slice
+     - SRAM read sampled at the stage 1 row. MAC products, row-compare hit
+       flags and command fields registered (stage 2).
+   * - 4
+     - slice
+     - Accumulator word of each bank registered (stage 3). A fold step pushes
+       its beat into the output FIFO and updates the fold registers.
+   * - 5
+     - slice
+     - SRAM write of the stage 3 word. Output port register loaded from the
+       FIFO head.
+   * - 6
+     - top
+     - Output buffer takes the beat, and ``m_axis_tvalid`` rises.
+
+A close therefore reaches ``m_axis`` after six cycles, against the bound of 11.
+
+Same-row forwarding
+~~~~~~~~~~~~~~~~~~~
+
+A beat's SRAM read is sampled at its edge 3, and its sum is written at its
+edge 5. A later beat to the same row issued one cycle after reads before the
+earlier write and must take the earlier sum from stage 3. One issued two cycles
+after reads on the very edge of the earlier write, where the SRAM model returns
+X, and takes the sum from a copy of stage 3 kept for one more cycle (stage 4).
+From three cycles on, the SRAM holds the sum.
+
+The row compare for a beat in stage 1 is made against the rows in stages 2 and
+3, for each bank that the older beat writes, and registered into stage 2 with a
+copy of each hit flag for each bank. Between edges 3 and 4 each bank then
+selects its base word, in this order of priority: the stage 3 word (hit one
+ahead), the stage 4 word (hit two ahead), zero (row fresh), the SRAM read
+data. The base is XORed with the product and registered as the new stage 3
+word. The loop that must close in one cycle is therefore only flop, mux, XOR,
+flop.
+
+Fold steps read through the same selection, so a close needs no drain.
+
+MAC array
+~~~~~~~~~
+
+16 byte lanes by ``MAC_COLUMNS`` columns of GF(2^8) variable multipliers.
+Column p serves bank p. With three columns, a code with four parity rows takes
+two cycles a beat. In the second cycle the command has only bank_en[3] set, and
+column 0 takes coefficient byte 3 and feeds bank 3.
+
+Close fold and output stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three 128-bit fold registers hold banks 1 to 3 while a column is folded, and an
+8-entry output FIFO of 128 bits feeds the output port register. For a parity
+close the front end issues, for each column, four read steps (groups 0 to 3,
+the first with ``first`` set) and then P - 1 steps that emit fold registers 1 to
+P - 1. For a repair close it issues, for each column, one read step of the group
+0 row and then n - 1 steps that emit fold registers 1 to n - 1. Every step emits
+one beat, so a close runs at one beat per cycle.
+
+Credits
+~~~~~~~
+
+The slices run in lockstep, so the front end keeps one exact count of the
+places free in every slice's output FIFO and output register, nine in all. A
+fold step takes a credit when it is issued. A credit returns when a beat moves
+from the slices' output registers into the top's output buffer. A credit is
+held for six cycles at full rate, so nine keep one beat per cycle with a
+margin of three. Each pipeline station added later on the command or return
+path adds one cycle to this loop and needs one more FIFO entry, and one on the
+return path also needs one more output buffer entry.
+
+Output tags
+~~~~~~~~~~~
+
+The front end pushes each fold step's TUSER tag and last flag into a tag FIFO
+of nine entries when it issues the step. The output buffer pops one with each
+beat that it takes from the slices, so tag and data stay aligned.
+
+Top level
+---------
+
+- AHB-Lite slave and the request side of the register bridge on ``hclk``.
+  The request carries a held address, write data, byte mask and write flag,
+  and the core side answers with an acknowledge and held read data, in a
+  four-phase handshake. The held bus is loaded only when the request rises,
+  and is kept out of ``hresetn``.
+- A core-in-reset flag, ``core_rst_n`` through a two-stage synchronizer on
+  ``hclk``. An access that starts while it is set, or is pending when it rises,
+  gets ERROR and its request is withdrawn. The core side takes a request only
+  once it has seen the request low since its own reset.
+- Registers and coefficient tables in flops on ``core_clk``, about 250 bytes.
+- Command front end: slot states, one fresh bit per row, the repair state, the
+  close sequencer, the credit count and the tag FIFO.
+- Input buffer of two entries with registered ready. The ready register falls
+  on the edge that accepts a CLOSE (decoded from ``s_axis_tuser``) and stays
+  low until that close's last fold step has issued.
+- Broadcast register with the command word and the data, one copy for each
+  slice, placed under its column.
+- Output buffer of two entries with registered ready. Its ready goes to all
+  eight slices as ``out_ready``.
+- A reset synchronizer for each domain.
+
+Test and scan
+-------------
+
+Full scan with synchronous resets, since no ASAP7 scan flop has an
+asynchronous reset. Clock gates are ICG cells behind the wrapper
+``gec_clock_gate``, with their test enable on ``scan_en``. Synchronizers are
+behind the wrapper ``gec_sync``. Chains never mix clocks, and none ends on a
+synchronizer's first stage.
+
+The sign-off mode ``shift`` holds ``scan_en`` at 1 by case analysis, and
+``func`` holds it at 0. The flow's own constraints leave ``scan_en`` free with
+its 5 ns budget, so that hold repair sees the shift paths, including those of
+gated registers.
