@@ -288,8 +288,10 @@ Transitions on each accepted beat that is not malformed:
      - FAILED, dropped, ``STATUS.FAILED_DROP``
      - IDLE, emits nothing, ``STATUS.NULL_CLOSE``
 
-A malformed beat other than a CLOSE takes its slot to FAILED. A malformed CLOSE
-takes its slot to FAILED as well. Only one repair is open at a time, because
+A malformed beat takes its slot to FAILED, whatever its op and the slot's
+state, and sets ``MALFORMED`` only. A malformed CLOSE therefore leaves the slot
+FAILED, and a well-formed CLOSE is needed to free it. ``FAILED_DROP`` is set only
+for a well-formed beat that is dropped because its slot is FAILED. Only one repair is open at a time, because
 there is one decode set. The slot in the REPAIR state holds it until that slot
 is closed, even if the slot fails in the meantime.
 
@@ -308,7 +310,10 @@ Firmware writes two masks before the first REPAIR beat of a stripe.
   outputs 0, 1, 2 and 3. Further bits are ignored and set ``STATUS.OVERFLOW``.
 
 Both masks are latched when the repair opens, and later writes take effect for
-the next repair. For each output k the engine decides once, at the opening,
+the next repair. ``OVERFLOW`` is set at the opening. Firmware keeps
+``REPAIR_MASK`` within ``LOST_MASK``. The engine does not check this, nor whether
+a global parity named in ``REPAIR_MASK`` lies below P, and emits whatever the
+coefficients give. For each output k the engine decides once, at the opening,
 whether it is solved in its group. Output k is local when its shard is a data
 shard or a local parity, and its group has exactly one lost shard in
 ``LOST_MASK`` (counting the group's four data shards and its local parity).
@@ -436,7 +441,9 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
      - CROSS[k][s] at 0x300 + 32k + s, for s = 0 to 22.
 
 Bytes 23 to 31 of each ``LOCAL`` and ``CROSS`` row read as zero and ignore
-writes. Unused bits of the other registers read as zero. Any other offset gets
+writes. Writes to the read-only registers are ignored and answered OKAY.
+``CLOSE_BUSY`` is high while the fold steps of a close are being issued.
+``REPAIR_SLOT`` reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
 ERROR. ``STATUS`` bits [4:0] are sticky and are cleared by writing 1.
 
 Order where requests meet
