@@ -105,9 +105,11 @@ From three cycles on, the SRAM holds the sum.
 The row compare for a beat in stage 1 is made against the rows in stages 2 and
 3, for each bank that the older beat writes, and registered into stage 2 with a
 copy of each hit flag for each bank. Between edges 3 and 4 each bank then
-selects its base word, in this order of priority: the stage 3 word (hit one
-ahead), the stage 4 word (hit two ahead), zero (row fresh), the SRAM read
-data. The base is XORed with the product and registered as the new stage 3
+selects its base word, in this order of priority: zero (row fresh), the stage
+3 word (hit one ahead), the stage 4 word (hit two ahead), the SRAM read data.
+Fresh comes first because an older beat that still writes the row belongs to
+the previous stripe. The hit flags are registered as one-hot selects, so the
+base is one AND-OR level. The base is XORed with the product and registered as the new stage 3
 word. The loop that must close in one cycle is therefore only flop, mux, XOR,
 flop.
 
