@@ -310,7 +310,9 @@ Firmware writes two masks before the first REPAIR beat of a stripe.
   outputs 0, 1, 2 and 3. Further bits are ignored and set ``STATUS.OVERFLOW``.
 
 Both masks are latched when the repair opens, and later writes take effect for
-the next repair. ``OVERFLOW`` is set at the opening. Firmware keeps
+the next repair. The choice of outputs is computed from the masks over
+``MAC_COLUMNS`` + 1 cycles, so after a write to either mask a REPAIR beat that
+would open a repair waits in the input buffer for up to that many cycles. ``OVERFLOW`` is set at the opening. Firmware keeps
 ``REPAIR_MASK`` within ``LOST_MASK``. The engine does not check this, nor whether
 a global parity named in ``REPAIR_MASK`` lies below P, and emits whatever the
 coefficients give. For each output k the engine decides once, at the opening,
@@ -442,8 +444,10 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
 
 Bytes 23 to 31 of each ``LOCAL`` and ``CROSS`` row read as zero and ignore
 writes. Writes to the read-only registers are ignored and answered OKAY.
-``CLOSE_BUSY`` is high while the fold steps of a close are being issued.
-``REPAIR_SLOT`` reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
+``CLOSE_BUSY`` is high from the acceptance of a CLOSE until its last fold step
+has been issued, and ``SLOT_STATE`` shows the closing slot in its old state
+until then, so ``CONFIG`` writes are refused during a close. ``REPAIR_SLOT``
+reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
 ERROR. ``STATUS`` bits [4:0] are sticky and are cleared by writing 1.
 
 Order where requests meet
