@@ -1,0 +1,518 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+PASS_THROUGH = ("BUF", "INV", "HB", "CKINV")
+
+
+# LEF
+def read_lef(paths):
+    layers, macros = [], {}
+    for path in paths:
+        text = open(path).read()
+        for name, kind in re.findall(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", text, re.M):
+            if kind == "ROUTING" and name not in layers:
+                layers.append(name)
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            name, body = match.groups()
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"\bCLASS\s+([^;]+);", body)
+            if not size or not kind:
+                raise SystemExit(f"{path}: macro {name} has no SIZE or CLASS")
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END[ \t]+\S+", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                xs = [float(x) for rect in re.findall(r"RECT\s+([\d.\s-]+);", pin_body)
+                      for x in rect.split()[0::2]]
+                pins[pin] = {
+                    "direction": direction.group(1) if direction else "INPUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "xs": xs,
+                }
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1).split(),
+                "pins": pins,
+            }
+    return layers, macros
+
+
+# DEF
+def tokens_of(path):
+    return open(path).read().replace(";", " ; ").split()
+
+
+def section(tokens, name):
+    try:
+        start = tokens.index(name)
+    except ValueError:
+        return []
+    end = start
+    while not (tokens[end] == "END" and tokens[end + 1] == name):
+        end += 1
+    return tokens[start + 2:end]
+
+
+def statements(tokens):
+    current = []
+    for token in tokens:
+        if token == ";":
+            if current:
+                yield current
+            current = []
+        else:
+            current.append(token)
+
+
+def read_def(path):
+    tokens = tokens_of(path)
+    units = float(tokens[tokens.index("MICRONS") + 1])
+    at = tokens.index("DIEAREA")
+    die = [float(tokens[at + i]) / units for i in (2, 3, 6, 7)]
+    design = {"die": die, "components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}}
+
+    for statement in statements(section(tokens, "COMPONENTS")):
+        if statement[0] != "-":
+            raise SystemExit(f"{path}: unread component statement {' '.join(statement[:4])}")
+        name, master = statement[1], statement[2]
+        place, fixed = None, False
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in statement:
+                index = statement.index(status)
+                place = (float(statement[index + 2]) / units, float(statement[index + 3]) / units,
+                         statement[index + 5])
+                fixed = status != "PLACED"
+        design["components"][name] = {"master": master, "place": place, "fixed": fixed}
+
+    for statement in statements(section(tokens, "PINS")):
+        name = statement[1]
+        layers = [statement[i + 1] for i, token in enumerate(statement) if token == "LAYER"]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in statement:
+                index = statement.index(status)
+                place = (float(statement[index + 2]) / units, float(statement[index + 3]) / units)
+        use = statement[statement.index("USE") + 1] if "USE" in statement else "SIGNAL"
+        net = statement[statement.index("NET") + 1] if "NET" in statement else name
+        design["pins"][name] = {"layers": layers, "place": place, "use": use, "net": net}
+
+    for statement in statements(section(tokens, "BLOCKAGES")):
+        if statement[1] == "LAYER" and "RECT" in statement:
+            index = statement.index("RECT")
+            box = [float(statement[index + i]) / units for i in (2, 3, 6, 7)]
+            design["blockages"].append((statement[2], box))
+
+    for statement in statements(section(tokens, "SPECIALNETS")):
+        design["special"].extend(wires_of(statement, units))
+
+    for statement in statements(section(tokens, "NETS")):
+        name = statement[1]
+        pins = []
+        index = 2
+        while index < len(statement) and statement[index] == "(":
+            pins.append((statement[index + 1], statement[index + 2]))
+            index += 4
+        design["nets"][name] = pins
+        design["special"].extend(wires_of(statement, units))
+    return design
+
+
+def wires_of(statement, units):
+    wires = []
+    for index, token in enumerate(statement):
+        if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 2 < len(statement):
+            layer = statement[index + 1]
+            if not re.match(r"^M\d+$|^Pad$", layer):
+                continue
+            width = float(statement[index + 2]) / units if statement[index + 2].isdigit() else 0.0
+            points = []
+            cursor = index + 3
+            while cursor < len(statement) and statement[cursor] not in ("NEW",):
+                if statement[cursor] == "(":
+                    x, y = statement[cursor + 1], statement[cursor + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else float(x) / units,
+                                   last[1] if y == "*" else float(y) / units))
+                    cursor += 4
+                else:
+                    cursor += 1
+            wires.append((layer, width, points))
+    return wires
+
+
+# GEOMETRY
+def bbox(component, macros):
+    x, y, orient = component["place"]
+    master = macros[component["master"]]
+    width, height = master["width"], master["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def pin_side(master, orient):
+    xs = [x for pin in master["pins"].values() if pin["use"] == "SIGNAL" for x in pin["xs"]]
+    west = sum(xs) / len(xs) < master["width"] / 2
+    if orient in ("FN", "S"):
+        west = not west
+    return "west" if west else "east"
+
+
+def area(component, macros):
+    master = macros[component["master"]]
+    return master["width"] * master["height"]
+
+
+# CONFIG
+def read_config(path):
+    settings = {}
+    root = os.path.abspath(os.path.join(os.path.dirname(path), "..", ".."))
+    files = [path]
+    while files:
+        for line in open(files.pop()):
+            include = re.match(r"^include\s+\$\(PROJECT_DIR\)/(\S+)", line)
+            if include:
+                files.append(os.path.join(root, include.group(1)))
+            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings.setdefault(match.group(1), match.group(2))
+    return settings
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def item(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'}  {name:<14} {detail}")
+        if not good:
+            self.failed.append(name)
+
+
+def check_utilization(report, design, macros, core, target, tolerance, label):
+    used = sum(area(c, macros) for c in design["components"].values())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    share = used / core_area
+    good = target is None or abs(share - target) <= tolerance
+    goal = f", target {target:.2f} +- {tolerance:.2f}" if target is not None else ""
+    report.item(label, good, f"{share:.3f} of {core_area:.0f} um2 ({used:.0f} um2 of cells, taps and SRAMs{goal})")
+
+
+def check_macros(report, design, macros, core, channel_min, keepout):
+    srams = {name: c for name, c in design["components"].items() if "BLOCK" in macros[c["master"]]["class"]}
+    if not srams:
+        report.item("macros", False, "no macro found")
+        return
+    boxes = {name: bbox(c, macros) for name, c in srams.items()}
+
+    # LEGALITY
+    bad = [f"{name} not fixed" for name, c in srams.items() if not c["fixed"]]
+    bad += [f"{name} outside the core" for name, box in boxes.items()
+            if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3]
+    names = sorted(boxes)
+    bad += [f"{a} overlaps {b}" for i, a in enumerate(names) for b in names[i + 1:]
+            if min(boxes[a][2], boxes[b][2]) - max(boxes[a][0], boxes[b][0]) > 1e-3
+            and min(boxes[a][3], boxes[b][3]) - max(boxes[a][1], boxes[b][1]) > 1e-3]
+    report.item("macros", not bad, "; ".join(bad) or f"{len(srams)} SRAMs fixed inside the core, none overlapping")
+
+    # ORIENTATION AND NORTHERN FOUR FIFTHS
+    bad = [f"{name} {c['place'][2]}" for name, c in srams.items() if c["place"][2] not in ("N", "FN")]
+    report.item("orientation", not bad, "; ".join(bad) or f"{len(srams)} SRAMs in N and FN")
+    south = core[1] + (core[3] - core[1]) / 5
+    low = [name for name, box in boxes.items() if box[1] < south - 1e-6]
+    report.item("sram region", not low, "; ".join(low) or f"all above y = {south:.2f} um")
+
+    # CHANNELS
+    # Each SRAM's pin edge faces the pin edge of its bank partner across a
+    # channel of at least channel_min.
+    problems, widths, channels = [], [], {}
+    for name, component in srams.items():
+        side = pin_side(macros[component["master"]], component["place"][2])
+        box = boxes[name]
+        facing = None
+        for other, other_box in boxes.items():
+            if other == name or min(box[3], other_box[3]) - max(box[1], other_box[1]) < 0.01:
+                continue
+            gap = other_box[0] - box[2] if side == "east" else box[0] - other_box[2]
+            if gap >= 0 and (facing is None or gap < facing[1]):
+                facing = (other, gap)
+        if facing is None:
+            problems.append(f"{name} faces no SRAM")
+            continue
+        other, gap = facing
+        widths.append(gap)
+        other_box = boxes[other]
+        left, right = (box, other_box) if side == "east" else (other_box, box)
+        key = tuple(sorted((name, other)))
+        channels[key] = [left[2], max(box[1], other_box[1]), right[0], min(box[3], other_box[3])]
+        back = pin_side(macros[srams[other]["master"]], srams[other]["place"][2])
+        if back == side:
+            problems.append(f"{name} faces the back of {other}")
+        if gap < channel_min:
+            problems.append(f"{name} channel {gap:.2f} um")
+        bank = re.search(r"u_bank(\d+)", name)
+        other_bank = re.search(r"u_bank(\d+)", other)
+        if bank and other_bank and bank.group(1) != other_bank.group(1):
+            problems.append(f"{name} faces {other} of another bank")
+    detail = "; ".join(problems) or f"channels {min(widths):.2f} to {max(widths):.2f} um, pins face the partner"
+    report.item("channels", not problems, detail)
+
+    # USE BY REGION
+    # Cells, taps and buffers whose centers lie in each channel and in the
+    # region south of the SRAMs, over the area of that region.
+    regions = {f"channel {re.sub(r'[.].*', '', pair[0])}": channel for pair, channel in sorted(channels.items())}
+    regions["south"] = [core[0], core[1], core[2], min(box[1] for box in boxes.values())]
+    used = dict.fromkeys(regions, 0.0)
+    for name, component in design["components"].items():
+        if name in srams or component["place"] is None:
+            continue
+        cell = bbox(component, macros)
+        x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+        for region, box in regions.items():
+            if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                used[region] += area(component, macros)
+    shares = [f"{region} {used[region] / ((box[2] - box[0]) * (box[3] - box[1])):.2f}" for region, box in regions.items()]
+    report.item("region use", True, ", ".join(shares))
+
+    # KEEP-OUTS
+    intruders = []
+    for name, component in design["components"].items():
+        if name in srams or component["place"] is None:
+            continue
+        cell = bbox(component, macros)
+        for sram, box in boxes.items():
+            zone = [box[0] - keepout[0], box[1] - keepout[1], box[2] + keepout[0], box[3] + keepout[1]]
+            if overlap(cell, zone):
+                intruders.append(f"{name} near {sram}")
+    detail = "; ".join(intruders[:5]) or f"no cell within {keepout[0]} um beside or {keepout[1]} um above or below an SRAM"
+    report.item("keep-outs", not intruders, detail)
+
+
+def check_pins(report, design, top_layer):
+    die = design["die"]
+    problems = []
+    signal = 0
+    for name, pin in design["pins"].items():
+        if pin["place"] is None:
+            problems.append(f"{name} unplaced")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            if set(pin["layers"]) != {top_layer}:
+                problems.append(f"{name} on {' '.join(sorted(set(pin['layers'])))}")
+            continue
+        signal += 1
+        if pin["place"][1] - die[1] > 0.5:
+            problems.append(f"{name} at y = {pin['place'][1]:.2f}")
+        if pin["layers"] != ["M5"]:
+            problems.append(f"{name} on {' '.join(pin['layers'])}")
+    detail = "; ".join(problems[:6]) or f"{signal} signal pins on the south edge on M5, supply pins on {top_layer}"
+    report.item("pins", not problems, detail)
+
+
+def check_layers(report, design, settings, layers, top_layer):
+    limit = layers.index(top_layer)
+    above = sorted({layer for layer, _, _ in design["special"] if layer in layers and layers.index(layer) > limit})
+    setting = settings.get("MAX_ROUTING_LAYER")
+    good = setting == top_layer and not above
+    detail = f"MAX_ROUTING_LAYER {setting}, wiring above {top_layer}: {' '.join(above) or 'none'}"
+    report.item("layers", good, detail)
+
+
+def check_reserve(report, design, layer, share):
+    die = design["die"]
+    bands = sorted(box for blocked, box in design["blockages"] if blocked == layer)
+    problems = [f"band at y = {box[1]:.2f} does not span the die" for box in bands
+                if box[0] > die[0] + 1e-6 or box[2] < die[2] - 1e-6]
+    covered, top = 0.0, die[1]
+    for box in bands:
+        low, high = max(box[1], top), min(box[3], die[3])
+        if high > low:
+            covered += high - low
+            top = high
+    fraction = covered / (die[3] - die[1])
+    if fraction < share - 1e-3:
+        problems.append(f"{fraction:.3f} of the height is reserved")
+    crossing = 0
+    for wire_layer, width, points in design["special"]:
+        if wire_layer != layer:
+            continue
+        for start, end in zip(points, points[1:]):
+            wire = [min(start[0], end[0]) - width / 2, min(start[1], end[1]) - width / 2,
+                    max(start[0], end[0]) + width / 2, max(start[1], end[1]) + width / 2]
+            if any(overlap(wire, box) for box in bands):
+                crossing += 1
+    if crossing:
+        problems.append(f"{crossing} {layer} wires inside the bands")
+    detail = "; ".join(problems) or f"{len(bands)} bands hold {fraction:.3f} of the {layer} tracks"
+    report.item("reserve", not problems, detail)
+
+
+def check_threshold(report, design, macros, limit):
+    cells = [c["master"] for c in design["components"].values()
+             if "BLOCK" not in macros[c["master"]]["class"] and not c["master"].startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / len(cells)
+    report.item("slvt", share <= limit, f"{slvt} of {len(cells)} cells, {share:.3f} (limit {limit:.2f})")
+
+
+def check_chains(report, design, macros, count, sync_pattern):
+    components = design["components"]
+    loads, drivers = {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                continue
+            direction = macros[components[inst]["master"]]["pins"][pin]["direction"]
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+        loads[net] = pins
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def clock_root(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for inst_name, pin in loads[net] if inst_name == "PIN"]
+            if ports:
+                return ports[0]
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            master = components[driver[0]]["master"]
+            if master.startswith("ICG"):
+                net = net_of.get((driver[0], "CLK"))
+            elif master.startswith(PASS_THROUGH):
+                net = net_of.get((driver[0], "A"))
+            else:
+                return f"{driver[0]}/{driver[1]}"
+        return None
+
+    def followers(net):
+        # Scan inputs and scan output ports reached from a net through buffers
+        # and inverters.
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((inst, pin))
+                elif components[inst]["master"].startswith(PASS_THROUGH) and pin == "A":
+                    out = net_of.get((inst, "Y"))
+                    if out:
+                        queue.append(out)
+        return found
+
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    pin_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    problems, lengths, stitched = [], [], set()
+    inputs = sorted((name for name in design["pins"] if name.startswith("scan_in[")),
+                    key=lambda name: int(re.search(r"\d+", name).group()))
+    if len(inputs) != count:
+        problems.append(f"{len(inputs)} scan inputs")
+    for port in inputs:
+        number = re.search(r"\d+", port).group()
+        chain, roots, net, end = [], set(), pin_net[port], None
+        while end is None:
+            hops = followers(net)
+            if len(hops) != 1:
+                problems.append(f"chain {number} branches or breaks after {len(chain)} flops")
+                break
+            inst, pin = hops[0]
+            if inst == "PIN":
+                end = pin
+                break
+            if inst in stitched or inst not in scan_flops:
+                problems.append(f"chain {number} reaches {inst} twice or off a scan flop")
+                break
+            chain.append(inst)
+            stitched.add(inst)
+            roots.add(clock_root(inst))
+            net = net_of.get((inst, "QN"))
+        if end is not None and end != f"scan_out[{number}]":
+            problems.append(f"chain {number} ends at {end}")
+        if len(roots) != 1 or None in roots:
+            problems.append(f"chain {number} has clock roots {sorted(map(str, roots))}")
+        if chain and sync_pattern and fnmatch.fnmatch(chain[-1], sync_pattern):
+            problems.append(f"chain {number} ends on the synchronizer stage {chain[-1]}")
+        lengths.append(f"{number}:{len(chain)}:{'/'.join(map(str, roots))}")
+    missing = scan_flops - stitched
+    if missing:
+        problems.append(f"{len(missing)} scan flops in no chain")
+    if plain:
+        problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+    detail = "; ".join(problems[:6]) or f"{len(lengths)} chains (number:length:clock) {' '.join(lengths)}"
+    report.item("chains", not problems, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--tolerance", type=float, default=0.03)
+    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--keepout", type=float, nargs=2, default=[1.0, 0.25])
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--sync-pattern", default="")
+    parser.add_argument("--top-layer", required=True)
+    parser.add_argument("--reserve", required=True)
+    parser.add_argument("--slvt", type=float, required=True)
+    args = parser.parse_args()
+
+    layers, macros = read_lef(args.lefs)
+    settings = read_config(args.config)
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    unknown = sorted({c["master"] for c in placed["components"].values() if c["master"] not in macros})
+    if unknown:
+        raise SystemExit(f"masters without LEF: {' '.join(unknown[:5])}")
+    unplaced = [name for name, c in placed["components"].items() if c["place"] is None]
+    if unplaced:
+        raise SystemExit(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
+
+    report = Report()
+    check_utilization(report, floorplan, macros, core, args.utilization, args.tolerance, "utilization")
+    check_utilization(report, placed, macros, core, None, 0, "placed use")
+    check_macros(report, placed, macros, core, args.channel, args.keepout)
+    check_pins(report, placed, args.top_layer)
+    check_layers(report, placed, settings, layers, args.top_layer)
+    reserve_layer, reserve_share = args.reserve.split(":")
+    check_reserve(report, placed, reserve_layer, float(reserve_share))
+    check_threshold(report, placed, macros, args.slvt)
+    check_chains(report, placed, macros, args.chains, args.sync_pattern)
+
+    if report.failed:
+        print(f"FAILED: {' '.join(report.failed)}")
+        return 1
+    print("All floorplan and scan rules hold.")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,37 @@
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(SLICE_FLOW)/../..)
+include $(PROJECT_DIR)/flow/common/orfs.mk
+
+export DESIGN_NAME = gec_slice
+export DESIGN_NICKNAME = gec_slice
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/gec_slice.sdc
+
+# FLOORPLAN
+# The core is 1900 sites by 322 rows (102.6 x 86.94 um), for a starting
+# utilization near 53%. The outline is 15.7 um wider than tall, so that four
+# columns and two rows of it, with 10 um channels and the 35 um strip, make a
+# 2:1 top. Two SRAM tiers (67.2 um) fill the northern three quarters over the
+# MAC array, and the channels come out at 34.6 um.
+export DIE_AREA = 0 0 104.76 89.1
+export CORE_AREA = 1.08 1.08 103.68 88.02
+export PIN_ORDER_FILE = $(SLICE_FLOW)/pin_order.txt
+export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
+export SRAM_NAME = fakeregfile_128x64
+
+# POWER GRID AND ROUTING
+# The block routes on M2 to M6. A band of 3.6 um in every 10.8 um of M6 is
+# left to the top.
+export MAX_ROUTING_LAYER = M6
+export M6_BAND_PERIOD = 10.8
+export M6_BAND_HEIGHT = 3.6
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/m6_reserve.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_outputs.tcl

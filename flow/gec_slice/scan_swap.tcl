@@ -1,0 +1,4 @@
+source $::env(FLOW_COMMON)/scan.tcl
+
+# SCAN FLOPS
+scan_swap scan_en
