@@ -10,7 +10,7 @@
     "instance": "dut.u_slice0",
     "files": ["rtl/gec_top.v", "rtl/gec_reset_sync.v", "rtl/gec_sync.v", "rtl/gec_ahb_slave.v", "rtl/gec_reg_core.v", "rtl/gec_regs.v",
               "rtl/gec_in_skid.v", "rtl/gec_front_end.v", "rtl/gec_repair_plan.v", "rtl/gec_tag_fifo.v", "rtl/gec_broadcast.v",
-              "rtl/gec_out_skid.v", "tb/models/fakeregfile_128x64.v", "tb/gec_top_tb.sv"],
+              "rtl/gec_out_skid.v", "rtl/gec_out_model.v", "tb/models/fakeregfile_128x64.v", "tb/gec_top_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -1,0 +1,61 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+include $(PROJECT_DIR)/flow/common/orfs.mk
+
+export DESIGN_NAME     = gec_top
+export DESIGN_NICKNAME = gec_top
+export FLOW_COMMON     = $(PROJECT_DIR)/flow/common
+
+# INPUTS
+# The synthesized netlist, the constraints and the partition abstract are
+# passed in by top.mk; they are only defaulted here.
+export SDC_FILE    ?= $(PROJECT_DIR)/constraints/gec_top.sdc
+SLICE_LEF          ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice.lef
+SLICE_SLOW_LIB     ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice_slow.lib
+SLICE_FAST_LIB     ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice_fast.lib
+
+# CORNERS
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS += $(SLICE_LEF)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+export ADDITIONAL_LIBS += $(SLICE_SLOW_LIB)
+
+# FLOORPLAN
+# Four columns of two partitions over a strip for the top's own logic. With
+# 104.76 x 89.1 um partitions and 10.15 um channels the columns span 449.5 um
+# and the rows end 223.6 um up, so a 2:1 die of 459 x 229.5 um leaves about
+# 5 um at the west, east and north edges.
+export DIE_AREA           = 0 0 459.0 229.5
+export CORE_AREA          = 1.08 1.08 457.92 228.42
+export TOP_STRIP_HEIGHT   = 35.0
+export TOP_CHANNEL        = 10.0
+export TOP_CHANNEL_MAX    = 12.0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+
+# PARTITIONS
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# TAPS AND PINS
+export TAPCELL_TCL       = $(TOP_FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export TOP_PIN_LAYER     = M5
+
+# POWER GRID
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export BUMP_PITCH   = 40.0
+export BUMP_ROW     = 5.0
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_release.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/place_outputs.tcl
+export TOP_BROADCAST_BAND            = 4.32
+export PLACE_DENSITY                 = 0.45

@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with ideal clocks
+until the clock tree is built. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice 4,388, top 41,865
+   * - `r02 <r02_slice_placement.rst>`_
+     - gec_slice
+     - detailed placement
+     - +188.6
+     - 0
+     - +1.5
+     - \-
+     - \-
+     - 4,716 (89.64 x 103.14 um outline)
+   * - `r03 <r02_slice_placement.rst>`_
+     - gec_slice
+     - detailed placement
+     - +178.3
+     - 0
+     - +0.4
+     - \-
+     - \-
+     - 4,852 (104.76 x 89.1 um outline)
+   * - `r04 <r04_top_placement.rst>`_
+     - gec_top
+     - detailed placement
+     - -42.1
+     - -2,367
+     - +8.8
+     - \-
+     - \-
+     - 79,632 (459 x 229.5 um die)
+   * - `r05 <r04_top_placement.rst>`_
+     - gec_top
+     - detailed placement
+     - -17.5
+     - -35
+     - +2.4
+     - \-
+     - \-
+     - 79,632
+   * - `r06 <r04_top_placement.rst>`_
+     - gec_top
+     - detailed placement
+     - +61.9
+     - 0
+     - +1.6
+     - \-
+     - \-
+     - 79,632
