@@ -120,6 +120,7 @@ bench-gec_slice: $(SIGNOFF_VIEWS)
 # routed views replace them. Each corner's timing view is written in a session
 # of its own.
 FAST_LIBS = $(subst _SS_,_FF_,$(filter-out %$(SRAM_NAME).lib,$(SLOW_LIBS))) $(LIB_FOLDER)/$(SRAM_NAME).lib
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(filter-out %$(SRAM_NAME).lib,$(SLOW_LIBS))) $(LIB_FOLDER)/$(SRAM_NAME).lib
 ABSTRACT_SESSION = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_SDC=$(SLICE_SDC) SDC_MODE=view \
   ABSTRACT_RC=$(PLATFORM_FOLDER)/setRC.tcl RESERVED_LAYER=M6
 
@@ -132,6 +133,8 @@ $(SLICE)/abstract/gec_slice.lef: $(SLICE)/placed/gec_slice.def
 	  $(call router_session,flow/common/write_abstract.tcl) > $(@D)/slow.log 2>&1
 	@$(ABSTRACT_SESSION) ABSTRACT_LIBS='$(FAST_LIBS)' ABSTRACT_LIB=$(@D)/gec_slice_fast.lib ABSTRACT_NAME=gec_slice_fast \
 	  $(call router_session,flow/common/write_abstract.tcl) > $(@D)/fast.log 2>&1
+	@$(ABSTRACT_SESSION) ABSTRACT_LIBS='$(TYPICAL_LIBS)' ABSTRACT_LIB=$(@D)/gec_slice_typical.lib ABSTRACT_NAME=gec_slice_typical \
+	  $(call router_session,flow/common/write_abstract.tcl) > $(@D)/typical.log 2>&1
 	@ls $(@D)
 
 abstract-gec_slice: $(SLICE)/abstract/gec_slice.lef

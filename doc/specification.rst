@@ -140,7 +140,12 @@ Credits
 The slices run in lockstep, so the front end keeps one exact count of the
 places free in every slice's output FIFO and output register, nine in all. A
 fold step takes a credit when it is issued. A credit returns when a beat moves
-from the slices' output registers into the top's output buffer. A credit is
+from the slices' output registers into the top's output buffer. The top does
+not read the slices' ``out_valid`` for this. A small model in the strip
+(``gec_out_model``) follows each fold step through the slice pipeline and
+applies the slices' own pop rule, so its valid equals every slice's
+``out_valid``, and an assertion checks that it does. The output buffer's take
+then starts at registers in the strip rather than at a partition pin. A credit is
 held for six cycles at full rate, so nine keep one beat per cycle with a
 margin of three. Each pipeline station added later on the command or return
 path adds one cycle to this loop and needs one more FIFO entry, and one on the
@@ -172,7 +177,10 @@ Top level
   on the edge that accepts a CLOSE (decoded from ``s_axis_tuser``) and stays
   low until that close's last fold step has issued.
 - Broadcast register with the command word and the data, one copy for each
-  slice, placed under its column.
+  slice, placed under its column. Each copy also holds that slice's own
+  registered ``out_ready`` and reset, so that no single register drives all
+  eight partitions. A slice therefore enters and leaves reset one cycle after
+  the top.
 - Output buffer of two entries with registered ready. Its ready goes to all
   eight slices as ``out_ready``.
 - A reset synchronizer for each domain.
