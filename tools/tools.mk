@@ -35,3 +35,7 @@ router_session = $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(1)
 equivalence = @echo 'Equivalence of $(3) in $(1)'; EQ_LIBS='$(SLOW_LIBS)' EQ_INCLUDES='$(RTL_INCLUDES)' EQ_DEFINES='$(6)' \
   EQ_CLOCKS='$(7)' EQ_CONSTANTS='scan_en=0' EQ_REMOVE_PORTS='scan_out' \
   EQ_THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) > $(1).log 2>&1
+
+# FLOW LOG CHECK
+# $(call flow_log_check,log folder) fails on a constraint that matched nothing.
+flow_log_check = tools/flow_log_check.sh $(1)
