@@ -83,6 +83,7 @@ $(SLICE)/placed/gec_slice.def: $(SLICE)/stamps/place.sha
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-1_synth do-floorplan do-place) \
 	  > $(SLICE)/flow.log 2>&1 || { tail -20 $(SLICE)/flow.log; exit 1; }
+	$(call flow_log_check,$(SLICE)/flow/logs)
 	@LAYOUT_DB=$(SLICE_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(@D)/floorplan.def \
 	  $(call router_session,flow/common/write_def.tcl) > $(@D)/write_def.log 2>&1
 	cp $(SLICE_RESULTS)/3_place.v $(@D)/gec_slice.v
@@ -114,6 +115,9 @@ early-gec_slice: $(SLICE)/placed/gec_slice.def $(SIGNOFF_VIEWS)
 
 bench-gec_slice: $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench
+
+bench-gec_top: $(SIGNOFF_VIEWS)
+	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench
 
 # ABSTRACT
 # Layout and timing views of the placed partition, for the top until the
@@ -155,5 +159,19 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 
 -include flow/gec_top/top.mk
 
+# REFERENCE MODEL
+.PHONY: model-test cases-check
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
 # PROJECT TEST
-test: bench-gec_slice test-gec_slice $(TOP_TESTS)
+# The test command of the README and of continuous integration.
+TESTS = model-test cases-check bench-gec_slice bench-gec_top place-gec_slice check-gec_slice \
+        equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
+
+.PHONY: test
+test:
+	scripts/run_tests.sh $(TESTS)

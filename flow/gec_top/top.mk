@@ -50,6 +50,7 @@ $(TOP)/placed/gec_top.def: $(TOP)/stamps/place.sha
 	cp $(TOP)/synth/gec_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call layout_flow,$(TOP_CONFIG),$(TOP)/flow,$(TOP_SDC),$(TOP_VIEW_SETTINGS) do-1_synth do-floorplan do-place)
+	$(call flow_log_check,$(TOP)/flow/logs)
 	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(@D)/floorplan.def \
 	  $(call router_session,flow/common/write_def.tcl) > $(@D)/write_def.log 2>&1
 	cp $(TOP_RESULTS)/3_place.v $(@D)/gec_top.v
