@@ -198,3 +198,68 @@ The sign-off mode ``shift`` holds ``scan_en`` at 1 by case analysis, and
 ``func`` holds it at 0. The flow's own constraints leave ``scan_en`` free with
 its 5 ns budget, so that hold repair sees the shift paths, including those of
 gated registers.
+
+Floorplan
+---------
+
+The outline follows from the partition's size. At the first synthesis a slice
+has 13,950 cells and 4,388 um2 of cells and SRAMs (2,202 um2 of it the eight
+SRAMs), and with taps this gives 4,716 um2 to place. At the specification's
+53% starting utilization the core needs about 8,900 um2.
+
+- Partition: 104.76 x 89.1 um, core 102.6 x 86.94 um (1,900 sites by 322 rows),
+  52.9% at the start. The outline is 15.7 um wider than tall so that the top
+  comes out at 2:1 (below).
+- The eight SRAMs (8.36 x 33.6 um each) sit in the northern three quarters as
+  two tiers of two bank pairs, flush with the north edge. In each pair the low
+  half is mirrored (FN) and the high half is not (N), so both pin edges face
+  one shared channel of 34.6 um that holds that bank's accumulate and fold
+  logic. Banks 0 and 1 take the lower tier, next to the MAC array.
+- The southern 19.7 um hold the MAC array, the input registers and the output
+  FIFO, by the south pins.
+- All 318 signal pins and the clock pin lie on the south edge on M5, in data
+  flow order: ``out_data[63:0]``, ``in_data[63:0]``, the command word, control,
+  clock, reset and scan, ``in_data[127:64]``, ``out_data[127:64]``.
+- The partition routes on M2 to M6. Bands of 3.6 um in every 10.8 um of M6,
+  34% of its tracks, are kept free of the partition's wiring for the top.
+  Power is M1 and M2 rails with M5 and M6 straps, and the M6 straps are the
+  supply pins.
+
+The top is a 2:1 rectangle with its long edge south.
+
+- Die 459 x 229.5 um. Four columns of partitions, each 104.76 um wide, with
+  10.15 um channels, span 449.5 um, and two rows of 89.1 um with a 10.26 um
+  channel over the strip of about 33 um make the height.
+- Column c (west to east) holds ``u_slice(2c)`` in the near row and
+  ``u_slice(2c+1)`` in the far row, every partition in the same orientation.
+- The strip holds the input and output buffers and the broadcast registers,
+  bit-sliced under the columns that they serve, and the front end, tables and
+  AHB bridge in the middle.
+- All 2,295 signal pins lie on the south edge on M5. The stream pins of bytes
+  32c to 32c + 31 lie under column c, each input byte beside its output byte.
+  AHB, clocks, resets and scan take about 47 um in the middle.
+- The top routes signals up to M7, so the far row's buses cross the near row
+  on M7 and jog on the free M6 bands. M8 and M9 carry the top's power mesh,
+  and M7 straps land on the partitions' M6 straps.
+
+Budgets
+-------
+
+- Partition port budgets are one set for all eight sites, derived in the
+  integration notes from the far row's outer columns at SS and the near row's
+  inner columns at FF.
+- Static IR drop is 3% of the supply per rail in total, shared as 1.0% inside
+  the partition and 2.0% in the top's grid, which is fed from points on the M9
+  straps at a 40 um pitch for each rail. Each SRAM counts as 2 mW. The
+  partition's power run reads a build-time copy of the SRAM view without its
+  internal power, so that sign-off's added 2 mW is the SRAM's whole power. At
+  the top, sign-off counts each partition with its own run's power, and our
+  own check fails the top if its total power is below the sum of the levels.
+- SLVT is at most 35% of the cells at each level, counted by our own rules
+  scripts.
+- Throughput is one beat per cycle for the four-parity code with
+  ``MAC_COLUMNS`` = 4, back-to-back same-row updates included, and one beat
+  per cycle during a close. With three columns the four-parity code runs at
+  half rate, and the target then holds for up to three parity rows. The
+  workload run prints ``FIGURE update_beats_per_kcycle``,
+  ``FIGURE close_beats_per_kcycle`` and ``FIGURE close_latency_cycles``.

@@ -7,7 +7,9 @@ TOP_SDC ?= constraints/gec_top.sdc
 TOP_CONFIG = flow/gec_top/config.mk
 TOP_RESULTS = $(TOP)/flow/results/asap7/gec_top/base
 TOP_REPORTS = $(TOP)/flow/reports/asap7/gec_top/base
-TOP_FLOW_FILES = $(wildcard flow/common/*) tools/place_report.tcl tools/tools.mk \
+# The rule checks in flow/common are left out, so that a change to a check
+# does not place the top again.
+TOP_FLOW_FILES = $(wildcard flow/common/*.tcl flow/common/*.mk) tools/place_report.tcl tools/tools.mk \
   $(filter-out %/top.mk %/partition_paths.tcl %/image.tcl,$(wildcard flow/gec_top/*))
 
 # PARTITION VIEWS
@@ -19,7 +21,7 @@ TOP_VIEWS = $(TOP)/views
 TOP_VIEW_SETTINGS = SLICE_LEF=$(abspath $(TOP_VIEWS))/gec_slice.lef \
   SLICE_SLOW_LIB=$(abspath $(TOP_VIEWS))/gec_slice_slow.lib SLICE_FAST_LIB=$(abspath $(TOP_VIEWS))/gec_slice_fast.lib
 
-.PHONY: synth-gec_top place-gec_top image-gec_top paths-gec_top early-gec_top
+.PHONY: synth-gec_top place-gec_top image-gec_top paths-gec_top early-gec_top check-gec_top
 
 # SYNTHESIS
 # The partitions are cells of their slow timing view.
@@ -80,6 +82,14 @@ paths-gec_top: $(TOP)/placed/gec_top.def
 early-gec_top: $(TOP)/placed/gec_top.def
 	$(SIGNOFF) run signoff/gec_top.toml --early $<
 
+# FLOORPLAN AND SCAN RULES
+check-gec_top: $(TOP)/placed/gec_top.def
+	@$(PYTHON) flow/common/check_top.py --config $(TOP_CONFIG) \
+	  --floorplan $(TOP)/placed/floorplan.def --placed $< --chain-report $(TOP)/placed/scan_chains.txt \
+	  --lefs $(CELL_LEFS) $(TOP_VIEWS)/gec_slice.lef --partition gec_slice --instance u_slice --columns 4 \
+	  --aspect 2 --channel 12 --top-layer M7 --supply-layers M8 M9 \
+	  --chains core_clk:32-38 hclk:39 --sync-pattern '*u_*sync*.meta*' --slvt 0.35
+
 # LAYOUT PICTURE
 image-gec_top: $(TOP)/placed/gec_top.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS) $(TOP_VIEWS)/gec_slice.lef' IMAGE_DEF=$< \
@@ -90,4 +100,4 @@ image-gec_top: $(TOP)/placed/gec_top.def
 # PROJECT TEST
 # The top is placed on every landing; its early sign-off waits for the
 # partition's typical view.
-TOP_TESTS = place-gec_top
+TOP_TESTS = place-gec_top check-gec_top
