@@ -48,10 +48,12 @@ Clocks and resets
      - in
      - Fabric reset, active low, asynchronous to both clocks.
 
-Each reset is taken into its own clock domain by a two-stage synchronizer, so
-the logic behind it enters and leaves reset two edges of its clock after the
-pin changes. The minimum pulse widths cover both synchronizers and the
-handshake between the domains.
+Each reset is taken into its own clock domain by a two-stage synchronizer.
+The synchronized reset follows the pin on the second edge of its clock, and
+the registers behind it take their reset values on the third, so the logic is
+in reset from the third edge after the pin falls until the third edge after it
+rises. The minimum pulse widths cover both synchronizers and the handshake
+between the domains.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +73,13 @@ handshake between the domains.
 Behaviour of each reset on its own:
 
 - While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-  so neither stream transfers a beat. ``s_axis_tready`` rises no earlier than
-  the second ``core_clk`` edge after ``core_rst_n`` rises. A beat offered from
-  the first cycle after the reset is accepted once ``s_axis_tready`` is high,
-  and is processed normally. Beats in flight when the reset began are lost.
+  so neither stream transfers a beat. Both are low from the third
+  ``core_clk`` edge after ``core_rst_n`` falls, and a transfer may still take
+  place on the first two edges. ``s_axis_tready`` rises on the third edge after
+  ``core_rst_n`` rises. A beat offered from the first cycle after the reset is
+  accepted once ``s_axis_tready`` is high, and is processed normally. Beats in
+  flight when the reset began, and any accepted on those first two edges, are
+  lost.
 - An AHB access that starts while the core is in reset, or that is waiting for
   the core when its reset begins, gets an ERROR response. The core side takes a
   new request only after it has seen the request line low since its own reset
