@@ -235,7 +235,9 @@ column 3. A group or column that received no beat in the stripe emits zeros.
 Close latency. With ``m_axis_tready`` held high and no earlier close still
 emitting, the first beat of a close is presented on ``m_axis`` (``m_axis_tvalid``
 rises) on the sixth ``core_clk`` edge after the edge that accepted the CLOSE,
-and the specification bound is 11. The following beats of the close come one
+and the specification bound is 11. With ``MAC_COLUMNS`` = 3 and P = 4 it is the
+seventh edge when the CLOSE was accepted while the UPDATE or DELTA ahead of it
+still needed its second cycle. The following beats of the close come one
 per cycle. All eight slices have the same latency.
 
 Backpressure. When ``m_axis_tready`` is low the engine holds the beat and stops
