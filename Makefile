@@ -159,6 +159,12 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 
 -include flow/gec_top/top.mk
 
+# README PICTURE
+# A small copy of the placed top's picture, for the README.
+.PHONY: picture
+picture: image-gec_top
+	convert $(TOP)/placed/gec_top.png -resize 900x -colors 32 doc/images/gec_top_placed.png
+
 # REFERENCE MODEL
 .PHONY: model-test cases-check
 model-test:

@@ -20,9 +20,10 @@ sit at the ends of the top's clock tree. The near row's inner columns give the
 shortest paths, because their pins lie just above the strip registers, next to
 the clock root in the middle of the south edge.
 
-The first estimate of the floorplan has a die of about 490 x 245 um, a 35 um
-strip, partitions of about 110 x 95 um and 10 um channels. The near row then
-starts just above the strip and the far row about 105 um higher.
+The placed top (run r06) has a 459 x 229.5 um die, a strip of about 33 um,
+partitions of 104.76 x 89.1 um and channels of 10.15 um between columns and
+10.26 um between rows. The near row starts just above the strip and the far
+row 99.4 um higher.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +34,12 @@ starts just above the strip and the far row about 105 um higher.
      - Corner
    * - Far row, outer columns
      - ``u_slice1``, ``u_slice7``
-     - About 110 um up over the near row on M7, with a jog on the reserved M6
+     - Up to 150 um, over the near row on M7 with a jog on the reserved M6
        tracks
      - SS, max RC
    * - Near row, inner columns
      - ``u_slice2``, ``u_slice4``
-     - Under 10 um, straight up from the strip
+     - Down to a few um, straight up from the strip
      - FF, min RC
 
 Partition port budgets
@@ -46,8 +47,8 @@ Partition port budgets
 
 Each term below is for one strip register and one partition pin. Register
 figures are for the kit's scan flop (``SDFHx1``) with a small load, taken from
-its Liberty. The route figures are the floorplan estimate and will be replaced
-by measured ones from the placed top.
+its Liberty. The route figures were first set from the floorplan estimate, and
+the placed top has since been measured against them (below).
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +124,40 @@ for that, once, and every site then has margin.
 The top must meet the mirror of these figures. From a strip register to a
 far outer pin it has 400 ps at SS including the register's clock to output,
 and from a far outer pin back to a strip register 320 ps before that
-register's setup. The reset net counts as a broadcast input, so the top's
-reset from its synchronizer must also reach the far outer sites within 400 ps.
+register's setup. The reset net counts as a broadcast input. Each slice's
+``core_rst_n`` and ``out_ready`` therefore come from registers of their own
+beside that slice's broadcast register, and the top reads no slice's
+``out_valid`` at all: a model of the slices' output FIFOs in the strip gives
+the output buffer its valid.
+
+.. list-table:: Measured on the placed top, run r06 (estimates: placed views, no routing)
+   :header-rows: 1
+
+   * - Bus
+     - Far outer, SS, latest
+     - Near inner, FF, earliest
+   * - ``in_data``
+     - 320 ps (133 um)
+     - 40.9 ps
+   * - ``cmd_word``
+     - 299 ps (150 um)
+     - 42.3 ps
+   * - ``cmd_valid``
+     - 177 ps
+     - 43.0 ps
+   * - ``out_ready``
+     - 197 ps
+     - 62.2 ps
+   * - ``core_rst_n``
+     - 211 ps
+     - 44.5 ps
+   * - ``out_data`` (pin to strip register)
+     - 174 ps (162 um)
+     - 0.5 ps
+
+Every input arrives at least 130 ps before its 450 ps budget, and no near-row
+input arrives before 40 ps, well after the -20 ps minimum. ``make paths-gec_top``
+repeats the measurement.
 
 The numbers stand once, at the head of the budget section of the partition's
 constraints, and the sign-off configuration of the partition holds them as its
@@ -219,10 +252,10 @@ Resets
 ``core_rst_n`` and ``hresetn`` are asynchronous pins, bounded to one core
 period from the pin to the first synchronizer stage. Each domain has its own
 two-stage synchronizer, and every register behind it is reset synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The partition's
-``core_rst_n`` is the output of the top's core synchronizer, so at the
-partition it is an ordinary input with the broadcast budget. The partition
-has no reset synchronizer of its own.
+because no ASAP7 scan flop has an asynchronous reset. Each partition's
+``core_rst_n`` is a registered copy of the top's synchronized core reset, one
+cycle later, so at the partition it is an ordinary input with the broadcast
+budget. The partition has no reset synchronizer of its own.
 
 Scan
 ----
