@@ -87,15 +87,22 @@ Behaviour of each reset on its own:
   fabric side sees the core reset through a synchronizer, so an access that
   starts up to three ``hclk`` cycles after ``core_rst_n`` rises can still get
   ERROR. After that every access completes normally.
-- While ``hresetn`` is low the slave ignores the bus, holds ``ahb_hreadyout``
-  high and ``ahb_hresp`` at OKAY, and starts no access. A register access that
+- While the slave is in reset (from the third ``hclk`` edge after ``hresetn``
+  falls to the third edge after it rises) it holds ``ahb_hreadyout`` low and
+  ``ahb_hresp`` at OKAY and starts no access, so no transfer is taken. A master
+  that starts a transfer meanwhile sees its address phase extended until the
+  slave leaves reset. This departs from the AHB-Lite convention of HREADYOUT
+  high in reset on purpose. The slave's reset is synchronized, so it ends two
+  edges after the pin, and with HREADYOUT high a transfer started in those two
+  edges would complete with nothing done. A register access that
   the core had already taken when the fabric reset began is completed intact
   and its response is dropped. One that the core had not yet taken has no
   effect. The held address, data and write flag of the bridge are not cleared
   by ``hresetn`` and cannot be loaded while it is low, so the core never sees
   them change during an access. Stream traffic goes on unaffected.
-- An access in the first cycle after ``hresetn`` rises is accepted and
-  completes normally, with wait states until the bridge is idle.
+- An access started in the first cycle after ``hresetn`` rises is taken once
+  the slave leaves reset and completes normally, with wait states until the
+  bridge is idle.
 
 Shard input stream
 ------------------
@@ -381,7 +388,7 @@ states. Every register and table lives on ``core_clk``.
        and ``ahb_htrans[1]`` are high.
    * - ``ahb_hreadyout``
      - out
-     - Low during wait states and the first cycle of an ERROR response.
+     - Low during wait states, the first cycle of an ERROR response and reset.
    * - ``ahb_hresp``
      - out
      - ERROR for an unmapped or misaligned address, a size above a word, or
