@@ -39,3 +39,11 @@ equivalence = @echo 'Equivalence of $(3) in $(1)'; EQ_LIBS='$(SLOW_LIBS)' EQ_INC
 # FLOW LOG CHECK
 # $(call flow_log_check,log folder) fails on a constraint that matched nothing.
 flow_log_check = tools/flow_log_check.sh $(1)
+
+# SIMULATION
+# $(call simulate,out folder,defines,seed,plusargs) runs bench runs in the
+# four-state simulator, with the kit's models of the cells that the RTL
+# instantiates.
+SIM_CELL_MODELS = $(PLATFORM_FOLDER)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(PLATFORM_FOLDER)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+simulate = SIM_CELL_MODELS='$(SIM_CELL_MODELS)' tools/simulate.sh $(1) '$(2)' $(3) $(4)
