@@ -159,6 +159,19 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 
 -include flow/gec_top/top.mk
 
+# FOUR-STATE SIMULATION
+# Every bench run in the four-state simulator, and the same runs on a build
+# with three MAC columns, which sign-off cannot make because its bench may
+# not override the design's size.
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gec_top.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim-gec_top sim-mac3
+sim-gec_top:
+	$(call simulate,build/sim/mac4,,1,$(BENCH_RUNS))
+
+sim-mac3:
+	$(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS))
+
 # README PICTURE
 # A small copy of the placed top's picture, for the README.
 .PHONY: picture
