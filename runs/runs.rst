@@ -70,3 +70,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - \-
      - \-
      - 79,632
+   * - `r07 <r07_bench_first_pass.rst>`_
+     - both
+     - testbench on RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
