@@ -47,3 +47,8 @@ flow_log_check = tools/flow_log_check.sh $(1)
 SIM_CELL_MODELS = $(PLATFORM_FOLDER)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   $(PLATFORM_FOLDER)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 simulate = SIM_CELL_MODELS='$(SIM_CELL_MODELS)' tools/simulate.sh $(1) '$(2)' $(3) $(4)
+
+# ROUTE SUMMARY
+# $(call route_summary,grt|drt,log) prints the overflow that the last global
+# route left, or the violations that the detailed router left.
+route_summary = tools/route_summary.sh $(1) $(2)
