@@ -37,11 +37,18 @@ SLICE_SDC ?= constraints/gec_slice.sdc
 SLICE_CONFIG = flow/gec_slice/config.mk
 SLICE_RESULTS = $(SLICE)/flow/results/asap7/gec_slice/base
 SLICE_REPORTS = $(SLICE)/flow/reports/asap7/gec_slice/base
-SLICE_FLOW_FILES = $(wildcard flow/gec_slice/*) flow/common/orfs.mk flow/common/scan.tcl \
-                   flow/common/place_outputs.tcl flow/common/write_def.tcl tools/place_report.tcl tools/tools.mk
+SLICE_LOGS = $(SLICE)/flow/logs/asap7/gec_slice/base
+SLICE_CTS_FILES = $(wildcard flow/gec_slice/cts*)
+SLICE_ROUTE_FILES = $(wildcard flow/gec_slice/route.mk flow/gec_slice/grt_*)
+SLICE_ECO_FILES = flow/gec_slice/eco.tcl
+SLICE_FLOW_FILES = $(filter-out $(SLICE_CTS_FILES) $(SLICE_ROUTE_FILES) $(SLICE_ECO_FILES),$(wildcard flow/gec_slice/*)) \
+                   flow/common/orfs.mk flow/common/scan.tcl flow/common/place_outputs.tcl flow/common/write_def.tcl \
+                   tools/place_report.tcl tools/tools.mk
 
 .PHONY: synth-gec_slice place-gec_slice equivalence-gec_slice early-gec_slice check-gec_slice \
-        image-gec_slice counts-gec_slice bench-gec_slice test-gec_slice abstract-gec_slice
+        image-gec_slice counts-gec_slice bench-gec_slice test-gec_slice abstract-gec_slice \
+        cts-gec_slice grt-gec_slice route-gec_slice eco-gec_slice final-gec_slice gds-gec_slice \
+        routed-image-gec_slice
 
 # SYNTHESIS
 $(eval $(call content_stamp,$(SLICE)/stamps/synth.sha,$(SLICE_RTL) $(RTL_HEADERS) tools/synth.tcl $(SLICE_SDC),$(MAC_COLUMNS) $(DONT_USE) $(SLOW_LIBS) $(TOOL_VERSIONS)))
@@ -93,6 +100,118 @@ $(SLICE)/placed/gec_slice.def: $(SLICE)/stamps/place.sha
 
 place-gec_slice: $(SLICE)/placed/gec_slice.def
 
+# STAGE REPORTS
+# $(call stage_report,database,parasitics,folder) times a stage's database at
+# both corners, after the tree, in a session of its own.
+STAGE_SESSION = STAGE_SDC=$(SLICE_SDC) STAGE_SLOW_LIBS='$(SLOW_LIBS)' STAGE_FAST_LIBS='$(FAST_LIBS)' \
+  STAGE_RC=$(PLATFORM_FOLDER)/setRC.tcl STAGE_RULES=$(PLATFORM_FOLDER)/rcx_patterns.rules
+stage_report = $(STAGE_SESSION) STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_REPORT=$(3)/timing.txt \
+  STAGE_DETAIL=$(3)/timing.rpt $(call router_session,flow/common/stage_report.tcl) > $(3)/timing.log 2>&1 \
+  || { tail -20 $(3)/timing.log; exit 1; }
+
+# CLOCK TREE
+# The tree, the SRAM clocks and the timing repair at both corners. Every later
+# stage is stamped with the database of the stage before it.
+$(eval $(call content_stamp,$(SLICE)/stamps/cts.sha,$(SLICE)/placed/gec_slice.def $(SLICE_CTS_FILES),$(TOOL_VERSIONS)))
+$(SLICE)/stamps/cts.sha: $(SLICE)/placed/gec_slice.def
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE)/stamps/cts.sha
+	rm -rf $(SLICE)/cts
+	mkdir -p $(SLICE)/cts
+	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-4_1_cts do-4_cts) \
+	  > $(SLICE)/cts/flow.log 2>&1 || { tail -20 $(SLICE)/cts/flow.log; exit 1; }
+	$(call flow_log_check,$(SLICE)/flow/logs)
+	@$(call stage_report,$@,placement,$(SLICE)/cts)
+	cat $(SLICE)/cts/timing.txt
+
+cts-gec_slice: $(SLICE_RESULTS)/4_cts.odb
+
+# GLOBAL ROUTE
+# Routing experiments are judged here, by overflow and slack, before any
+# detailed route. The stage fails on overflow, so that the detailed router
+# only starts from a clean global route.
+$(eval $(call content_stamp,$(SLICE)/stamps/grt.sha,$(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_FILES),$(TOOL_VERSIONS)))
+$(SLICE)/stamps/grt.sha: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/grt.sha
+	rm -rf $(SLICE)/global_route
+	mkdir -p $(SLICE)/global_route
+	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-5_1_grt) \
+	  > $(SLICE)/global_route/flow.log 2>&1 || { tail -20 $(SLICE)/global_route/flow.log; exit 1; }
+	$(call flow_log_check,$(SLICE)/flow/logs)
+	$(call route_summary,grt,$(SLICE_LOGS)/5_1_grt.log) > $(SLICE)/global_route/summary.txt \
+	  || { cat $(SLICE)/global_route/summary.txt; exit 1; }
+	@$(call stage_report,$@,global_routing,$(SLICE)/global_route)
+	cat $(SLICE)/global_route/summary.txt $(SLICE)/global_route/timing.txt
+
+grt-gec_slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILLERS
+$(eval $(call content_stamp,$(SLICE)/stamps/route.sha,$(SLICE_RESULTS)/5_1_grt.odb,$(TOOL_VERSIONS)))
+$(SLICE)/stamps/route.sha: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/route.sha
+	rm -rf $(SLICE)/routed
+	mkdir -p $(SLICE)/routed
+	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) \
+	  > $(SLICE)/routed/flow.log 2>&1 || { tail -20 $(SLICE)/routed/flow.log; exit 1; }
+	$(call flow_log_check,$(SLICE)/flow/logs)
+	cp $(SLICE_REPORTS)/5_route_drc.rpt $(SLICE)/routed/
+	$(call route_summary,drt,$(SLICE_LOGS)/5_2_route.log) > $(SLICE)/routed/summary.txt
+	@$(call stage_report,$@,extraction,$(SLICE)/routed)
+	cat $(SLICE)/routed/summary.txt $(SLICE)/routed/timing.txt
+
+route-gec_slice: $(SLICE_RESULTS)/5_route.odb
+
+# ECO
+# The last repairs on the routed database, with incremental routing. With
+# nothing left to repair the database passes unchanged. It is written under
+# the name that the final step reads, in place of the metal fill, which the
+# platform does not use.
+$(eval $(call content_stamp,$(SLICE)/stamps/eco.sha,$(SLICE_RESULTS)/5_route.odb $(SLICE_ECO_FILES) flow/common/stage_load.tcl,$(DONT_USE) $(TOOL_VERSIONS)))
+$(SLICE)/stamps/eco.sha: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE)/stamps/eco.sha
+	rm -rf $(SLICE)/eco
+	mkdir -p $(SLICE)/eco
+	@$(STAGE_SESSION) STAGE_DB=$(SLICE_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(SLICE)/eco/drc.rpt \
+	  ECO_DONT_USE='$(DONT_USE)' \
+	  $(call router_session,$(SLICE_ECO_FILES)) > $(SLICE)/eco/eco.log 2>&1 || { tail -20 $(SLICE)/eco/eco.log; exit 1; }
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc
+	grep '^ECO' $(SLICE)/eco/eco.log > $(SLICE)/eco/summary.txt
+	if ! grep -q 'nothing to repair' $(SLICE)/eco/summary.txt; then \
+	  $(call route_summary,drt,$(SLICE)/eco/eco.log) >> $(SLICE)/eco/summary.txt; fi
+	@$(call stage_report,$@,extraction,$(SLICE)/eco)
+	cat $(SLICE)/eco/summary.txt $(SLICE)/eco/timing.txt
+
+eco-gec_slice: $(SLICE_RESULTS)/6_1_fill.odb
+
+# FINAL DATABASE, DEF AND NETLIST
+# The final step joins every new cell to the supplies, writes the DEF and the
+# netlist without physical cells, and extracts.
+$(eval $(call content_stamp,$(SLICE)/stamps/final.sha,$(SLICE_RESULTS)/6_1_fill.odb flow/common/orfs.mk,$(TOOL_VERSIONS)))
+$(SLICE)/stamps/final.sha: $(SLICE_RESULTS)/6_1_fill.odb
+
+$(SLICE)/6_final.def: $(SLICE)/stamps/final.sha
+	rm -rf $(SLICE)/final
+	mkdir -p $(SLICE)/final
+	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-6_final.sdc do-6_report) \
+	  > $(SLICE)/final/flow.log 2>&1 || { tail -20 $(SLICE)/final/flow.log; exit 1; }
+	$(call flow_log_check,$(SLICE)/flow/logs)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/6_final.v
+	cp $(SLICE_RESULTS)/6_final.def $@
+
+final-gec_slice: $(SLICE)/6_final.def
+
+# GDS
+# The SRAM has no layout, so its cell stays empty in the merged GDS.
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def
+	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-gds) \
+	  > $(SLICE)/final/gds.log 2>&1 || { tail -20 $(SLICE)/final/gds.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+gds-gec_slice: $(SLICE)/6_final.gds
+
 # EQUIVALENCE
 # The synthesized and the placed netlist are each proved against the RTL.
 equivalence-gec_slice: $(SLICE)/placed/gec_slice.def
@@ -120,15 +239,28 @@ bench-gec_top: $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench
 
 # ABSTRACT
-# Layout and timing views of the placed partition, for the top until the
-# routed views replace them. Each corner's timing view is written in a session
-# of its own.
+# Layout and timing views of the routed partition, for the top. Each corner's
+# timing view is written in a session of its own, because with several corners
+# loaded every view takes the slow corner's clock to output. A quick run of the
+# top may take views of the placed partition instead (SLICE_ABSTRACT_FROM =
+# placed), whose clocks are ideal.
+SLICE_ABSTRACT_FROM ?= routed
 FAST_LIBS = $(subst _SS_,_FF_,$(filter-out %$(SRAM_NAME).lib,$(SLOW_LIBS))) $(LIB_FOLDER)/$(SRAM_NAME).lib
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(filter-out %$(SRAM_NAME).lib,$(SLOW_LIBS))) $(LIB_FOLDER)/$(SRAM_NAME).lib
-ABSTRACT_SESSION = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_SDC=$(SLICE_SDC) SDC_MODE=view \
-  ABSTRACT_RC=$(PLATFORM_FOLDER)/setRC.tcl RESERVED_LAYER=M6
+ABSTRACT_SESSION = ABSTRACT_SDC=$(SLICE_SDC) SDC_MODE=view ABSTRACT_RC=$(PLATFORM_FOLDER)/setRC.tcl RESERVED_LAYER=M6
+ifeq ($(SLICE_ABSTRACT_FROM),placed)
+ABSTRACT_INPUT = $(SLICE)/placed/gec_slice.def
+ABSTRACT_SESSION += LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb
+else
+ABSTRACT_INPUT = $(SLICE)/6_final.def
+ABSTRACT_SESSION += LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb ABSTRACT_RULES=$(PLATFORM_FOLDER)/rcx_patterns.rules \
+  ABSTRACT_CLOSED_LAYERS='M1 M2 M3 M4' ABSTRACT_PIN_LAYER=M5
+endif
 
-$(SLICE)/abstract/gec_slice.lef: $(SLICE)/placed/gec_slice.def
+$(eval $(call content_stamp,$(SLICE)/stamps/abstract.sha,$(ABSTRACT_INPUT) flow/common/write_abstract.tcl $(SLICE_SDC),$(SLICE_ABSTRACT_FROM) $(TOOL_VERSIONS)))
+$(SLICE)/stamps/abstract.sha: $(ABSTRACT_INPUT)
+
+$(SLICE)/abstract/gec_slice.lef: $(SLICE)/stamps/abstract.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	@$(ABSTRACT_SESSION) ABSTRACT_LIBS='$(SLOW_LIBS)' ABSTRACT_LEF=$@ \
@@ -154,6 +286,12 @@ image-gec_slice: $(SLICE)/placed/gec_slice.def
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(SLICE)/placed/gec_slice.png \
 	  $(OPENROAD) -exit -no_init flow/common/save_image.tcl > $(SLICE)/placed/image.log 2>&1
 	@echo $(SLICE)/placed/gec_slice.png
+
+# ROUTED PICTURE
+routed-image-gec_slice: $(SLICE)/6_final.def
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(CELL_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(SLICE)/gec_slice_routed.png IMAGE_WIRES=1 \
+	  $(OPENROAD) -exit -no_init flow/common/save_image.tcl > $(SLICE)/final/image.log 2>&1
+	@echo $(SLICE)/gec_slice_routed.png
 
 test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_slice
 

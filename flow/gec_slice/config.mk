@@ -7,6 +7,13 @@ export DESIGN_NICKNAME = gec_slice
 export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/gec_slice.sdc
 
+# CORNERS
+# Every step times the slow and the fast corner. The SRAM has one view, which
+# serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # The core is 1900 sites by 322 rows (102.6 x 86.94 um), for a starting
 # utilization near 53%. The outline is 15.7 um wider than tall, so that four
@@ -35,3 +42,18 @@ export POST_PDN_TCL = $(SLICE_FLOW)/m6_reserve.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_outputs.tcl
+
+# REPAIR MARGINS
+# They hold for every repair from the floorplan on. Extraction and the top's
+# flat timing read hold a few ps worse than the estimates, and the routed
+# wires of a few nets come out longer than their global routes, which the
+# slew and load margins (in percent) allow for.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# LATER STAGES
+# Their settings stand in files of their own, so that a change there does not
+# place the block again. Nothing in them may bear on an earlier stage.
+include $(SLICE_FLOW)/cts.mk $(SLICE_FLOW)/route.mk

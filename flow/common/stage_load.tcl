@@ -1,0 +1,15 @@
+define_corners slow fast
+foreach library $::env(STAGE_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(STAGE_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(STAGE_DB)
+
+# CONSTRAINTS
+# The clock tree is built, so the port delays count from its mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(STAGE_RC)
