@@ -232,11 +232,14 @@ build/sram/$(SRAM_NAME)_no_power.lib: $(LIB_FOLDER)/$(SRAM_NAME).lib scripts/sra
 early-gec_slice: $(SLICE)/placed/gec_slice.def $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_slice.toml --early $<
 
+# The bench and its mutants, at each level, as continuous integration runs them.
+SIGNOFF_CORES ?= 8
+
 bench-gec_slice: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/gec_slice.bench
 
 bench-gec_top: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/gec_top.bench
 
 # ABSTRACT
 # Layout and timing views of the routed partition, for the top. Each corner's
@@ -326,9 +329,11 @@ cases-check:
 
 # PROJECT TEST
 # The test command of the README and of continuous integration.
-TESTS = model-test cases-check bench-gec_slice bench-gec_top place-gec_slice check-gec_slice \
-        equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
+# The top is placed there from the placed partition's views, so that the test
+# does not route the partition.
+TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 place-gec_slice \
+        check-gec_slice equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
 
 .PHONY: test
 test:
-	scripts/run_tests.sh $(TESTS)
+	SLICE_ABSTRACT_FROM=placed scripts/run_tests.sh $(TESTS)
