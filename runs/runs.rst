@@ -79,3 +79,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - `r08 <r08_slice_backend.rst>`_
+     - gec_slice
+     - sign-off
+     - +104.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,781 cells, 2,247 SRAM
