@@ -52,8 +52,9 @@ last column says so.
      - medium
      - The flow's constraints leave ``scan_en`` free with its budget. Only the
        sign-off modes hold it.
-     - ``shift`` hold at SS and FF in sign-off, and the scan shift simulation
-       on the routed netlist. Not run yet: it needs a routed netlist.
+     - ``shift`` hold at SS and FF in sign-off: the partition's routed run
+       r08 holds by 8.7 ps at FF and the top's by 10.4 ps. The scan shift
+       simulation through every chain is not written yet.
    * - R5
      - With three MAC columns, bank 3 has no multiplier in the second cycle of
        a four-parity beat, so G3 is wrong.
@@ -89,15 +90,16 @@ last column says so.
      - medium
      - Two tiers of two bank pairs, with channels of at least 20 um.
      - The first placement passes the tap rule in the early sign-off run, and
-       the floorplan check reports each channel.
+       the floorplan check reports each channel (34.6 um, 0.31 to 0.50 full).
    * - R10
      - Sign-off adds the stated 2 mW per SRAM to the view's own 1.345 pJ per
        edge, so each SRAM counts about 7.4 mW.
      - medium
      - The power run reads a build-time copy of the SRAM view without internal
        power.
-     - The partition's power report shows 2 mW for each SRAM. Not run yet: it
-       needs a routed partition.
+     - The partition's power run (r08) gives each SRAM no internal power and
+       13 uW of pin switching, and sign-off adds 2 mW to each: 16.12 mW of
+       macro power for eight.
    * - C1
      - Two shards of group 0 are lost, so both outputs use the cross-group set.
        REPAIR beats of all groups accumulated in their own group rows, and the
