@@ -1,0 +1,19 @@
+name,figure,value
+gec_slice,bench_close_beats_per_kcycle,1000
+gec_slice,bench_close_latency_cycles,6
+gec_slice,bench_cycles,6069
+gec_slice,bench_update_beats_per_kcycle,1000
+gec_slice,bench_workload_end_ns,6054
+gec_slice,bench_workload_start_ns,390
+gec_slice,cell_area_um2,2781.02
+gec_slice,core_area_um2,8920.04
+gec_slice,die_area_um2,9334.12
+gec_slice,excepted_endpoints,0
+gec_slice,exceptions,2
+gec_slice,hold_slack_ns,0.008704
+gec_slice,period_ns,1
+gec_slice,power_mw,25.2301
+gec_slice,setup_slack_ns,0.104471
+gec_slice,synth_cells,13942
+gec_slice,timed_endpoints,14776
+gec_slice,wire_length_um,136634
