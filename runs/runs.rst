@@ -88,3 +88,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - 2,781 cells, 2,247 SRAM
+   * - `r09 <r09_slice_signoff.rst>`_
+     - gec_slice
+     - SIGNOFF PASS
+     - +104.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,781 cells, 2,247 SRAM
