@@ -28,7 +28,7 @@ TOP_VIEW_SETTINGS = SLICE_LEF=$(abspath $(TOP_VIEWS))/gec_slice.lef \
 $(eval $(call content_stamp,$(TOP)/stamps/synth.sha,$(TOP_RTL) $(RTL_HEADERS) tools/synth.tcl $(TOP_SDC) $(SLICE_ABSTRACT)/gec_slice_slow.lib,$(MAC_COLUMNS) $(DONT_USE) $(SLOW_LIBS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/synth.sha: $(SLICE_ABSTRACT)/gec_slice.lef
 
-$(TOP)/synth/gec_top.v: SLOW_LIBS += $(TOP)/synth/gec_slice_slow.lib
+$(TOP)/synth/gec_top.v: private SLOW_LIBS += $(TOP)/synth/gec_slice_slow.lib
 $(TOP)/synth/gec_top.v: $(TOP)/stamps/synth.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
