@@ -97,3 +97,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - 2,781 cells, 2,247 SRAM
+   * - `r10 <r10_top_mutants.rst>`_
+     - gec_top
+     - mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
