@@ -1,8 +1,9 @@
-include = "signoff/gec_top.limits.toml"
+include = ["signoff/gec_top.limits.toml", "signoff/gec_top.bumps.toml"]
 design = "designs/gec_top.json"
 
 [vars]
 sram_power_view = "build/sram/fakeregfile_128x64_no_power.lib"
+slice_views = "build/gec_top/views/routed"
 
 [files]
 synth = "build/gec_top/1_synth.v"
@@ -21,11 +22,14 @@ sdc = ["constraints/gec_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # MACROS
+# The partition's views are the copies that the top's back end was built
+# with. The early run takes those of the placed partition (slice_views).
 [[macro]]
 name = "gec_slice"
-lef = "build/gec_slice/abstract/gec_slice.lef"
-gds = "build/gec_slice/6_final.gds"
-lib = { slow = "build/gec_slice/abstract/gec_slice_slow.lib", typical = "build/gec_slice/abstract/gec_slice_typical.lib", fast = "build/gec_slice/abstract/gec_slice_fast.lib" }
+lef = "$slice_views/gec_slice.lef"
+gds = "$slice_views/gec_slice.gds"
+lib = { slow = "$slice_views/gec_slice_slow.lib", typical = "$slice_views/gec_slice_typical.lib", fast = "$slice_views/gec_slice_fast.lib" }
+report = "build/gec_slice/signoff_full/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -33,6 +37,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$sram_power_view", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
 # POWER
+# Each rail is fed at its bumps, listed in the included file.
 [power]
 workload = "test=workload"
 
@@ -62,6 +67,15 @@ scheme = "qualified"
 from = ["u_reg_core.bridge_rdata"]
 reason = "held read data, loaded with the acknowledge and taken by the AHB side only once the synchronized acknowledge is seen"
 
+# In func mode scan_en is held at 0, so the scan inputs are cut by a false
+# path and count as asynchronous. They reach the partitions' chains only.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs change only in shift mode; in func mode scan_en at 0 deselects every scan input of the partitions' flops"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -74,3 +88,13 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite burst and protection signals carry nothing the slave needs, since a burst is taken as single accesses"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ start an access alike, so only bit 1 of HTRANS is read"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[13]", "m_axis_tuser[14]", "m_axis_tuser[15]", "m_axis_tuser[16]", "m_axis_tuser[17]", "m_axis_tuser[18]", "m_axis_tuser[19]", "m_axis_tuser[20]", "m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[24]", "m_axis_tuser[25]", "m_axis_tuser[26]", "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
+reason = "output beats carry op CLOSE (2) or REPAIR (3), so op bit 1 is always 1 and bit 2 always 0, and the reserved bits are zero"

@@ -14,21 +14,23 @@ foreach net {VDD VSS} {
 # top's own current.
 set pitch $::env(BUMP_PITCH)
 set points [open $::env(REPORTS_DIR)/bumps.tsv w]
-puts $points "net\tlayer\tx_um\ty_um"
+puts $points "net\tlayer\tx_um\ty_um\tstrap_bottom_um\tstrap_top_um"
 foreach net {VDD VSS} first_row [list $::env(BUMP_ROW) [expr {$::env(BUMP_ROW) + $pitch / 2.0}]] {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        dict set straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
   set count 0
-  foreach x [lsort -real -unique $straps] {
+  foreach x [lsort -real [dict keys $straps]] {
+    lassign [dict get $straps $x] bottom top
     if {$count % 2 == 0} {
       for {set y $first_row} {$y < $die_top} {set y [expr {$y + $pitch}]} {
-        puts $points [format "%s\tM9\t%.3f\t%.3f" $net $x $y]
+        puts $points [format "%s\tM9\t%.3f\t%.3f\t%.3f\t%.3f" $net $x $y $bottom $top]
       }
     }
     incr count

@@ -7,19 +7,25 @@ export DESIGN_NICKNAME = gec_top
 export FLOW_COMMON     = $(PROJECT_DIR)/flow/common
 
 # INPUTS
-# The synthesized netlist, the constraints and the partition abstract are
-# passed in by top.mk; they are only defaulted here.
+# The synthesized netlist, the constraints and the partition's views are
+# passed in by top.mk; they are only defaulted here, to the routed partition.
 export SDC_FILE    ?= $(PROJECT_DIR)/constraints/gec_top.sdc
-SLICE_LEF          ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice.lef
-SLICE_SLOW_LIB     ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice_slow.lib
-SLICE_FAST_LIB     ?= $(PROJECT_DIR)/build/gec_slice/abstract/gec_slice_fast.lib
+SLICE_VIEWS        ?= $(PROJECT_DIR)/build/gec_top/views/routed
+SLICE_LEF          ?= $(SLICE_VIEWS)/gec_slice.lef
+SLICE_SLOW_LIB     ?= $(SLICE_VIEWS)/gec_slice_slow.lib
+SLICE_FAST_LIB     ?= $(SLICE_VIEWS)/gec_slice_fast.lib
+SLICE_GDS          ?= $(SLICE_VIEWS)/gec_slice.gds
 
 # CORNERS
-export CORNERS         = slow fast
+# The SRAM view stands beside the partition's at both corners, as in the
+# partition's own flow.
+SRAM_LIB                = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS          = slow fast
 export ADDITIONAL_LEFS += $(SLICE_LEF)
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(SRAM_LIB)
 export ADDITIONAL_LIBS += $(SLICE_SLOW_LIB)
+export ADDITIONAL_GDS  += $(SLICE_GDS)
 
 # FLOORPLAN
 # Four columns of two partitions over a strip for the top's own logic. With
@@ -58,4 +64,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/place_outputs.tcl
 export TOP_BROADCAST_BAND            = 4.32
-export PLACE_DENSITY                 = 0.45
+
+# The strip is spread thinner than its third in use would need, because in its
+# middle the front end's wires to the broadcast bands cross the via stacks of
+# the M5 supply straps, and at 0.45 global routing left edges there over their
+# capacity.
+export PLACE_DENSITY                 = 0.40
+
+# LATER STAGES
+# Their settings stand in files of their own, so that a change there does not
+# place the top again. Nothing in them may bear on placement.
+include $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/final.mk

@@ -14,10 +14,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
+# M8 and M9 carry most of the drop from the bumps to the partitions, so their
+# straps take the kit's greatest width.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.0 -offset 2.5
 # The M9 straps of each rail repeat at half the bump pitch, so that every bump
 # lands on a strap of its own rail.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch [expr {$::env(BUMP_PITCH) / 2.0}] -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

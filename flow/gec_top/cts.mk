@@ -1,0 +1,21 @@
+# CLOCK TREE
+# The stock repair after the tree is skipped. The port budgets count from the
+# tree's mean arrival at the strip's registers, so the hook after the tree
+# reads the constraints again and repairs only then. The flow forgets
+# SDC_FILE by that step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SDC_FILE := $(SDC_FILE)
+
+# The skew bound keeps the strip's registers at the ports within sign-off's
+# 30 ps of their mean arrival. The partitions' clock pins are sinks that carry
+# the insertion delay of their views, which the tree builder takes at their
+# latest register. The ECO evens out the rest against their mean.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+
+# REPAIR MARGINS
+# They hold for every repair from here on. Extraction and flat timing read
+# hold at the partition pins a few ps worse than the estimates.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10

@@ -1,0 +1,31 @@
+# CONSTRAINTS AFTER THE TREE
+# The port delays now count from the mean arrival at the strip's registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION BALANCE
+# Arrival at each partition's clock pin against the strip's mean, at both
+# corners, before repair.
+foreach scene [sta::scenes] {
+  set corner [$scene name]
+  set strip [mean_clock_arrival core_clk $corner]
+  set line [format "Clock balance at %s: strip registers %.1f ps, partition pins" $corner $strip]
+  for {set slice 0} {$slice < 8} {incr slice} {
+    with_output_to_variable text {report_arrival -scene $corner [get_pins u_slice$slice/core_clk]}
+    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+      error "No clock arrival at u_slice$slice/core_clk."
+    }
+    append line [format " %.1f" $arrival]
+  }
+  puts $line
+}
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
