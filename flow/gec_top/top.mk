@@ -297,7 +297,7 @@ bumps-gec_top: $(BACKEND)/placed/gec_top.def
 
 # EARLY SIGN-OFF
 # The placed partition's views stand in for the routed ones.
-early-gec_top: $(TOP)/placed/gec_top.def
+early-gec_top: $(TOP)/placed/gec_top.def $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_top.toml --early $< -D slice_views=$(PLACED_VIEWS)
 
 # PARTITION PORT PATHS
