@@ -106,3 +106,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - `r11 <r11_top_backend.rst>`_
+     - gec_top
+     - whole sign-off, FAIL
+     - +62.6
+     - 0
+     - +10.4
+     - 0
+     - \-
+     - 39,115 cells of its own
