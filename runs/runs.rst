@@ -112,6 +112,6 @@ until the clock tree is built. A dash means the stage was not reached.
      - +62.6
      - 0
      - +10.4
-     - 0
+     - \-
      - \-
      - 39,115 cells of its own
