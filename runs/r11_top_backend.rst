@@ -46,3 +46,21 @@ parasitics at SS and FF in both modes and lists every partition port of all
 eight sites against its budget. It reports ports of ``u_slice0`` whose hold
 margin in shift at SS falls short of the budget by up to 10.9 ps. This is
 open, and is listed in ``signoff/pending`` with the other open items.
+
+Later reruns on the final layout
+--------------------------------
+
+After the ECO added one 33 ps buffer at each early partition's clock pin
+(partition means within -11.8 to +9.7 ps of the strip) and removed 140 delay
+buffers that pushed ``u_slice3``'s inputs over budget, and after the M8 and M9
+straps were widened to 2.0 um with each bump feeding its strap over a 16 um pad
+(an assumption, since the specification gives only feed points), ``--only``
+reruns pass ir (VDD 1.86%, VSS 1.71%), levels, mutants, drc, routing, lvs,
+grid, slack (setup +88.8 ps, hold +3.6 ps), clocks, electrical, placement,
+macros, power, structure and crossings. Still open: gatesim, which fails from
+seed 2 on the output FIFO's assertion in ``u_slice3``'s RTL from the random
+start state, and record. The flat timing meets every func budget in all eight
+sites (worst margin 21.9 ps) and misses the partition's shift-mode minimum
+output delay on ``out_data`` by up to 28.1 ps; the partition's shift minimum
+budgets should stay at their func values, since hold does not depend on the
+shift period.
