@@ -48,10 +48,11 @@ set output_min -50
 set scan_max 500
 set scan_min 0
 if {$mode eq "shift"} {
+    # The 10 ns shift clock widens the maxima only. Hold is a matter of the
+    # same clock edge in both modes, so the minima stay those of func, which
+    # the top's side of each path is built to.
     set input_max 5000
-    set input_min 0
     set output_max 5000
-    set output_min 0
 }
 if {$mode ne "func"} {
     set scan_max 5000

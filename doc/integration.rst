@@ -109,9 +109,15 @@ measures them.
      - The top's budget for its own ports
      - 0 to 500 ps
    * - every port
-     - Input and output delay in ``shift``
+     - Input and output delay, max, in ``shift``
      - The specification's shift budget
-     - 0 to 5 ns
+     - 5 ns
+   * - every port but the scan ports
+     - Input and output delay, min, in ``shift``
+     - The same clock edge as in ``func``, so the same hold budget; a minimum
+       of 0 ps let the partition's outputs change 50 ps sooner than the top's
+       side of the path is built for (flat timing, run r11)
+     - -20 ps in, -50 ps out
 
 The partition therefore has 520 ps from an input pin to its register's setup,
 and 550 ps from its register's clock to an output pin, after the 30 ps setup

@@ -53,10 +53,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In shift only the maxima widen: the minima stay those of func.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.02, 5.0]
+output_ns = [-0.05, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
