@@ -232,14 +232,15 @@ build/sram/$(SRAM_NAME)_no_power.lib: $(LIB_FOLDER)/$(SRAM_NAME).lib scripts/sra
 early-gec_slice: $(SLICE)/placed/gec_slice.def $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_slice.toml --early $<
 
-# The bench and its mutants, at each level, as continuous integration runs them.
+# The bench, its coverage and its mutants, at each level, as continuous
+# integration runs them.
 SIGNOFF_CORES ?= 8
 
 bench-gec_slice: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/gec_slice.bench
+	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_slice.bench
 
 bench-gec_top: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/gec_top.bench
+	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_top.bench
 
 # ABSTRACT
 # Layout and timing views of the routed partition, for the top. Each corner's
@@ -326,6 +327,43 @@ model-test:
 
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+
+# OWN NETLIST CHECKS
+-include $(wildcard flow/checks/*.mk)
+
+# SIGN-OFF
+# The command runs on each level in turn, the partition first because the top
+# reads its report. Only SIGNOFF PASS passes here. SIGNOFF_RECORD = --record
+# adds the figures of a passing run to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SLICE_COPIES = 8
+signoff_verdict = grep -qx 'SIGNOFF PASS' <(tail -1 $(1)) || { tail -30 $(1); exit 1; }
+
+.PHONY: signoff signoff-gec_slice signoff-gec_top power-sum-gec_top
+signoff-gec_slice: $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/gec_slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_slice.log 2>&1 || true
+	@$(call signoff_verdict,build/signoff/gec_slice.log)
+
+signoff-gec_top: $(TOP)/6_final.gds $(SIGNOFF_VIEWS)
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/gec_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_top.log 2>&1 || true
+	@$(call signoff_verdict,build/signoff/gec_top.log)
+
+# The top counts each partition with its own run's power, which must not fall
+# below the partition's sign-off figure.
+power-sum-gec_top:
+	$(PYTHON) scripts/power_sum.py --top build/signoff/gec_top/report.json \
+	  --partition build/signoff/gec_slice/report.json --copies $(SLICE_COPIES)
+
+# Every level from a clean checkout to GDS, then sign-off and the project's own
+# checks of the routed design, one line each.
+SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top power-sum-gec_top \
+  check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
+  xcheck-gec_slice xcheck-gec_top
+
+signoff:
+	scripts/run_tests.sh $(SIGNOFF_TARGETS)
 
 # PROJECT TEST
 # The test command of the README and of continuous integration.
