@@ -242,6 +242,49 @@ The top is a 2:1 rectangle with its long edge south.
   on M7 and jog on the free M6 bands. M8 and M9 carry the top's power mesh,
   and M7 straps land on the partitions' M6 straps.
 
+Die outline
+~~~~~~~~~~~
+
+The die outline follows from the 53% starting utilization of the partition
+and from the top's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Partition area to place
+     - 4,388 um2 of cells and SRAMs at the first synthesis, plus taps
+     - 4,716 um2
+   * - Partition core at 53%
+     - 4,716 / 0.53 = 8,898 um2, taken as 1,900 sites by 322 rows
+     - 102.6 x 86.94 um (8,920 um2, 52.9%)
+   * - Partition outline
+     - core plus 1.08 um on every side
+     - 104.76 x 89.1 um
+   * - Die width
+     - 4 x 104.76 + 3 x 10.15 (channels) + 2 x 4.75 (west and east edges)
+     - 459.0 um
+   * - Die height
+     - 459.0 / 2, for the 2:1 outline
+     - 229.5 um
+   * - Strip
+     - the top's own logic and pins under the near row
+     - 35.1 um
+   * - Rows
+     - 35.1 + 2 x 89.1 + 10.26 (channel between the rows) = 223.56, leaving
+       5.94 um at the north edge
+     - 223.56 um
+
+The placed partition confirms the figure it was sized by. After placement
+and repair it holds 4,855 um2 (54% of the core), and after the clock tree,
+hold repair and routing 2,781 um2 of cells and 2,247 um2 of SRAMs, for which
+sign-off reports 56.9% (run r09). The top's own logic, 5,943 um2 in 39,115 cells (run r11),
+takes 37% of the strip's 16,111 um2, so the outline is set by the partitions
+and the 2:1 shape, not by the top's logic. The die is 459 x 229.5 um
+(105,340 um2).
+
 Budgets
 -------
 
