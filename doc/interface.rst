@@ -104,6 +104,14 @@ Behaviour of each reset on its own:
   the slave leaves reset and completes normally, with wait states until the
   bridge is idle.
 
+At power-up both resets must be applied, and ``hresetn`` must be low before
+``core_rst_n`` rises. Until the fabric reset has acted once, the slave's state
+and the bus inputs are undefined, and a request that the bridge raises from
+them could reach the tables once the core has left reset. The four-state
+netlist check found this order (``hresetn`` applied 14 ns or more after
+``core_rst_n`` rises leaves ``CONFIG`` unknown) and runs the two orders that
+this rule allows.
+
 Shard input stream
 ------------------
 
