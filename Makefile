@@ -192,12 +192,16 @@ eco-gec_slice: $(SLICE_RESULTS)/6_1_fill.odb
 $(eval $(call content_stamp,$(SLICE)/stamps/final.sha,$(SLICE_RESULTS)/6_1_fill.odb flow/common/orfs.mk,$(TOOL_VERSIONS)))
 $(SLICE)/stamps/final.sha: $(SLICE_RESULTS)/6_1_fill.odb
 
-$(SLICE)/6_final.def: $(SLICE)/stamps/final.sha
+# The final database is the target, so that a new placement, which empties
+# the flow's folder, redoes this step even where its input came out the same.
+$(SLICE_RESULTS)/6_final.odb: $(SLICE)/stamps/final.sha
 	rm -rf $(SLICE)/final
 	mkdir -p $(SLICE)/final
 	$(call layout_flow,$(SLICE_CONFIG),$(SLICE)/flow,$(SLICE_SDC),do-6_final.sdc do-6_report) \
 	  > $(SLICE)/final/flow.log 2>&1 || { tail -20 $(SLICE)/final/flow.log; exit 1; }
 	$(call flow_log_check,$(SLICE)/flow/logs)
+
+$(SLICE)/6_final.def: $(SLICE_RESULTS)/6_final.odb
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/6_final.v
 	cp $(SLICE_RESULTS)/6_final.def $@
 

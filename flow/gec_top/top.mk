@@ -240,12 +240,18 @@ eco-gec_top: $(BACKEND_RESULTS)/6_1_fill.odb
 $(eval $(call content_stamp,$(TOP)/stamps/final.sha,$(BACKEND_RESULTS)/6_1_fill.odb $(TOP_FINAL_FILES) flow/common/orfs.mk,$(TOOL_VERSIONS)))
 $(TOP)/stamps/final.sha: $(BACKEND_RESULTS)/6_1_fill.odb
 
-$(TOP)/6_final.def: $(TOP)/stamps/final.sha
-	rm -rf $(BACKEND)/final $(TOP)/spef
-	mkdir -p $(BACKEND)/final $(TOP)/spef
+# The final database is the target, so that a new placement, which empties
+# the flow's folder, redoes this step even where its input came out the same.
+$(BACKEND_RESULTS)/6_final.odb: $(TOP)/stamps/final.sha
+	rm -rf $(BACKEND)/final
+	mkdir -p $(BACKEND)/final
 	$(call layout_flow,$(TOP_CONFIG),$(BACKEND)/flow,$(TOP_SDC),$(ROUTED_SETTINGS) do-6_final.sdc do-6_report) \
 	  > $(BACKEND)/final/flow.log 2>&1 || { tail -20 $(BACKEND)/final/flow.log; exit 1; }
 	$(call flow_log_check,$(BACKEND)/flow/logs)
+
+$(TOP)/6_final.def: $(BACKEND_RESULTS)/6_final.odb
+	rm -rf $(TOP)/spef
+	mkdir -p $(TOP)/spef
 	cp $(BACKEND_RESULTS)/6_final.v $(TOP)/6_final.v
 	cp $(BACKEND_RESULTS)/6_final.spef $(TOP)/spef/gec_top_slow.spef
 	cp $(BACKEND_RESULTS)/6_final.spef $(TOP)/spef/gec_top_fast.spef
