@@ -318,11 +318,13 @@ sim-gec_top:
 sim-mac3:
 	$(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS))
 
-# README PICTURE
-# A small copy of the placed top's picture, for the README.
+# LAYOUT PICTURES
+# Small copies of the routed partition's and the routed top's pictures, for
+# the README and the specification.
 .PHONY: picture
-picture: image-gec_top
-	convert $(TOP)/placed/gec_top.png -resize 900x -colors 32 doc/images/gec_top_placed.png
+picture: routed-image-gec_slice picture-gec_top
+	convert $(SLICE)/gec_slice_routed.png -resize 600x -colors 64 doc/images/gec_slice_routed.png
+	convert $(TOP)/gec_top_routed.png -resize 1000x -colors 64 doc/images/gec_top_routed.png
 
 # REFERENCE MODEL
 .PHONY: model-test cases-check
