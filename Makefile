@@ -346,12 +346,12 @@ SLICE_COPIES = 8
 signoff_verdict = grep -qx 'SIGNOFF PASS' <(tail -1 $(1)) || { tail -30 $(1); exit 1; }
 
 .PHONY: signoff signoff-gec_slice signoff-gec_top power-sum-gec_top
-signoff-gec_slice: $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
+signoff-gec_slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/gec_slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_slice.log 2>&1 || true
 	@$(call signoff_verdict,build/signoff/gec_slice.log)
 
-signoff-gec_top: $(TOP)/6_final.gds $(SIGNOFF_VIEWS)
+signoff-gec_top: $(TOP)/synth/gec_top.v $(TOP)/6_final.gds $(SIGNOFF_VIEWS)
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/gec_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_top.log 2>&1 || true
 	@$(call signoff_verdict,build/signoff/gec_top.log)
