@@ -343,7 +343,7 @@ cases-check:
 # adds the figures of a passing run to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SLICE_COPIES = 8
-signoff_verdict = grep -qx 'SIGNOFF PASS' <(tail -1 $(1)) || { tail -30 $(1); exit 1; }
+signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS ' || { tail -30 $(1); exit 1; }
 
 .PHONY: signoff signoff-gec_slice signoff-gec_top power-sum-gec_top
 signoff-gec_slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)

@@ -44,7 +44,9 @@ last column says so.
      - -max from the far row's outer columns at SS, -min from the near row's
        inner columns at FF with min RC, less a skew margin.
      - Flat timing at SS and FF listing every partition port against its
-       budget in all eight sites. Not run yet: it needs both routed levels.
+       budget in all eight sites (``make flat-gec_top``). Run r12 meets every
+       budget in both modes, with flat hold +8.1 ps at FF and setup +71.4 ps
+       at SS.
    * - R4
      - With ``scan_en`` held at 1, the timer passes no edge through a clock
        gate, and held at 0 the scan path is off, so no shift hop of a gated
@@ -52,9 +54,10 @@ last column says so.
      - medium
      - The flow's constraints leave ``scan_en`` free with its budget. Only the
        sign-off modes hold it.
-     - ``shift`` hold at SS and FF in sign-off: the partition's routed run
-       r08 holds by 8.7 ps at FF and the top's by 10.4 ps. The scan shift
-       simulation through every chain is not written yet.
+     - ``shift`` hold at SS and FF in sign-off, and the scan shift
+       simulation through every chain of both routed netlists
+       (``make scan-gec_slice``, ``scan-gec_top``), which passes on all 4
+       partition chains and all 40 top chains (run r12).
    * - R5
      - With three MAC columns, bank 3 has no multiplier in the second cycle of
        a four-parity beat, so G3 is wrong.
@@ -142,4 +145,5 @@ last column says so.
      - Sign-off counts each hardened partition with its own run's power at the
        top. Our own check fails the top's run if its total power is below the
        sum of the levels.
-     - Not run yet: it needs the routed top and partition.
+     - ``make power-sum-gec_top`` on the sign-off reports of both levels
+       (run r12).
