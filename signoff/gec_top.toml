@@ -29,7 +29,7 @@ name = "gec_slice"
 lef = "$slice_views/gec_slice.lef"
 gds = "$slice_views/gec_slice.gds"
 lib = { slow = "$slice_views/gec_slice_slow.lib", typical = "$slice_views/gec_slice_typical.lib", fast = "$slice_views/gec_slice_fast.lib" }
-report = "build/gec_slice/signoff_full/report.json"
+report = "build/signoff/gec_slice/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
