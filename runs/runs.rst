@@ -115,3 +115,12 @@ until the clock tree is built. A dash means the stage was not reached.
      - \-
      - \-
      - 39,115 cells of its own
+   * - `r12 <r12_signoff_both_levels.rst>`_
+     - both
+     - make signoff, SIGNOFF PASS at both levels
+     - +104.5 and +88.8
+     - 0
+     - +8.7 and +3.6
+     - 0
+     - 0
+     - partition 2,781 cells, 2,247 SRAM; top 5,782 of its own
