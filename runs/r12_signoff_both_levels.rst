@@ -132,6 +132,35 @@ port budget in all eight sites in both modes:
    shift_fast        839.9        8.1            0
    PASS  every partition port meets its budget and has flat slack in all eight sites
 
+.. list-table:: Worst margins of the 2,456 timed partition port paths in each run
+   :header-rows: 1
+
+   * - Run
+     - Budget max margin
+     - Budget min margin
+     - Worst port path hold
+   * - func, SS
+     - 44.0 ps (``u_slice3`` ``cmd_word[1]``)
+     - 21.9 ps (``u_slice6`` ``out_data[1]``)
+     - 156.3 ps
+   * - func, FF
+     - 232.4 ps (``u_slice3`` ``out_data[10]``)
+     - 35.9 ps (``u_slice2`` ``core_rst_n``)
+     - 66.8 ps (``u_slice6`` ``out_data[0]``)
+   * - shift, SS
+     - 4,594.0 ps
+     - 21.9 ps (``u_slice6`` ``out_data[1]``)
+     - 156.3 ps
+   * - shift, FF
+     - 4,782.4 ps
+     - 35.9 ps (``u_slice2`` ``core_rst_n``)
+     - 66.8 ps
+
+With the shift minima at their func values, the shift runs' minimum margins
+equal the func ones, where r11 had missed by 28.1 ps. The scan ports and
+``out_valid`` have no register of the top at their far end in func, and are
+left out as the constraints intend.
+
 Own checks seen to fail
 -----------------------
 
