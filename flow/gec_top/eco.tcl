@@ -3,10 +3,13 @@ set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 
 # REPAIR MARGINS
-# Setup aims past zero only by what extraction and sign-off may differ. Hold
-# keeps the few ps by which flat timing reads the partition pins worse.
+# Setup aims past zero only by what extraction and sign-off may differ. This
+# is the last repair, so hold is brought up to the flow's 10 ps margin on the
+# routed layout, whatever the earlier stages left, and 2 ps more for the gap by
+# which sign-off, one corner a session, read the routed top below this stage's
+# view in run r12 (3.6 against 5.4 ps).
 set setup_margin 5
-set hold_margin 5
+set hold_margin 12
 
 # PARTITION CLOCK BALANCE
 # The tree builder balances each partition's clock pin against the latest
@@ -216,7 +219,7 @@ foreach corner {slow fast} {
 }
 
 set early [dict filter $offsets script {inst offset} {expr {$offset < -$balance_step / 2.0}}]
-if {[dict size $early] == 0 && [dict get $before max] >= 0 && [dict get $before min] >= 0
+if {[dict size $early] == 0 && [dict get $before max] >= 0 && [dict get $before min] >= $hold_margin
     && [dict get $before limits] == 0 && [llength [partition_input_trim $trim_hold_slack $trim_wire]] == 0} {
   puts "ECO: nothing to repair, the routed database passes unchanged."
   write_db $::env(ECO_DB)
@@ -270,7 +273,7 @@ set trim [partition_input_trim $trim_hold_slack $trim_wire]
 puts "ECO trim: [llength $trim] delay buffers out of the wires into partition inputs"
 set state [eco_state]
 set round 0
-while {$round < 2 && ([llength $trim] > 0 || [dict get $state max] < 0 || [dict get $state min] < 0
+while {$round < 2 && ([llength $trim] > 0 || [dict get $state max] < 0 || [dict get $state min] < $hold_margin
     || [dict get $state limits] > 0)} {
   incr round
   set snapshot [layout_snapshot]
@@ -285,7 +288,7 @@ while {$round < 2 && ([llength $trim] > 0 || [dict get $state max] < 0 || [dict 
   if {[dict get $state max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  if {[dict get $state min] < 0} {
+  if {[dict get $state min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
   route_changes $snapshot $::env(ECO_DRC)
