@@ -76,6 +76,16 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan inputs change only in shift mode; in func mode scan_en at 0 deselects every scan input of the partitions' flops"
 
+# REBUILT FILES
+# Generated files that are committed, written anew by make signoff
+[[rebuilt]]
+committed = "signoff/gec_top.bumps.toml"
+built = "build/gec_top/bumps/gec_top.bumps.toml"
+
+[[rebuilt]]
+committed = "tests/cases/*.hex"
+built = "build/cases/*.hex"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
