@@ -87,3 +87,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# FAULTS
+# The partition's bench runs through the top's testbench, in every copy.
+# Same-row forwarding ignores the stage 3 hit in the SRAM select
+[[fault]]
+patch = "tests/faults/forward_stage3_hit.patch"
+fails = "bench"

@@ -108,3 +108,26 @@ reason = "SEQ and NONSEQ start an access alike, so only bit 1 of HTRANS is read"
 what = "constant_output"
 names = ["m_axis_tuser[13]", "m_axis_tuser[14]", "m_axis_tuser[15]", "m_axis_tuser[16]", "m_axis_tuser[17]", "m_axis_tuser[18]", "m_axis_tuser[19]", "m_axis_tuser[20]", "m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[24]", "m_axis_tuser[25]", "m_axis_tuser[26]", "m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
 reason = "output beats carry op CLOSE (2) or REPAIR (3), so op bit 1 is always 1 and bit 2 always 0, and the reserved bits are zero"
+
+# FAULTS
+# Each patch puts back a fault that the design review found, and the bench
+# must catch it.
+# R1: ready stays high on the edge that accepts a CLOSE
+[[fault]]
+patch = "tests/faults/close_ready_late.patch"
+fails = "bench:run/test=close_pair"
+
+# R2: a transfer lost in a core reset is answered OKAY
+[[fault]]
+patch = "tests/faults/bridge_reset_no_error.patch"
+fails = "bench:run/test=reset_core"
+
+# R7: tag FIFO popped at the port, out of step with the output buffer
+[[fault]]
+patch = "tests/faults/tag_pop_on_output.patch"
+fails = "bench"
+
+# R8: a REPAIR beat for a second slot opens a repair
+[[fault]]
+patch = "tests/faults/repair_second_slot.patch"
+fails = "bench:run/test=conflict"
