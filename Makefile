@@ -337,6 +337,9 @@ cases-check:
 # OWN NETLIST CHECKS
 -include $(wildcard flow/checks/*.mk)
 
+# HAND-OFF VIEWS
+-include $(wildcard flow/handoff/*.mk)
+
 # SIGN-OFF
 # The command runs on each level in turn, the partition first because the top
 # reads its report. Only SIGNOFF PASS passes here. SIGNOFF_RECORD = --record
