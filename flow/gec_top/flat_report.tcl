@@ -35,6 +35,10 @@ foreach run $runs {
   }
   set design($run) [list $setup $hold $unannotated]
   foreach line [lrange $lines 1 end] {
+    if {[regexp {^pin (\S+) (\S+)$} $line -> site value]} {
+      set clock_pin($run,$site) $value
+      continue
+    }
     if {![regexp {^mean (\S+) (\S+)$} $line -> site value]} {
       lappend failures "$run: unread summary line '$line'"
       continue
@@ -106,6 +110,23 @@ foreach run $runs {
   if {[info exists design($run)]} {
     puts $out [format "%-12s %9.1f %s" $run $mean($run,strip) [join [lmap site $sites {format %9.1f $mean($run,$site)}] ""]]
     puts $out [format "%-12s %9s %s" "" "" [join [lmap site $sites {format %+9.1f [expr {$mean($run,$site) - $mean($run,strip)}]}] ""]]
+  }
+}
+
+puts $out "\nClock arrival at each partition's clock pin, at the root buffer behind it (ps)"
+puts $out [format "%-12s %9s %s" run "" [join [lmap site $sites {format %9s $site}] ""]]
+foreach run $runs {
+  if {[info exists design($run)]} {
+    set values {}
+    foreach site $sites {
+      if {![info exists clock_pin($run,$site)]} {
+        lappend failures "$run: no clock pin arrival of $site"
+        lappend values [format %9s -]
+      } else {
+        lappend values [format %9.1f $clock_pin($run,$site)]
+      }
+    }
+    puts $out [format "%-12s %9s %s" $run "" [join $values ""]]
   }
 }
 

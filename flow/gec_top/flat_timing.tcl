@@ -185,6 +185,17 @@ foreach level [concat strip $slices] {
   set mean($level) [expr {$sum($level) / $count($level)}]
 }
 
+# CLOCK PINS
+# Each partition's clock arrives at its root buffer, the one cell behind the
+# pin, midway between early and late as for the registers.
+foreach slice $slices {
+  set leaves [get_pins -of_objects [get_nets $slice/core_clk] -filter "direction == input"]
+  if {[llength $leaves] != 1} {
+    error "The clock pin of $slice drives [llength $leaves] cells, not one."
+  }
+  set pin_arrival($slice) [expr {([get_property $leaves arrival_max_rise] + [get_property $leaves arrival_min_rise]) / 2.0}]
+}
+
 # PORTS OF EVERY SITE
 # Inputs are measured by their arrival at the partition's first cells behind
 # the pin, outputs by the time that the top needs from the partition's last
@@ -262,5 +273,8 @@ set summary [open $::env(FLAT_OUT).txt w]
 puts $summary [format "mode %s corner %s setup %.1f hold %.1f unannotated %d" $mode $corner $worst_setup $worst_hold $unannotated]
 foreach level [concat strip $slices] {
   puts $summary [format "mean %s %.1f" $level $mean($level)]
+}
+foreach slice $slices {
+  puts $summary [format "pin %s %.1f" $slice $pin_arrival($slice)]
 }
 close $summary
