@@ -199,6 +199,196 @@ The sign-off mode ``shift`` holds ``scan_en`` at 1 by case analysis, and
 its 5 ns budget, so that hold repair sees the shift paths, including those of
 gated registers.
 
+Planned size
+------------
+
+We count standard cells at synthesis and as placed. SRAMs and partitions are
+macros and are counted apart. The synthesized netlists hold 13,942 cells in
+the partition and 23,124 in the top's own logic, with ``MAC_COLUMNS`` at its
+maximum of 4. The flat netlist names only its registers after the RTL, so
+the split by unit comes from a second synthesis run with the same settings
+that keeps every module's border (``make size-gec_slice``,
+``make size-gec_top``). Logic is then not shared or inverted across a border,
+so that run comes out 8.5% larger for the partition and 10.1% larger for the
+top, most of it in inverters.
+
+The scan flops have only an inverted output and registers keep their
+polarity, so synthesis adds an inverter wherever a register's true value is
+read. These inverters are counted as a unit of their own, and so are the
+clock gates and synchronizers.
+
+.. list-table:: Partition ``gec_slice`` at synthesis, by unit (``make size-gec_slice``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - MAC array
+     - 7,013
+     - 46.3%
+   * - Accumulator banks
+     - 2,048
+     - 13.5%
+   * - Output FIFO
+     - 1,846
+     - 12.2%
+   * - Fold
+     - 1,544
+     - 10.2%
+   * - Inverters behind QN-only flops
+     - 1,359
+     - 9.0%
+   * - Forwarding
+     - 1,069
+     - 7.1%
+   * - Input registers and control
+     - 225
+     - 1.5%
+   * - Clock gates
+     - 23
+     - 0.2%
+   * - Scan
+     - 4
+     - 0.0%
+   * - Tie cell
+     - 1
+     - 0.0%
+   * - Total, hierarchy kept
+     - 15,132
+     - 100%
+
+Forwarding is the take flags and stage 4 copies of every bank, the row
+compare and the base select. The accumulator banks hold the stage 3 words,
+their XOR with the product and the inverters on the SRAM read data. Scan at
+synthesis is only the four ties on ``scan_out``, because the scan flops and
+chains are put in during layout.
+
+.. list-table:: Top ``gec_top`` at synthesis, by unit, partitions aside (``make size-gec_top``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - Inverters behind QN-only flops
+     - 8,293
+     - 32.6%
+   * - Input skid
+     - 5,421
+     - 21.3%
+   * - Tables (coefficient registers)
+     - 3,572
+     - 14.0%
+   * - Output skid
+     - 3,134
+     - 12.3%
+   * - Front end, with the repair plan
+     - 2,454
+     - 9.6%
+   * - Broadcast copies (eight)
+     - 1,448
+     - 5.7%
+   * - AHB bridge and register core
+     - 399
+     - 1.6%
+   * - Tag FIFO
+     - 386
+     - 1.5%
+   * - Clock gates
+     - 282
+     - 1.1%
+   * - Output model
+     - 30
+     - 0.1%
+   * - Tie cells and glue
+     - 30
+     - 0.1%
+   * - Synchronizers
+     - 10
+     - 0.0%
+   * - Total, hierarchy kept
+     - 25,459
+     - 100%
+
+The placed classes match each cell of the final DEF by name against the
+synthesized netlist. The placed total is the count that sign-off reports,
+every standard cell but fillers, decaps and taps.
+
+.. list-table:: Cells as placed, by class (run r13, ``make size-gec_slice``, ``make size-gec_top``)
+   :header-rows: 1
+
+   * - Class
+     - ``gec_slice``
+     - ``gec_top``
+   * - Logic from synthesis, master unchanged
+     - 10,063
+     - 13,130
+   * - Scan-swapped flops
+     - 3,296
+     - 8,369
+   * - Synthesized cells resized by timing repair
+     - 542
+     - 1,509
+   * - Timing-repair buffers (``rebuffer``, ``split``, ``input``,
+       ``output``, ``load_slew`` and similar)
+     - 1,390
+     - 5,565
+   * - Logic remapped by timing repair (``remap``)
+     - 0
+     - 129
+   * - Hold buffers (``hold``)
+     - 2,055
+     - 11,208
+   * - Clock-tree buffers (``clkbuf``, ``clock_balance``, SRAM clock
+       buffers)
+     - 229
+     - 716
+   * - Tie cells, split per load
+     - 512
+     - 24
+   * - Placed total
+     - 18,087
+     - 40,650
+   * - Taps and end caps, not counted
+     - 1,544
+     - 1,349
+   * - Fillers and decaps, not counted
+     - 23,274
+     - 62,323
+   * - SRAMs or partitions, not counted
+     - 8
+     - 8
+
+.. list-table:: Both levels against the requirements' estimates (run r13)
+   :header-rows: 1
+
+   * - Count
+     - Estimate
+     - Synthesis
+     - Placed
+   * - Partition
+     - 26,000
+     - 13,942
+     - 18,087
+   * - Top, its own cells
+     - 14,000
+     - 23,124
+     - 40,650
+   * - Unique, partition plus top
+     - 40,000
+     - 37,066
+     - 58,737
+   * - Both levels, 8 x partition plus top
+     - 222,000
+     - 134,660
+     - 185,346
+
+As placed, both levels hold 185,346 cells, 83.5% of the estimate of
+222,000. The partition is about half its estimate, because the MAC array
+forms each column's coefficient powers once for all 16 lanes. The top is 1.7
+times its estimate at synthesis and 2.9 times as placed. The inverters behind
+the QN-only flops differ most from the plan (6,076 in the flat netlist),
+followed by the input skid, and layout adds 11,208 hold buffers to the top.
+
 Floorplan
 ---------
 
@@ -285,6 +475,75 @@ takes 37% of the strip's 16,111 um2, so the outline is set by the partitions
 and the 2:1 shape, not by the top's logic. The die is 459 x 229.5 um
 (105,340 um2).
 
+
+Bump plan
+~~~~~~~~~
+
+The top takes both supplies from bumps on its M9 straps, which are the top's
+supply pins. Each rail has 23 straps of 2.0 um on a 20 um pitch over the
+whole core height, and the rails alternate every 10 um, with the first VSS
+strap at x = 5.08 um. A bump sits on every other strap of its own rail. The
+top's drop figures are computed for this plan, so it is a requirement on the
+package. ``make bump-list-gec_top`` writes the bump list from the same table
+that sign-off's feed points come from.
+
+.. list-table:: Bump plan of the top (origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Bumps
+     - 144 on M9, 72 on VDD and 72 on VSS, none for signals
+   * - Pitch of each rail
+     - 40 um in x and in y, 12 columns by 6 rows
+   * - VDD bump centres
+     - x = 15.08 + 40i um, y = 5 + 40j um (i = 0 to 11, j = 0 to 5)
+   * - VSS bump centres
+     - x = 5.08 + 40i um, y = 25 + 40j um, so 10 um west of and 20 um north
+       of each VDD bump
+   * - Closest bumps of opposite rails
+     - 22.4 um centre to centre
+   * - Pad
+     - joins its own strap along 16 um of the strap, centred on the bump,
+       and no strap of the other rail, whose nearest straps lie 1 um beyond
+       the edges of a 16 um pad; in the south VDD row and the north VSS row
+       the pad stops at the die edge and joins 12 um of strap
+   * - Current
+     - 311.6 mA a rail at the workload's 218.1 mW (TT, 0.7 V, run r12), or
+       4.33 mA a bump on average
+   * - Signal pins
+     - 2,295 on M5 along the south edge, 5 um south of the centres of the
+       first VDD row
+
+The 40 um pitch of each rail is the feed pitch of the IR budget below, and
+the straps of each rail repeat at half of it, so a bump on every other strap
+gives that pitch in x. The VDD rows start at y = 5 um and the VSS rows half a
+pitch higher, so that a row of each rail lies over the 35 um strip, where the
+top's own cells draw their current. The pad length is part of the plan. M9
+is thin, so a point feed leaves most of the drop in the strap next to the
+bump. The top's share of the drop is 2.0% of 0.7 V (14 mV), and a single
+point at each bump centre exceeds it.
+
+.. list-table:: Static drop of the top's grid by feed model (routed top of run r12, 218.1 mW)
+   :header-rows: 1
+
+   * - Feed model
+     - VDD
+     - VSS
+     - Run
+   * - 16 um pad, feed points 2 um apart along the strap (612 a rail)
+     - 1.86%
+     - 1.71%
+     - r12, ``make signoff``
+   * - One point at each bump centre (72 a rail)
+     - 2.46%, over the 2.0% share
+     - 1.86%
+     - r13, sign-off's ir check with the feed points of
+       ``make bumps-gec_top`` at a pad of 0
+
+A package that joins a bump over less than 16 um of its strap must be
+checked again. The worst VDD drop lies in ``u_slice7`` in both runs.
+
 Budgets
 -------
 
@@ -292,8 +551,8 @@ Budgets
   integration notes from the far row's outer columns at SS and the near row's
   inner columns at FF.
 - Static IR drop is 3% of the supply per rail in total, shared as 1.0% inside
-  the partition and 2.0% in the top's grid, which is fed from points on the M9
-  straps at a 40 um pitch for each rail. Each SRAM counts as 2 mW. The
+  the partition and 2.0% in the top's grid, which is fed at bumps on the M9
+  straps at a 40 um pitch for each rail (Bump plan). Each SRAM counts as 2 mW. The
   partition's power run reads a build-time copy of the SRAM view without its
   internal power, so that sign-off's added 2 mW is the SRAM's whole power. At
   the top, sign-off counts each partition with its own run's power, and our
