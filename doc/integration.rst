@@ -4,51 +4,104 @@ Golconda-EC integration notes
 The top level ``gec_top`` holds eight copies of the hardened partition
 ``gec_slice`` in two rows of four, over a strip along the south edge that
 holds the top's own logic. Column c (west to east) has ``u_slice(2c)`` in the
-near row and ``u_slice(2c+1)`` in the far row, and every partition is placed
-in the same orientation with its signal and clock pins on its south edge. The
+near row and ``u_slice(2c+1)`` in the far row. Every partition is placed in
+the same orientation, with its signal and clock pins on its south edge. The
 broadcast registers and the output buffer registers sit in the strip,
-bit-sliced under the column that they serve. These notes give the port budgets
-that one partition must meet in all eight sites, and how clocks, resets and
-scan are joined between the levels.
+bit-sliced under the column that they serve. The partition is handed to chip
+integration as a hardened block with one set of port budgets for all eight
+sites.
+
+Hand-off views
+--------------
+
+The partition is delivered as a layout abstract, timing views at three
+corners, its routed netlist, parasitics and GDS. The top reads the abstract
+and the timing views for its layout and sign-off, and the netlist and
+parasitics of all eight copies for flat timing. The views are built from the final
+databases and are not committed. ``make handoff`` collects them under
+``build/handoff/`` (``gec_slice/``, ``gec_top/`` and ``flat/``), and
+``make flat-gec_top`` runs the flat timing of both levels alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files in ``build/handoff/gec_slice/``
+     - Made from
+   * - Layout abstract
+     - ``gec_slice.lef``
+     - The routed partition. M1 to M4 are closed over the die, M5 above the
+       pins, and M6 everywhere but the reserved bands and the supply straps,
+       which are the partition's supply pins.
+   * - Timing views
+     - ``gec_slice_slow.lib``, ``gec_slice_typical.lib``,
+       ``gec_slice_fast.lib``
+     - SS, TT and FF, each written in a session with that corner's libraries
+       alone, from the ``view`` use of the partition's constraints
+   * - Mode constraints
+     - ``gec_slice_func.sdc``, ``gec_slice_shift.sdc``
+     - The port budgets of each sign-off mode, checked against sign-off's
+       port limits
+   * - Netlist, parasitics, layout
+     - ``gec_slice.v``, ``gec_slice_*.spef``, ``gec_slice.gds``,
+       ``gec_slice.odb``
+     - The routed partition. One extraction is copied under each corner's
+       name, because one set of RC rules serves SS and FF.
+   * - Pin list
+     - ``gec_slice_pins.tsv``
+     - The pins of the final database (see Pin order)
+
+The ``view`` use has no driving cells, because the timing model would add a
+driver's delay to every arc that it writes, while the top times its own
+drivers.
+
+One set of port budgets holds in all eight sites, so the partition is signed
+off once and one set of views serves all copies. What holds the two sides
+together is the top's flat timing, which reads both levels' final netlists
+and parasitics, each partition copy with its own, at SS and FF in both
+modes. It lists the slack of each partition port against its budget in each
+site, and fails if any port misses.
+
+Sites and budgets
+-----------------
 
 Sites
------
+~~~~~
 
-We derive the budgets from two sites. The far row's outer columns give the
-longest paths, because their buses climb over a whole near-row partition and
-sit at the ends of the top's clock tree. The near row's inner columns give the
-shortest paths, because their pins lie just above the strip registers, next to
-the clock root in the middle of the south edge.
-
-The placed top (run r06) has a 459 x 229.5 um die, a strip of about 33 um,
-partitions of 104.76 x 89.1 um and channels of 10.15 um between columns and
-10.26 um between rows. The near row starts just above the strip and the far
-row 99.4 um higher.
+We derive the budgets from two sites. The far row's outer columns were taken
+as the longest paths, because their buses climb over a whole near-row
+partition and sit at the ends of the top's clock tree. The near row's inner
+columns were taken as the shortest, because their pins lie just above the
+strip registers, next to the clock root in the middle of the south edge. The
+die, strip, partition outline and channels are given in the specification,
+Floorplan. The far row starts 99.4 um above the near row.
 
 .. list-table::
    :header-rows: 1
 
    * - Site
      - Instances
-     - Path from strip register to partition pin
+     - Path from strip register to partition pin (run r06, placed)
      - Corner
    * - Far row, outer columns
      - ``u_slice1``, ``u_slice7``
-     - Up to 150 um, over the near row on M7 with a jog on the reserved M6
-       tracks
+     - Up to 150 um (``cmd_word``), over the near row on M7 with a jog on
+       the reserved M6 tracks
      - SS, max RC
    * - Near row, inner columns
      - ``u_slice2``, ``u_slice4``
-     - Down to a few um, straight up from the strip
+     - A few um, straight up from the strip
      - FF, min RC
 
+The path lengths were measured on the placed top (``make paths-gec_top``,
+run r06), and nothing newer measures them.
+
 Partition port budgets
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each term below is for one strip register and one partition pin. Register
-figures are for the kit's scan flop (``SDFHx1``) with a small load, taken from
-its Liberty. The route figures were first set from the floorplan estimate, and
-the placed top has since been measured against them (below).
+figures are for the kit's scan flop (``SDFHx1``) with a small load, from its
+Liberty. The route figures were set from the floorplan estimate.
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +126,10 @@ the placed top has since been measured against them (below).
      - 50 ps
 
 The skew margin covers two things. A strip register may be clocked up to
-30 ps from the top's mean arrival, which is the sign-off bound on registers
-at ports on ASAP7. The top's tree is balanced against the partitions'
-insertion delay, and we allow 20 ps between the two means.
-
-The budgets count from the partition's mean clock arrival, as sign-off
-measures them.
+30 ps from the top's mean arrival, which is the sign-off bound on registers at
+ports on ASAP7. The top's tree is balanced against the partitions' insertion
+delay, and we allow 20 ps between the two means. The budgets count from the
+partition's mean clock arrival, as sign-off measures them.
 
 .. list-table::
    :header-rows: 1
@@ -114,74 +165,299 @@ measures them.
      - 5 ns
    * - every port but the scan ports
      - Input and output delay, min, in ``shift``
-     - The same clock edge as in ``func``, so the same hold budget; a minimum
-       of 0 ps let the partition's outputs change 50 ps sooner than the top's
-       side of the path is built for (flat timing, run r11)
+     - The same clock edge as in ``func``, so the same hold budget
      - -20 ps in, -50 ps out
+
+The shift minima stay at their ``func`` values because a minimum of 0 ps let
+the partition's outputs change 50 ps sooner than the top's side of the path
+is built for, and flat timing missed by up to 28.1 ps (run r11).
 
 The partition therefore has 520 ps from an input pin to its register's setup,
 and 550 ps from its register's clock to an output pin, after the 30 ps setup
 uncertainty. For hold it must keep every input path at FF longer than 28 ps
-(the 20 ps of the min budget and the 8 ps hold uncertainty) plus its
-register's hold, and no output may
-change until 58 ps after its mean clock arrival. Its hold repair adds the delay
-for that, once, and every site then has margin.
+(the 20 ps of the minimum budget and the 8 ps hold uncertainty) plus its
+register's hold, and no output may change until 58 ps after its mean clock
+arrival. Its hold repair adds that delay once, and all sites then have margin.
 
 The top must meet the mirror of these figures. From a strip register to a
 far outer pin it has 400 ps at SS including the register's clock to output,
 and from a far outer pin back to a strip register 320 ps before that
-register's setup. The reset net counts as a broadcast input. Each slice's
+register's setup. The reset counts as a broadcast input. Each slice's
 ``core_rst_n`` and ``out_ready`` therefore come from registers of their own
-beside that slice's broadcast register, and the top reads no slice's
-``out_valid`` at all: a model of the slices' output FIFOs in the strip gives
+beside that slice's broadcast register. The top reads no slice's
+``out_valid``, because a model of the slices' output FIFOs in the strip gives
 the output buffer its valid.
 
-.. list-table:: Measured on the placed top, run r06 (estimates: placed views, no routing)
+The budgets stand once, at the head of the budget section of the partition's
+constraints, and the partition's sign-off configuration holds them as its
+port limits.
+
+Measured on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what the top takes of each budget, from the partition's mean
+clock arrival, in the flat timing of run r13 (``make flat-gec_top``). For
+inputs this is the latest or earliest arrival at the partition's first cells,
+and for outputs the time that the top needs from the partition's last cell
+onwards.
+
+.. list-table:: Top's share of the port budgets, run r13 (ps)
    :header-rows: 1
 
    * - Bus
-     - Far outer, SS, latest
-     - Near inner, FF, earliest
+     - Latest, far outer, SS
+     - Latest, any site, SS
+     - Earliest, near inner, FF
+     - Earliest, any site and corner
    * - ``in_data``
-     - 320 ps (133 um)
-     - 40.9 ps
+     - 337.4 (``u_slice1``)
+     - 381.1 (``u_slice3``)
+     - 26.9 (``u_slice2``)
+     - 24.5 (``u_slice0``, FF)
    * - ``cmd_word``
-     - 299 ps (150 um)
-     - 42.3 ps
+     - 368.2 (``u_slice7``)
+     - 406.1 (``u_slice3``)
+     - 26.3 (``u_slice2``)
+     - 22.6 (``u_slice0``, FF)
    * - ``cmd_valid``
-     - 177 ps
-     - 43.0 ps
+     - 336.9 (``u_slice1``)
+     - 336.9 (``u_slice1``)
+     - 21.0 (``u_slice2``)
+     - 21.0 (``u_slice2``, FF)
    * - ``out_ready``
-     - 197 ps
-     - 62.2 ps
+     - 300.4 (``u_slice1``)
+     - 398.8 (``u_slice5``)
+     - 19.9 (``u_slice2``)
+     - 19.9 (``u_slice2``, FF)
    * - ``core_rst_n``
-     - 211 ps
-     - 44.5 ps
-   * - ``out_data`` (pin to strip register)
-     - 174 ps (162 um)
-     - 0.5 ps
+     - 286.4 (``u_slice1``)
+     - 286.4 (``u_slice1``)
+     - 15.9 (``u_slice2``)
+     - 15.9 (``u_slice2``, FF)
+   * - ``out_data``
+     - 232.1 (``u_slice1``)
+     - 365.4 (``u_slice3``)
+     - -10.7 (``u_slice4``)
+     - -28.1 (``u_slice6``, SS)
 
-Every input arrives at least 130 ps before its 450 ps budget, and no near-row
-input arrives before 40 ps, well after the -20 ps minimum. ``make paths-gec_top``
-repeats the measurement.
+Every one of the 2,456 timed partition port paths of each run meets its
+budget in all eight sites. The worst margins are 43.9 ps against the maximum
+(``u_slice3`` ``cmd_word[1]`` at SS) and 21.9 ps against the minimum
+(``u_slice6`` ``out_data[1]`` at SS). The worst minimum margin at FF is
+35.9 ps (``u_slice2`` ``core_rst_n``). The flat slack over both levels is +77.8 ps
+setup at SS and +9.7 ps hold at FF in ``func``, and +655.8 ps and +838.9 ps
+setup at SS and FF in ``shift`` (run r13).
 
-The numbers stand once, at the head of the budget section of the partition's
-constraints, and the sign-off configuration of the partition holds them as its
-port limits. Flat timing at SS and FF must list every partition port's slack
-against these budgets in all eight sites.
+Note that the routed top is tighter in other sites than the two that the
+budgets were derived from. The far row's inner columns (``u_slice3``,
+``u_slice5``) take the most of the maximum budget on four of the six buses,
+and the output minima come closest at SS in the near row. The budgets still hold with margin, so we keep
+them.
+
+In ``func`` 80 pins are left untimed as the constraints intend
+(``out_valid``, ``scan_en``, ``scan_in``, ``scan_out``), and in ``shift``
+16 pins (``out_valid``, ``scan_en``).
+
+Pin order
+---------
+
+All 318 pins of the partition, clock included, lie on the south edge on M5 in
+data flow order, with bit 0 of each bus at its west end. They stand five M5
+tracks apart (0.24 um) and are centred on the 104.76 um edge. The table is
+taken from the placed pin list and agrees with the final DEF (run r13).
+
+.. list-table:: Partition pins along the south edge, west to east (run r13)
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - x range (um)
+     - Layer
+     - Pitch (um)
+   * - ``out_data[0:63]``
+     - 64
+     - 14.364 to 29.484
+     - M5
+     - 0.24
+   * - ``in_data[0:63]``
+     - 64
+     - 29.724 to 44.844
+     - M5
+     - 0.24
+   * - ``cmd_word[0:47]``
+     - 48
+     - 45.084 to 56.364
+     - M5
+     - 0.24
+   * - ``cmd_valid``
+     - 1
+     - 56.604
+     - M5
+     -
+   * - ``out_valid``
+     - 1
+     - 56.844
+     - M5
+     -
+   * - ``out_ready``
+     - 1
+     - 57.084
+     - M5
+     -
+   * - ``core_rst_n``
+     - 1
+     - 57.324
+     - M5
+     -
+   * - ``core_clk``
+     - 1
+     - 57.564
+     - M5
+     -
+   * - ``scan_en``
+     - 1
+     - 57.804
+     - M5
+     -
+   * - ``scan_in[0:3]``
+     - 4
+     - 58.044 to 58.764
+     - M5
+     - 0.24
+   * - ``scan_out[0:3]``
+     - 4
+     - 59.004 to 59.724
+     - M5
+     - 0.24
+   * - ``in_data[64:127]``
+     - 64
+     - 59.964 to 75.084
+     - M5
+     - 0.24
+   * - ``out_data[64:127]``
+     - 64
+     - 75.324 to 90.444
+     - M5
+     - 0.24
+
+The x values are pin centres from the partition's west edge, and each pin
+is 0.024 um wide and 0.084 um deep at the die boundary. The supply pins are
+the M6 straps.
 
 Clocks
 ------
 
-``core_clk`` (1.0 GHz) reaches every partition and the strip's registers. The
-top's tree drives the eight partition clock pins and is balanced against the
-partitions' insertion delay, so that the means of the two levels stay within
-the 20 ps above. ``hclk`` (500 MHz) clocks only the AHB-Lite slave and the
-request side of the register bridge in the strip. The two clocks are
-asynchronous.
+``core_clk`` (1.0 GHz) reaches every partition and the strip's registers.
+``hclk`` (500 MHz) clocks only the AHB-Lite slave, the request side of the
+register bridge and the ``hclk`` scan chain, all in the strip, and never
+reaches a partition. The two clocks are asynchronous.
 
-Both levels share one constraint file each, and the variable ``SDC_MODE``
-selects the use.
+The top's tree drives the eight partition clock pins. Its builder balances
+each pin against the latest register of the partition's view, not the mean,
+and the routed wires to the far row come out faster than its estimate, so
+after routing all eight partitions were clocked ahead of the strip. The top's ECO
+then estimates each partition's mean as the pin's arrival plus the
+partition's insertion delay at the pin's clock slew. The insertion delay is
+written with the partition's views
+(``build/gec_top/views/routed/gec_slice_insertion.tsv``), and runs from 227.9 ps at 10 ps slew to 270.2 ps at 160 ps at SS, and from
+129.3 ps to 151.2 ps at FF (run r13). A partition more than half a buffer's
+delay ahead at SS gets a delay buffer (``BUFx12``, about 33 ps on the long
+wire) beside its pin's driver, in up to three rounds. Run r13 needed one
+round, with one buffer at every pin.
+
+.. list-table:: Partition clock offsets from the strip's mean in the ECO estimate, run r13 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Before the ECO
+     - After one buffer at every pin
+   * - SS
+     - -47.9 (``u_slice5``) to -18.3 (``u_slice0``)
+     - -11.6 to +7.0
+   * - FF
+     - -16.1 to -7.3
+     - -1.0 to +9.7
+
+The flat timing measures the result. Pin arrival is taken midway between the
+early and late arrival at the partition's clock root buffer, the first cell
+behind the pin. The partition mean is the same midpoint averaged over the
+partition's registers, as sign-off measures it, and the strip's mean is
+485.7 ps at SS and 266.9 ps at FF.
+
+.. list-table:: Clock arrival at each partition, flat timing of run r13 (ps)
+   :header-rows: 1
+
+   * - Partition
+     - Pin, SS
+     - Pin, FF
+     - Mean, SS
+     - Mean, FF
+     - Offset, SS
+     - Offset, FF
+   * - ``u_slice0``
+     - 263.3
+     - 147.7
+     - 490.3
+     - 272.3
+     - +4.6
+     - +5.4
+   * - ``u_slice1``
+     - 239.0
+     - 141.7
+     - 483.4
+     - 276.5
+     - -2.3
+     - +9.6
+   * - ``u_slice2``
+     - 255.8
+     - 145.3
+     - 484.3
+     - 270.9
+     - -1.4
+     - +4.0
+   * - ``u_slice3``
+     - 235.6
+     - 138.4
+     - 481.2
+     - 273.9
+     - -4.5
+     - +7.0
+   * - ``u_slice4``
+     - 251.5
+     - 141.9
+     - 478.7
+     - 266.8
+     - -7.0
+     - -0.1
+   * - ``u_slice5``
+     - 229.6
+     - 133.4
+     - 473.9
+     - 268.2
+     - -11.8
+     - +1.3
+   * - ``u_slice6``
+     - 249.7
+     - 139.6
+     - 476.9
+     - 264.4
+     - -8.8
+     - -2.5
+   * - ``u_slice7``
+     - 236.0
+     - 139.2
+     - 479.8
+     - 273.6
+     - -5.9
+     - +6.7
+
+At SS the far row's pins see their clock about 20 ps sooner than the near
+row's, but with a slew of 81 to 87 ps against 32 to 36 ps, and the
+partition's longer insertion delay at that slew brings its registers back in
+line. Every
+partition lies within 11.8 ps of the strip, inside the 20 ps allowed.
+
+Both levels have one constraint file each, and ``SDC_MODE`` selects its use.
 
 .. list-table::
    :header-rows: 1
@@ -208,24 +484,18 @@ selects the use.
      - Free, with its 5 ns budget
 
 The flow leaves ``scan_en`` free, so that gated registers keep their clock and
-hold repair sees the shift paths. Its scan ports keep the 5 ns budget of the
-shift mode, with a setup check over one 10 ns shift period and the hold check
-at the launch edge. The ``view`` use differs from ``flow`` only in having no
-driving cells, because the timing model would add a driver's delay to every
-arc that it writes, while the top times its own drivers. Each corner's view
-must be written in a session with that corner alone.
-
-Derates are 5% early and late on every cell and net. The SRAM has a typical
-view only, so its arcs carry 10% at every corner, and paths through it are
-estimates.
+hold repair sees the shift paths. Its scan ports keep the 5 ns budget, with a
+setup check over one 10 ns shift period and the hold check at the launch
+edge. Derates are 5% early and late on every cell and net.
 
 Crossings
 ---------
 
 Every path between the two clocks is bounded by one core period with
-``set_max_delay -ignore_clock_latency``, and has no hold check. The bound keeps
-each held bus ahead of the synchronized signal that selects it, which comes at
-least two cycles of the receiving clock later.
+``set_max_delay -ignore_clock_latency`` and has no hold check. The bound keeps
+each held bus ahead of the synchronized signal that selects it, which comes
+at least two cycles of the receiving clock later. All crossings lie in the
+strip.
 
 .. list-table::
    :header-rows: 1
@@ -255,52 +525,164 @@ least two cycles of the receiving clock later.
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` are asynchronous pins, bounded to one core
-period from the pin to the first synchronizer stage. Each domain has its own
-two-stage synchronizer, and every register behind it is reset synchronously,
-because no ASAP7 scan flop has an asynchronous reset. Each partition's
-``core_rst_n`` is a registered copy of the top's synchronized core reset, one
-cycle later, so at the partition it is an ordinary input with the broadcast
-budget. The partition has no reset synchronizer of its own.
+``core_rst_n`` and ``hresetn`` are asynchronous pins of the top, bounded to
+one core period from the pin to the first synchronizer stage. Each domain has
+its own two-stage synchronizer, and every register behind it is reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Each
+partition's ``core_rst_n`` is a registered copy of the top's synchronized core
+reset, one cycle later, so at the partition it is an ordinary input with the
+broadcast budget. The partition has no reset synchronizer of its own.
 
-Scan
-----
-
-``scan_en`` goes to every scan flop and to the test enable of every clock gate
-at both levels. It has no flop of its own, and the top must buffer it to all
-eight partitions and its own registers.
+The minimum low times cover both synchronizers and the handshake between the
+domains. They are given in the interface note, Clocks and resets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Scan ports of ``gec_top``
-     - Connected to
-   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
-     - ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``u_slice(k)``
-   * - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - The top's own ``core_clk`` chains
-   * - ``scan_in[39]``, ``scan_out[39]``
-     - The top's ``hclk`` chain
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles (16 ns)
+   * - ``hresetn``
+     - 16 ``hclk`` cycles and 8 ``core_clk`` cycles (32 ns)
 
-Chains never mix clocks, and none ends on a synchronizer's first stage. They
-are stitched in layout at each level, so the RTL ties the scan outputs low.
+At power-up the integrator must apply both resets, and ``hresetn`` must be
+low before ``core_rst_n`` rises. Until the fabric reset has acted once, the
+slave's state and the bus inputs are undefined, and a request that the bridge
+raises from them can reach the tables once the core has left reset. The
+four-state reset check of run r12 found that applying ``hresetn`` 14 ns or
+more after the core has left reset leaves ``CONFIG`` unknown. Our checks run only the two orders that the rule allows, and no check of ours
+holds the integrator to it.
 
-In the partition's ``func`` mode the scan ports keep the top's 500 ps budget,
-which the partition meets easily. At the top, ``func`` cuts the scan ports'
-paths instead. With ``scan_en`` at 0 a scan input reaches only deselected scan
+Scan
+----
+
+Both levels are full scan, and chains never mix clocks. None ends on a
+synchronizer's first stage. The chains are stitched in layout at each level,
+so the RTL ties the scan outputs low. The top brings each
+partition's four chains out on separate scan ports, so no partition chain is
+joined to one of the top's.
+
+.. list-table:: Scan chains, placed chain reports of run r13
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain, min and max
+     - Clock
+     - ``scan_in`` and ``scan_out`` bits
+   * - ``gec_slice``
+     - 4
+     - 824, 824
+     - ``core_clk``
+     - ``[3:0]``
+   * - ``gec_top``, partitions
+     - 32
+     - 824, 824
+     - ``core_clk``
+     - ``[4k+3:4k]`` for ``u_slice(k)``
+   * - ``gec_top``, own
+     - 7
+     - 1,181, 1,182
+     - ``core_clk``
+     - ``[38:32]``
+   * - ``gec_top``, own
+     - 1
+     - 101, 101
+     - ``hclk``
+     - ``[39]``
+
+Shift runs at 100 MHz on both clocks (the ``shift`` mode). The scan flops
+are used from QN only, so each flop feeds the next one's scan input inverted.
+A chain of even length returns its data true, and one of odd length returns
+it inverted. The scan shift check (``make scan-gec_slice``,
+``make scan-gec_top``) shifts random data through every chain of the routed
+netlists and passes on all 4 partition chains and all 40 top chains (run
+r12). It reports the partition's chains and the top's chain 38 as true, and
+the other top chains as inverted.
+
+``scan_en`` goes to every scan flop and to the test enable of every clock gate
+at both levels. It has no flop of its own, and the top buffers it to all eight
+partitions and to the strip's registers.
+
+In the partition's ``func`` mode the scan ports keep the 500 ps budget, which
+the partition meets easily. At the top, ``func`` cuts the scan ports' paths
+instead. With ``scan_en`` at 0 a scan input reaches only deselected scan
 inputs of flops, and ``scan_out`` carries no functional data, while the far
 partitions lie too far from the middle of the south edge for a 1 ns budget.
 The equivalence checks hold ``scan_en`` at 0 and show that no functional
-register depends on a scan input. The ``shift`` mode times all of these paths
-at 10 ns.
+register depends on a scan input. The ``shift`` mode times all of these
+paths at 10 ns.
 
-SRAM power view
----------------
+Power grid and bumps
+--------------------
 
-Sign-off adds the specification's 2 mW to each SRAM on top of its Liberty
-power, and the kit's view states 1.345 pJ for every clock edge, about 5.4 mW
-at 1 GHz. The power run therefore reads a copy of the view without internal
-or leakage power at the typical corner, so that each SRAM counts exactly
-2 mW. The copy is written into the build folder by
-``scripts/sram_power_view.tcl``, and its timing arcs are those of the kit's
-view.
+The bumps and the top's supply feeds follow the specification, Floorplan,
+Bump plan. The static IR drop is shared as 1.0% of the supply inside the
+partition and 2.0% in the top's grid. The partition's drop is 0.89%, fed
+over its M6 supply straps (run r12). The top's figure assumes that the
+package builds the bump plan, with a 16 um pad over each bump, and on that
+model the top's drop is 1.86% (run r12).
+
+Power
+-----
+
+Power is taken at TT in ``func`` over the testbench's workload, and sign-off
+counts each partition at the top with the power of its own run.
+
+.. list-table:: Power at the workload, run r12
+   :header-rows: 1
+
+   * - Level
+     - Power
+   * - ``gec_slice``
+     - 25.23 mW
+   * - ``gec_top``
+     - 218.14 mW, of which 16.30 mW is its own logic and the rest eight
+       partitions
+
+``make power-sum-gec_top`` fails the top if its total falls below its own
+logic plus eight times the partition's signed-off power. The activity comes
+from a run without cell delays, so glitch power is left out.
+
+SRAM views
+----------
+
+The SRAM ``fakeregfile_128x64`` has a typical Liberty view only, and several
+figures rest on it:
+
+- Its timing arcs are used at every corner with a 10% derate.
+- Its power counts as the specification's 2 mW for each SRAM. Sign-off adds
+  the 2 mW on top of the Liberty power, and the kit's view states 1.345 pJ on
+  each edge of its two clocks, about 5.4 mW at 1 GHz. The TT power run
+  therefore reads a copy of the view without internal or leakage power,
+  written into the build folder at build time, with the timing arcs of the
+  kit's view.
+- The IR drop of both levels rests on that power.
+
+The timing through the SRAMs, the power of both levels and both IR drops are
+therefore estimates.
+
+What was not checked
+--------------------
+
+- The scan shift and four-state reset checks simulate without delays, on the
+  kit's RVT cell models renamed at run time for the LVT and SLVT cells, which
+  have no models of their own. They show no shift hold problem, and the
+  ``shift`` mode of sign-off times those paths instead.
+- ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device. The SRAM has no layout and is taken as
+  its LEF pins, and at the top each partition is traced to its pins only.
+- The DRC deck runs on a subset of windows, 36 of the partition's 99 and 212
+  of the top's 1,058 (run r12). Markers in rules that stock blocks break too
+  (12 rules at the partition, 14 at the top) are not judged.
+- The kit has no antenna rules, so antenna is not checked.
+- Two mutants of the top survive (run r10, still in r12). One removes a
+  reset from a register whose input is already reset, and the other holds
+  open a clock gate on a register that is only read after an update. We take
+  both as equivalent at the ports within the specified reset lengths, by
+  argument, not by proof.
+- The equivalence checks hold ``scan_en`` at 0 and leave ``scan_out`` out.
+- One set of RC rules serves SS and FF, so the wires' parasitics are the
+  same at both corners.
+- No check holds the integrator to the power-up order of the resets.
