@@ -348,6 +348,19 @@ SIGNOFF_RECORD ?=
 SLICE_COPIES = 8
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS ' || { tail -30 $(1); exit 1; }
 
+# REBUILT FILES
+# The feed points and the test cases are committed generated files. The build
+# writes them anew here, and sign-off compares the two. They are defined ahead
+# of the rule that needs them, because make reads a prerequisite list at once.
+REBUILT = $(TOP)/bumps/gec_top.bumps.toml build/cases/encode.hex
+
+$(TOP)/bumps/gec_top.bumps.toml: $(BACKEND)/placed/gec_top.def flow/gec_top/bump_sources.tcl
+	mkdir -p $(@D)
+	tclsh flow/gec_top/bump_sources.tcl $(BACKEND)/placed/bumps.tsv $(BUMP_PAD) $@
+
+build/cases/encode.hex: model/gen_cases.py model/gec_model.py
+	$(PYTHON) model/gen_cases.py --cases $(@D)
+
 .PHONY: signoff signoff-gec_slice signoff-gec_top power-sum-gec_top
 signoff-gec_slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
 	mkdir -p build/signoff
@@ -358,18 +371,6 @@ signoff-gec_top: $(TOP)/synth/gec_top.v $(TOP)/6_final.gds $(SIGNOFF_VIEWS) $(RE
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/gec_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_top.log 2>&1 || true
 	@$(call signoff_verdict,build/signoff/gec_top.log)
-
-# REBUILT FILES
-# The feed points and the test cases are committed generated files. The build
-# writes them anew here, and sign-off compares the two.
-REBUILT = $(TOP)/bumps/gec_top.bumps.toml build/cases/encode.hex
-
-$(TOP)/bumps/gec_top.bumps.toml: $(BACKEND)/placed/gec_top.def flow/gec_top/bump_sources.tcl
-	mkdir -p $(@D)
-	tclsh flow/gec_top/bump_sources.tcl $(BACKEND)/placed/bumps.tsv $(BUMP_PAD) $@
-
-build/cases/encode.hex: model/gen_cases.py model/gec_model.py
-	$(PYTHON) model/gen_cases.py --cases $(@D)
 
 # The top counts each partition with its own run's power, which must not fall
 # below the partition's sign-off figure.
