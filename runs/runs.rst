@@ -124,3 +124,21 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,781 cells, 2,247 SRAM; top 5,782 of its own
+   * - `r13 <r13_top_hold_release_bars.rst>`_
+     - gec_top
+     - ECO hold margin, release bars in the working checkout
+     - +89.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 6,023 of its own
+   * - `r14 <r14_release_1_0.rst>`_
+     - both
+     - release run: make signoff, make handoff, release bars
+     - +104.5 and +89.7
+     - 0
+     - +8.7 and +16.3
+     - 0
+     - 0
+     - partition 2,781, top 6,023 of its own

@@ -23,16 +23,16 @@ gec_top,bench_cycles,6069
 gec_top,bench_update_beats_per_kcycle,1000
 gec_top,bench_workload_end_ns,6054
 gec_top,bench_workload_start_ns,390
-gec_top,cell_area_um2,5781.57
+gec_top,cell_area_um2,6022.85
 gec_top,core_area_um2,14925
 gec_top,die_area_um2,105340
 gec_top,excepted_endpoints,412
 gec_top,exceptions,10
-gec_top,hold_slack_ns,0.003609
+gec_top,hold_slack_ns,0.016302
 gec_top,max_delays_ns,1
 gec_top,period_ns,1
-gec_top,power_mw,218.137
-gec_top,setup_slack_ns,0.088799
+gec_top,power_mw,218.538
+gec_top,setup_slack_ns,0.089656
 gec_top,synth_cells,23124
 gec_top,timed_endpoints,39106
-gec_top,wire_length_um,522157
+gec_top,wire_length_um,524289
