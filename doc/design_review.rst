@@ -24,7 +24,9 @@ last column says so.
      - high
      - The input buffer's ready register falls on the edge that accepts a CLOSE
        and stays low until its last fold step has issued.
-     - Bench run ``close_pair``, latency checked for every close.
+     - Bench run ``close_pair``, latency checked for every close. Sign-off
+       plants the fault back (ready high on the accepting edge) and the run
+       fails (r13, r14).
    * - R2
      - A register write raises its request and the core reset falls half a
        cycle later. The core never acknowledges, and after its reset it
@@ -36,6 +38,8 @@ last column says so.
        core side armed only after it sees the request low, minimum reset
        lengths that cover both synchronizers.
      - Bench runs ``reset_core``, ``reset_fabric`` and ``reset_both``.
+       Sign-off plants an access lost in a core reset and answered OKAY, and
+       ``reset_core`` fails (r13, r14).
    * - R3
      - Partition budgets taken from the far outer site give the largest -min
        delays, so the frozen partition adds no hold delay and every near site
@@ -44,8 +48,8 @@ last column says so.
      - -max from the far row's outer columns at SS, -min from the near row's
        inner columns at FF with min RC, less a skew margin.
      - Flat timing at SS and FF listing every partition port against its
-       budget in all eight sites (``make flat-gec_top``). Run r12 meets every
-       budget in both modes, with flat hold +8.1 ps at FF and setup +71.4 ps
+       budget in all eight sites (``make flat-gec_top``). Run r14 meets every
+       budget in both modes, with flat hold +9.7 ps at FF and setup +77.8 ps
        at SS.
    * - R4
      - With ``scan_en`` held at 1, the timer passes no edge through a clock
@@ -57,7 +61,7 @@ last column says so.
      - ``shift`` hold at SS and FF in sign-off, and the scan shift
        simulation through every chain of both routed netlists
        (``make scan-gec_slice``, ``scan-gec_top``), which passes on all 4
-       partition chains and all 40 top chains (run r12).
+       partition chains and all 40 top chains (run r14).
    * - R5
      - With three MAC columns, bank 3 has no multiplier in the second cycle of
        a four-parity beat, so G3 is wrong.
@@ -80,13 +84,16 @@ last column says so.
      - A tag FIFO at the top, pushed when a fold step issues and popped with
        each beat that the output buffer takes.
      - Every bench run checks the tag and last flag of every output beat.
+       Sign-off plants a tag FIFO popped at the port, and the bench fails
+       (r13, r14).
    * - R8
      - Slots 1 and 2 each repair a loss in group 0 with different coefficients
        from the same decode rows, so interleaved REPAIR beats use the wrong set.
      - medium
      - One repair open at a time. A REPAIR beat for another slot is dropped and
        flagged.
-     - Bench run ``conflict``.
+     - Bench run ``conflict``. Sign-off plants a second slot's REPAIR that
+       opens a repair, and ``conflict`` fails (r13, r14).
    * - R9
      - Four bank pairs along one 110 um edge leave 10.8 um channels whose rows
        get no taps and would be 96% full.
@@ -146,4 +153,4 @@ last column says so.
        top. Our own check fails the top's run if its total power is below the
        sum of the levels.
      - ``make power-sum-gec_top`` on the sign-off reports of both levels
-       (run r12).
+       (run r14).

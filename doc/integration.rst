@@ -618,11 +618,14 @@ Power grid and bumps
 --------------------
 
 The bumps and the top's supply feeds follow the specification, Floorplan,
-Bump plan. The static IR drop is shared as 1.0% of the supply inside the
-partition and 2.0% in the top's grid. The partition's drop is 0.89%, fed
-over its M6 supply straps (run r12). The top's figure assumes that the
-package builds the bump plan, with a 16 um pad over each bump, and on that
-model the top's drop is 1.86% (run r12).
+Bump plan, and ``make bump-list-gec_top`` writes the bump list. The static IR
+drop is shared as 1.0% of the supply inside the partition and 2.0% in the
+top's grid. The partition's drop is 0.89%, fed over its M6 supply straps
+(run r14). The top's figure assumes that the package builds the bump plan,
+with each bump joining its strap over 16 um, and on that model the top's
+drop is 1.86% (run r14). With one point feed at each bump centre the same
+grid drops 2.46%, over the top's share (run r13), so a package that departs
+from the plan must be checked again.
 
 Power
 -----
@@ -630,15 +633,15 @@ Power
 Power is taken at TT in ``func`` over the testbench's workload, and sign-off
 counts each partition at the top with the power of its own run.
 
-.. list-table:: Power at the workload, run r12
+.. list-table:: Power at the workload, run r14
    :header-rows: 1
 
    * - Level
      - Power
    * - ``gec_slice``
-     - 25.23 mW
+     - 25.23 mW, of which 16.12 mW is the eight SRAMs
    * - ``gec_top``
-     - 218.14 mW, of which 16.30 mW is its own logic and the rest eight
+     - 218.54 mW, of which 16.70 mW is its own logic and the rest eight
        partitions
 
 ``make power-sum-gec_top`` fails the top if its total falls below its own
@@ -674,10 +677,10 @@ What was not checked
   cells' pins and extracts no device. The SRAM has no layout and is taken as
   its LEF pins, and at the top each partition is traced to its pins only.
 - The DRC deck runs on a subset of windows, 36 of the partition's 99 and 212
-  of the top's 1,058 (run r12). Markers in rules that stock blocks break too
+  of the top's 1,058 (run r14). Markers in rules that stock blocks break too
   (12 rules at the partition, 14 at the top) are not judged.
 - The kit has no antenna rules, so antenna is not checked.
-- Two mutants of the top survive (run r10, still in r12). One removes a
+- Two mutants of the top survive (run r10, still in r14). One removes a
   reset from a register whose input is already reset, and the other holds
   open a clock gate on a register that is only read after an update. We take
   both as equivalent at the ports within the specified reset lengths, by
