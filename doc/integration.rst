@@ -598,7 +598,7 @@ A chain of even length returns its data true, and one of odd length returns
 it inverted. The scan shift check (``make scan-gec_slice``,
 ``make scan-gec_top``) shifts random data through every chain of the routed
 netlists and passes on all 4 partition chains and all 40 top chains (run
-r12). It reports the partition's chains and the top's chain 38 as true, and
+r14). It reports the partition's chains and the top's chain 38 as true, and
 the other top chains as inverted.
 
 ``scan_en`` goes to every scan flop and to the test enable of every clock gate
