@@ -507,7 +507,8 @@ that sign-off's feed points come from.
      - joins its own strap along 16 um of the strap, centred on the bump,
        and no strap of the other rail, whose nearest straps lie 1 um beyond
        the edges of a 16 um pad; in the south VDD row and the north VSS row
-       the pad stops at the die edge and joins 12 um of strap
+       the pad stops at the die edge, and the drop figures take 6 of its 9
+       feed points there
    * - Current
      - 311.6 mA a rail at the workload's 218.1 mW (TT, 0.7 V, run r12), or
        4.33 mA a bump on average
