@@ -25,6 +25,19 @@ layout_flow = @echo 'Layout flow of $(1) in $(2)'; $(MAKE) --no-print-directory 
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
   PLACE_EXTRA_REPORTS=$(abspath tools/place_report.tcl) $(4)
 
+# HOLD REPAIR
+# The router's hold repair pads every endpoint that meets the margin only
+# narrowly unless told not to. On the routed top of release 1.0 that padding
+# put in 2,965 of the ECO's 3,042 hold buffers, where 77 brought the 84
+# endpoints under the margin up to it. Every hold repair of the flow takes
+# these options.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# ROUTER SETTINGS
+# Settings of the router's own, sourced by the top's floorplan hook and kept
+# in its database from there on.
+export ROUTER_SETTINGS = $(abspath tools/router_settings.tcl)
+
 # ROUTER SESSION
 # $(call router_session,script) with the script's settings in the environment
 router_session = $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(1)
