@@ -73,6 +73,60 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+# CLOCK BRANCH
+# Returns the clock gate that a clock pin hangs on, or the clock port for an
+# ungated flop.
+proc scan_clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[string match ICG* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# BRANCH ORDER
+# A hop between flops under different clock gates sees the skew and the
+# derates of two branches of the tree, and costs hold buffers in every shift
+# path. Within its stripe a chain therefore takes the flops of one gate in a
+# run, in their place order, and the runs follow each other by their mean
+# place in that order.
+proc scan_branch_order {order} {
+  set runs {}
+  set index 0
+  foreach inst $order {
+    dict lappend runs [scan_clock_branch [$inst findITerm CLK]] [list $inst $index]
+    incr index
+  }
+  set ranked {}
+  dict for {branch members} $runs {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+    lappend ranked [list $mean [lmap member $members {lindex $member 0}]]
+  }
+  set result {}
+  foreach run [lsort -real -index 0 $ranked] {
+    lappend result {*}[lindex $run 1]
+  }
+  return $result
+}
+
 # CHAIN ORDER
 # The flops of a chain fill one stripe of the core, west to east by chain
 # number. Within its stripe a chain runs north up the west half and back south
@@ -156,7 +210,7 @@ proc scan_stitch {chains first_stage_pattern chain_file} {
     for {set index 0} {$index < $count} {incr index} {
       set first [expr {$index * $size / $count}]
       set last [expr {($index + 1) * $size / $count - 1}]
-      set order [scan_order [lrange $by_x $first $last] 2.16]
+      set order [scan_branch_order [scan_order [lrange $by_x $first $last] 2.16]]
 
       set tail [lindex $order end]
       if {[string match $first_stage_pattern [$tail getName]]} {
