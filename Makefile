@@ -38,8 +38,8 @@ SLICE_CONFIG = flow/gec_slice/config.mk
 SLICE_RESULTS = $(SLICE)/flow/results/asap7/gec_slice/base
 SLICE_REPORTS = $(SLICE)/flow/reports/asap7/gec_slice/base
 SLICE_LOGS = $(SLICE)/flow/logs/asap7/gec_slice/base
-SLICE_CTS_FILES = $(wildcard flow/gec_slice/cts*)
-SLICE_ROUTE_FILES = $(wildcard flow/gec_slice/route.mk flow/gec_slice/grt_*)
+SLICE_CTS_FILES = $(wildcard flow/gec_slice/cts*) flow/common/hold_trim.tcl
+SLICE_ROUTE_FILES = $(wildcard flow/gec_slice/route.mk flow/gec_slice/grt_*) flow/common/hold_trim.tcl
 SLICE_ECO_FILES = flow/gec_slice/eco.tcl
 SLICE_FLOW_FILES = $(filter-out $(SLICE_CTS_FILES) $(SLICE_ROUTE_FILES) $(SLICE_ECO_FILES),$(wildcard flow/gec_slice/*)) \
                    flow/common/orfs.mk flow/common/scan.tcl flow/common/place_outputs.tcl flow/common/write_def.tcl \
@@ -112,7 +112,7 @@ stage_report = $(STAGE_SESSION) STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_REPORT
 # CLOCK TREE
 # The tree, the SRAM clocks and the timing repair at both corners. Every later
 # stage is stamped with the database of the stage before it.
-$(eval $(call content_stamp,$(SLICE)/stamps/cts.sha,$(SLICE)/placed/gec_slice.def $(SLICE_CTS_FILES),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(SLICE)/stamps/cts.sha,$(SLICE)/placed/gec_slice.def $(SLICE_CTS_FILES),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(SLICE)/stamps/cts.sha: $(SLICE)/placed/gec_slice.def
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE)/stamps/cts.sha
@@ -130,7 +130,7 @@ cts-gec_slice: $(SLICE_RESULTS)/4_cts.odb
 # Routing experiments are judged here, by overflow and slack, before any
 # detailed route. The stage fails on overflow, so that the detailed router
 # only starts from a clean global route.
-$(eval $(call content_stamp,$(SLICE)/stamps/grt.sha,$(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_FILES),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(SLICE)/stamps/grt.sha,$(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_FILES),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(SLICE)/stamps/grt.sha: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/grt.sha
@@ -168,7 +168,7 @@ route-gec_slice: $(SLICE_RESULTS)/5_route.odb
 # nothing left to repair the database passes unchanged. It is written under
 # the name that the final step reads, in place of the metal fill, which the
 # platform does not use.
-$(eval $(call content_stamp,$(SLICE)/stamps/eco.sha,$(SLICE_RESULTS)/5_route.odb $(SLICE_ECO_FILES) flow/common/stage_load.tcl,$(DONT_USE) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(SLICE)/stamps/eco.sha,$(SLICE_RESULTS)/5_route.odb $(SLICE_ECO_FILES) flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl,$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(SLICE)/stamps/eco.sha: $(SLICE_RESULTS)/5_route.odb
 
 $(SLICE_RESULTS)/6_1_fill.odb: $(SLICE)/stamps/eco.sha

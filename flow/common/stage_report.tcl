@@ -20,6 +20,7 @@ switch $::env(STAGE_PARASITICS) {
     error "Unknown parasitics '$::env(STAGE_PARASITICS)'."
   }
 }
+stage_constraints
 
 # SLACK BY CORNER
 set out [open $::env(STAGE_REPORT) w]

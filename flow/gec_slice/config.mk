@@ -44,12 +44,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_outputs.tcl
 
 # REPAIR MARGINS
-# They hold for every repair from the floorplan on. Extraction and the top's
-# flat timing read hold a few ps worse than the estimates, and the routed
-# wires of a few nets come out longer than their global routes, which the
-# slew and load margins (in percent) allow for.
+# They hold for every repair from the floorplan on. The hold margin is the
+# ECO's 2 ps, which covers the gap to sign-off, and 1 ps for the gap by which
+# the routed block read its worst hold below the global routes' estimate in
+# run r14 (9.7 against 10.0 ps). The routed wires of a few nets come out
+# longer than their global routes, which the slew and load margins (in
+# percent) allow for.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 3
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

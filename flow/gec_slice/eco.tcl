@@ -1,14 +1,18 @@
 source flow/common/stage_load.tcl
+source flow/common/eco_route.tcl
+source flow/common/hold_trim.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 
 # REPAIR MARGINS
-# Setup aims past zero only by what extraction and sign-off may differ, and
-# hold by the few ps that the top's flat timing reads worse than the block.
+# Setup aims past zero only by what extraction and sign-off may differ. Hold
+# aims at the largest gap measured between this stage's view and a reading of
+# the same layout by sign-off or by the top's flat timing: 1.0 ps below it in
+# run r14 (9.7 here, 8.7 at sign-off, 9.7 flat), 1.8 ps at the top in r12.
 # Slew and load keep the flow's margins (percent), because rerouted nets can
 # come out longer.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 2
 set limit_margin 20
 
 # WHAT IS LEFT
@@ -26,106 +30,74 @@ proc eco_state {} {
   return $state
 }
 
-set spef_folder [file dirname $::env(ECO_DRC)]
-extract_parasitics -ext_model_file $::env(STAGE_RULES)
-write_spef $spef_folder/before.spef
-read_spef $spef_folder/before.spef
-set before [eco_state]
-puts [format "ECO start: setup %.1f ps, hold %.1f ps, limit violations %d" {*}[dict values $before]]
+# Extracts the layout and reads the constraints again on its parasitics.
+proc eco_extract {name} {
+  set spef [file dirname $::env(ECO_DRC)]/$name.spef
+  extract_parasitics -ext_model_file $::env(STAGE_RULES)
+  write_spef $spef
+  read_spef $spef
+  stage_constraints
+}
 
-if {[dict get $before max] >= 0 && [dict get $before min] >= 0 && [dict get $before limits] == 0} {
+eco_extract before
+set state [eco_state]
+puts [format "ECO start: setup %.1f ps, hold %.1f ps, limit violations %d" {*}[dict values $state]]
+set spare [hold_trim $hold_margin 0]
+puts "ECO start: $spare hold buffers that the routed layout does not need"
+
+if {[dict get $state max] >= 0 && [dict get $state min] >= $hold_margin && [dict get $state limits] == 0
+    && $spare == 0} {
   puts "ECO: nothing to repair, the routed database passes unchanged."
   write_db $::env(ECO_DB)
   exit
 }
 
-# CELLS AND NETS BEFORE
-# The fillers are put back with the masters that the route step used.
-set masters {}
+# FILLERS OUT
+# The fillers go first, so that repair has room. They are put back with the
+# masters that the route step used.
 set fillers {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     dict set fillers [[$inst getMaster] getName] 1
   }
 }
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-
-# REPAIR
-# The fillers go first, so that repair has room. The global routes follow
-# every edit and then lead the detailed router to the changed nets only.
 remove_fillers
-global_route -start_incremental
-if {[dict get $before limits] > 0} {
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-}
-if {[dict get $before max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin
-}
-if {[dict get $before min] < 0} {
-  repair_timing -hold -hold_margin $hold_margin
+
+# TRIM AND REPAIR
+# The global routes follow every edit and then lead the detailed router to
+# the changed nets only. Nets that the trim joins are known again only after
+# routing, so the repairs run once more on an extracted layout if needed.
+set round 0
+while {$round < 2 && (($round == 0 && $spare > 0) || [dict get $state max] < 0
+    || [dict get $state min] < $hold_margin || [dict get $state limits] > 0)} {
+  incr round
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  if {$round == 1} {
+    hold_trim $hold_margin
+  }
+  if {[dict get $state limits] > 0} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  }
+  if {[dict get $state max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[dict get $state min] < $hold_margin} {
+    stage_constraints
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
+  }
+  route_changes $snapshot $::env(ECO_DRC)
+  eco_extract round$round
+  set state [eco_state]
+  puts [format "ECO repair round %d: setup %.1f ps, hold %.1f ps, limit violations %d" $round {*}[dict values $state]]
 }
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Cells that kept their master are locked, so that only new and resized cells
-# move while they are made legal.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# WIRES OF CHANGED NETS
-# A net is routed again if its pins changed or a cell on it moved or changed.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set changed [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
-    dict set changed $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO: [dict size $changed] nets changed, $destroyed wires taken off"
-
-# ROUTING AND FILL
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+# FILL
 filler_placement [dict keys $fillers]
 global_connect
 check_placement
-
 write_db $::env(ECO_DB)
 
-extract_parasitics -ext_model_file $::env(STAGE_RULES)
-write_spef $spef_folder/after.spef
-read_spef $spef_folder/after.spef
-set after [eco_state]
-puts [format "ECO end: setup %.1f ps, hold %.1f ps, limit violations %d" {*}[dict values $after]]
+eco_extract after
+set state [eco_state]
+puts [format "ECO end: setup %.1f ps, hold %.1f ps, limit violations %d" {*}[dict values $state]]

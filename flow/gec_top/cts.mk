@@ -15,7 +15,9 @@ export TOP_SDC_FILE := $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 # REPAIR MARGINS
-# They hold for every repair from here on. Extraction and flat timing read
-# hold at the partition pins a few ps worse than the estimates.
+# They hold for every repair from here on. The hold margin is the ECO's 2 ps,
+# which covers the gap to sign-off, and 5 ps for the gap by which the routed
+# top read its worst hold below the global routes' estimate in run r14 (5.4
+# against 10.0 ps).
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 7

@@ -1,5 +1,8 @@
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the mean arrival at the strip's registers.
+# The register that stands for the mean is chosen as they are read, so the
+# tree's wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,7 +26,16 @@ foreach scene [sta::scenes] {
 }
 
 # TIMING REPAIR
-repair_timing_helper
+repair_timing_helper -setup
+
+# Setup repair resizes clock buffers too, and moves the mean arrival away
+# from the register that stood for it. The constraints are read again before
+# hold repair.
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
+source $::env(FLOW_COMMON)/hold_trim.tcl
+hold_trim $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

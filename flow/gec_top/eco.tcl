@@ -1,15 +1,16 @@
 source flow/common/stage_load.tcl
+source flow/common/eco_route.tcl
+source flow/common/hold_trim.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 
 # REPAIR MARGINS
 # Setup aims past zero only by what extraction and sign-off may differ. This
-# is the last repair, so hold is brought up to the flow's 10 ps margin on the
-# routed layout, whatever the earlier stages left, and 2 ps more for the gap by
-# which sign-off, one corner a session, read the routed top below this stage's
-# view in run r12 (3.6 against 5.4 ps).
+# is the last repair, so hold aims at the largest gap measured between this
+# stage's view and sign-off, which reads one corner a session: 1.8 ps in run
+# r12 (5.4 here, 3.6 at sign-off) and 0.7 ps in r14 (17.0 and 16.3).
 set setup_margin 5
-set hold_margin 12
+set hold_margin 2
 
 # PARTITION CLOCK BALANCE
 # The tree builder balances each partition's clock pin against the latest
@@ -142,74 +143,8 @@ proc partition_input_trim {hold_slack wire_limit} {
   return $trim
 }
 
-# Returns the masters and places of all cells and the pins of all nets, from
-# which route_changes finds what an edit changed.
-proc layout_snapshot {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  }
-  return [list $masters $pins]
-}
-
-# Makes new and resized cells legal, with every other cell locked, takes the
-# wires off each net whose pins changed or whose cells moved or took another
-# master, and routes those nets again.
-proc route_changes {snapshot drc_report} {
-  lassign $snapshot masters pins
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name]
-        && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set changed [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
-      dict set changed $name 1
-    }
-  }
-  set destroyed 0
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO: [dict size $changed] nets changed, $destroyed wires taken off"
-
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
-}
-
 extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+stage_constraints
 set before [eco_state]
 set offsets [partition_offsets slow]
 puts [format "ECO start: setup %.1f ps, hold %.1f ps, limit violations %d" \
@@ -220,7 +155,8 @@ foreach corner {slow fast} {
 
 set early [dict filter $offsets script {inst offset} {expr {$offset < -$balance_step / 2.0}}]
 if {[dict size $early] == 0 && [dict get $before max] >= 0 && [dict get $before min] >= $hold_margin
-    && [dict get $before limits] == 0 && [llength [partition_input_trim $trim_hold_slack $trim_wire]] == 0} {
+    && [dict get $before limits] == 0 && [llength [partition_input_trim $trim_hold_slack $trim_wire]] == 0
+    && [hold_trim $hold_margin 0] == 0} {
   puts "ECO: nothing to repair, the routed database passes unchanged."
   write_db $::env(ECO_DB)
   exit
@@ -262,6 +198,7 @@ while {[dict size $early] > 0 && $round < $balance_rounds} {
   }
   route_changes $snapshot $::env(ECO_DRC)
   extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
   set offsets [partition_offsets slow]
   set early [dict filter $offsets script {inst offset} {expr {$offset < -$balance_step / 2.0}}]
 }
@@ -273,14 +210,17 @@ set trim [partition_input_trim $trim_hold_slack $trim_wire]
 puts "ECO trim: [llength $trim] delay buffers out of the wires into partition inputs"
 set state [eco_state]
 set round 0
-while {$round < 2 && ([llength $trim] > 0 || [dict get $state max] < 0 || [dict get $state min] < $hold_margin
-    || [dict get $state limits] > 0)} {
+while {$round < 2 && ([llength $trim] > 0 || ($round == 0 && [hold_trim $hold_margin 0] > 0) || [dict get $state max] < 0
+    || [dict get $state min] < $hold_margin || [dict get $state limits] > 0)} {
   incr round
   set snapshot [layout_snapshot]
   global_route -start_incremental
   if {[llength $trim] > 0} {
     remove_buffers {*}$trim
     set trim {}
+  }
+  if {$round == 1} {
+    hold_trim $hold_margin
   }
   if {[dict get $state limits] > 0} {
     repair_design
@@ -289,10 +229,12 @@ while {$round < 2 && ([llength $trim] > 0 || [dict get $state max] < 0 || [dict 
     repair_timing -setup -setup_margin $setup_margin
   }
   if {[dict get $state min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    stage_constraints
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
   }
   route_changes $snapshot $::env(ECO_DRC)
   extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
   set state [eco_state]
   puts [format "ECO repair round %d: setup %.1f ps, hold %.1f ps, limit violations %d" $round \
     [dict get $state max] [dict get $state min] [dict get $state limits]]
@@ -305,6 +247,7 @@ check_placement
 write_db $::env(ECO_DB)
 
 extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+stage_constraints
 set after [eco_state]
 puts [format "ECO end: setup %.1f ps, hold %.1f ps, limit violations %d" \
   [dict get $after max] [dict get $after min] [dict get $after limits]]

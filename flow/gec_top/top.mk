@@ -11,11 +11,11 @@ TOP_REPORTS = $(TOP)/flow/reports/asap7/gec_top/base
 # The back end's settings and hooks, the scripts run outside the flow and the
 # rule checks in flow/common are left out, so that a change to them does not
 # place the top again.
-TOP_CTS_FILES = $(wildcard flow/gec_top/cts*)
-TOP_ROUTE_FILES = $(wildcard flow/gec_top/route.mk flow/gec_top/grt_*)
-TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl
+TOP_CTS_FILES = $(wildcard flow/gec_top/cts*) flow/common/hold_trim.tcl
+TOP_ROUTE_FILES = $(wildcard flow/gec_top/route.mk flow/gec_top/grt_*) flow/common/hold_trim.tcl
+TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl
 TOP_FINAL_FILES = $(wildcard flow/gec_top/final*)
-TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl,$(wildcard flow/common/*.tcl)) \
+TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl,$(wildcard flow/common/*.tcl)) \
   $(wildcard flow/common/*.mk) tools/place_report.tcl tools/tools.mk \
   $(filter-out %/top.mk %/partition_paths.tcl %/image.tcl %/flat_timing.tcl %/flat_report.tcl %/bump_sources.tcl \
     $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) $(TOP_ECO_FILES) $(TOP_FINAL_FILES),$(wildcard flow/gec_top/*))
@@ -156,7 +156,7 @@ top_stage_report = $(TOP_STAGE_SESSION) STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAG
   || { tail -20 $(3)/timing.log; exit 1; }
 
 # CLOCK TREE
-$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/cts.sha: $(BACKEND)/placed/gec_top.def
 
 $(BACKEND_RESULTS)/4_cts.odb: $(TOP)/stamps/cts.sha
@@ -175,7 +175,7 @@ cts-gec_top: $(BACKEND_RESULTS)/4_cts.odb
 # Congestion and slack are judged here, before any detailed route, which does
 # not start while the summary shows overflow. A route that never overflowed
 # reads as no route to the summary, so its verdict alone is not the gate.
-$(eval $(call content_stamp,$(TOP)/stamps/grt.sha,$(BACKEND_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/grt.sha,$(BACKEND_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/grt.sha: $(BACKEND_RESULTS)/4_cts.odb
 
 $(BACKEND_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt.sha
@@ -217,7 +217,7 @@ route-gec_top: $(BACKEND_RESULTS)/5_route.odb
 # incremental routing. With nothing to do the database passes unchanged. It
 # is written under the name that the final step reads, in place of the metal
 # fill, which the platform does not use.
-$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv,$(DONT_USE) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv,$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/eco.sha: $(BACKEND_RESULTS)/5_route.odb
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(TOP)/stamps/eco.sha
