@@ -10,8 +10,9 @@ export TOP_SDC_FILE := $(SDC_FILE)
 
 # The skew bound keeps the strip's registers at the ports within sign-off's
 # 30 ps of their mean arrival. The partitions' clock pins are sinks that carry
-# the insertion delay of their views, which the tree builder takes at their
-# latest register. The ECO evens out the rest against their mean.
+# the insertion delay of their views, which this step reads at the mean of
+# their registers (top.mk, TREE_SETTINGS). The ECO evens out what the routed
+# wires change.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 # REPAIR MARGINS

@@ -59,13 +59,18 @@ $(PLACED_VIEWS)/gec_slice.lef: $(TOP)/stamps/placed_views.sha
 # The partition's abstract, GDS, final netlist and parasitics, as one set,
 # and a table of its registers' mean clock insertion delay by the slew at its
 # clock pin, one corner per session, against which the top's tree is balanced.
+# The timing views state the earliest and the latest register's insertion
+# delay, and the tree builder balances the clock pin against the latest. The
+# tree step therefore reads copies of the timing views whose clock tree paths
+# both give the mean from the table. Nothing else in these copies differs,
+# and timing reads them alike.
 ROUTED_VIEW_SOURCES = $(addprefix $(SLICE)/abstract/gec_slice,.lef _slow.lib _fast.lib _typical.lib) \
   $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE_RESULTS)/6_final.spef
 INSERTION_SESSION = SDC_MODE=view INSERTION_NETLIST=$(@D)/gec_slice.v INSERTION_DESIGN=gec_slice \
   INSERTION_SPEF=$(@D)/gec_slice.spef INSERTION_SDC=$(SLICE_SDC) INSERTION_CLOCK=core_clk \
   INSERTION_SLEWS='10 30 60 90 120 160' INSERTION_OUT=$(@D)/gec_slice_insertion.tsv
 
-$(eval $(call content_stamp,$(TOP)/stamps/routed_views.sha,$(ROUTED_VIEW_SOURCES) flow/common/clock_insertion.tcl $(SLICE_SDC),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/routed_views.sha,$(ROUTED_VIEW_SOURCES) flow/common/clock_insertion.tcl scripts/tree_view.py $(SLICE_SDC),$(TOOL_VERSIONS)))
 $(TOP)/stamps/routed_views.sha: $(SLICE)/abstract/gec_slice.lef $(SLICE)/6_final.gds
 
 $(ROUTED_VIEWS)/gec_slice.lef: $(TOP)/stamps/routed_views.sha
@@ -81,6 +86,9 @@ $(ROUTED_VIEWS)/gec_slice.lef: $(TOP)/stamps/routed_views.sha
 	@$(INSERTION_SESSION) INSERTION_CORNER=fast INSERTION_LIBS='$(FAST_LIBS)' \
 	  $(call router_session,flow/common/clock_insertion.tcl) > $(@D)/insertion_fast.log 2>&1
 	cat $(@D)/gec_slice_insertion.tsv
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/tree_view.py --lib $(@D)/gec_slice_$$corner.lib --table $(@D)/gec_slice_insertion.tsv \
+	    --corner $$corner --out $(@D)/gec_slice_tree_$$corner.lib; done
 
 # SYNTHESIS
 # The partitions are cells of the placed partition's slow timing view.
@@ -156,13 +164,16 @@ top_stage_report = $(TOP_STAGE_SESSION) STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAG
   || { tail -20 $(3)/timing.log; exit 1; }
 
 # CLOCK TREE
-$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
+TREE_VIEWS = $(ROUTED_VIEWS)/gec_slice_tree_slow.lib $(ROUTED_VIEWS)/gec_slice_tree_fast.lib
+TREE_SETTINGS = SLICE_SLOW_LIB=$(abspath $(ROUTED_VIEWS))/gec_slice_tree_slow.lib \
+  SLICE_FAST_LIB=$(abspath $(ROUTED_VIEWS))/gec_slice_tree_fast.lib
+$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES) $(TREE_VIEWS),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/cts.sha: $(BACKEND)/placed/gec_top.def
 
 $(BACKEND_RESULTS)/4_cts.odb: $(TOP)/stamps/cts.sha
 	rm -rf $(BACKEND)/cts
 	mkdir -p $(BACKEND)/cts
-	$(call layout_flow,$(TOP_CONFIG),$(BACKEND)/flow,$(TOP_SDC),$(ROUTED_SETTINGS) do-4_1_cts do-4_cts) \
+	$(call layout_flow,$(TOP_CONFIG),$(BACKEND)/flow,$(TOP_SDC),$(ROUTED_SETTINGS) $(TREE_SETTINGS) do-4_1_cts do-4_cts) \
 	  > $(BACKEND)/cts/flow.log 2>&1 || { tail -20 $(BACKEND)/cts/flow.log; exit 1; }
 	$(call flow_log_check,$(BACKEND)/flow/logs)
 	grep -h -E 'Clock balance|CTS-0901|CTS-0912' $(BACKEND_LOGS)/4_1_cts.log > $(BACKEND)/cts/tree.txt
