@@ -71,6 +71,14 @@ export TOP_BROADCAST_BAND            = 4.32
 # capacity.
 export PLACE_DENSITY                 = 0.40
 
+# DESIGN RULE MARGINS
+# As in the partition, a fifth of each slew and load limit is kept in hand for
+# routed wires that come out longer than their estimates. Without a margin of
+# its own the router keeps a wider one and buffered 212 nets that met their
+# limits at 59% to 100% of them in release 1.0.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # LATER STAGES
 # Their settings stand in files of their own, so that a change there does not
 # place the top again. Nothing in them may bear on placement.

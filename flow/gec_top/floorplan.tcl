@@ -18,3 +18,6 @@ puts "Strip rows: $kept kept, $removed removed above [expr {$strip_top / double(
 # SCAN FLOPS
 source $::env(FLOW_COMMON)/scan.tcl
 scan_swap scan_en
+
+# ROUTER SETTINGS
+source $::env(ROUTER_SETTINGS)

@@ -16,7 +16,7 @@ TOP_ROUTE_FILES = $(wildcard flow/gec_top/route.mk flow/gec_top/grt_*) flow/comm
 TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl
 TOP_FINAL_FILES = $(wildcard flow/gec_top/final*)
 TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl,$(wildcard flow/common/*.tcl)) \
-  $(wildcard flow/common/*.mk) tools/place_report.tcl tools/tools.mk \
+  $(wildcard flow/common/*.mk) tools/place_report.tcl tools/router_settings.tcl tools/tools.mk \
   $(filter-out %/top.mk %/partition_paths.tcl %/image.tcl %/flat_timing.tcl %/flat_report.tcl %/bump_sources.tcl \
     $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) $(TOP_ECO_FILES) $(TOP_FINAL_FILES),$(wildcard flow/gec_top/*))
 
