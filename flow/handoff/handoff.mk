@@ -95,12 +95,17 @@ HANDOFF_TOP_LIBS_typical = $(TYPICAL_LIBS) $(ROUTED_VIEWS)/gec_slice_typical.lib
 HANDOFF_TOP_LIBS_fast = $(FAST_LIBS) $(ROUTED_VIEWS)/gec_slice_fast.lib
 
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.odb,$(HANDOFF_TOP_DB)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.gds,$(TOP)/6_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.v,$(TOP)/6_final.v,$(TOP)/6_final.def))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top_$(corner).spef,\
   $(HANDOFF_TOP_SPEF),$(TOP)/6_final.def)))
 
-# TOP-LEVEL LAYOUT VIEW
+# TOP-LEVEL LAYOUT VIEWS
+$(HANDOFF_TOP)/gec_top.gds: $(TOP)/6_final.gds flow/handoff/check_gds_tree.py $(HANDOFF_STAMPS)/run.sha
+	@mkdir -p $(@D)
+	cp $< $@
+	$(PYTHON) flow/handoff/check_gds_tree.py --gds $@ --top gec_top --partition gec_slice --instance u_slice \
+	  --copies 8 --sram $(SRAM_NAME) --srams 8
+
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/top_lef.sha,$(HANDOFF_TOP_DB) flow/handoff/write_top_lef.tcl \
   flow/handoff/check_lef.py,$(TOOL_VERSIONS)))
 $(HANDOFF_STAMPS)/top_lef.sha: $(HANDOFF_TOP_DB)
