@@ -353,6 +353,25 @@ def classes_table(arguments):
     write(arguments.out, lines)
 
 
+def class_limit(arguments):
+    # A class line is the label, its count and what it includes
+    found = None
+    if not os.path.isfile(arguments.classes):
+        sys.exit(f"FAIL  no class report {arguments.classes}")
+    for line in open(arguments.classes):
+        if line.startswith(arguments.label) and line[len(arguments.label):len(arguments.label) + 1] == " ":
+            fields = line[len(arguments.label):].split()
+            if not fields or not fields[0].isdigit():
+                sys.exit(f"FAIL  unparsed class line in {arguments.classes}: {line.rstrip()}")
+            found = int(fields[0])
+    if found is None:
+        sys.exit(f"FAIL  no class '{arguments.label}' in {arguments.classes}")
+    verdict = "PASS" if found <= arguments.max else "FAIL"
+    print(f"{verdict}  {arguments.level}: {found} {arguments.label.lower()} placed, at most {arguments.max}")
+    if verdict == "FAIL":
+        sys.exit(1)
+
+
 def write(path, lines):
     text = "\n".join(lines) + "\n"
     if path:
@@ -374,8 +393,13 @@ def main():
     classes.add_argument("--netlist", required=True)
     classes.add_argument("--def", dest="def_file", required=True)
     classes.add_argument("--out")
+    limit = commands.add_parser("limit")
+    limit.add_argument("--level", required=True)
+    limit.add_argument("--classes", required=True)
+    limit.add_argument("--label", required=True)
+    limit.add_argument("--max", type=int, required=True)
     arguments = parser.parse_args()
-    units_table(arguments) if arguments.command == "units" else classes_table(arguments)
+    {"units": units_table, "classes": classes_table, "limit": class_limit}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

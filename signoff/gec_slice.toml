@@ -81,12 +81,23 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typ
 [power]
 workload = "test=workload"
 
+# RELEASE 1.1 GOALS
+# Area recovery may not cost power: both bounds are release 1.0's figures or
+# better (specification, Planned size).
+[[goal]]
+figure = "cell_area_um2"
+max = 2700
+
+[[goal]]
+figure = "power_mw"
+max = 25.23
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in and the chains stitched by clock branch and location after placement"
 
 # FAULTS
 # The partition's bench runs through the top's testbench, in every copy.

@@ -41,6 +41,17 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typ
 [power]
 workload = "test=workload"
 
+# RELEASE 1.1 GOALS
+# Area recovery may not cost power: both bounds are release 1.0's figures or
+# better (specification, Planned size).
+[[goal]]
+figure = "cell_area_um2"
+max = 5400
+
+[[goal]]
+figure = "power_mw"
+max = 218.54
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -91,7 +102,7 @@ built = "build/cases/*.hex"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in and the chains stitched by clock branch and location after placement"
 
 # STRUCTURE
 [[allow]]

@@ -44,3 +44,19 @@ size-gec_top: $(SIZE)/gec_top/synth/gec_top_paths.v
 	  --flat $(TOP)/1_synth.v --out $(SIZE)/gec_top/units.txt
 	$(SIZE_COUNT) classes --level gec_top --netlist $(TOP)/1_synth.v --def $(TOP)/6_final.def \
 	  --out $(SIZE)/gec_top/classes.txt
+
+# HOLD BUFFERS
+# The specification (Planned size, Release 1.1) bounds the hold buffers that
+# each level places, as the class table counts them. Sign-off does not measure
+# this figure, so make signoff holds the routed design to it here.
+HOLD_BUFFERS_gec_slice = 700
+HOLD_BUFFERS_gec_top = 3000
+
+.PHONY: hold-buffers-gec_slice hold-buffers-gec_top
+hold-buffers-gec_slice hold-buffers-gec_top: hold-buffers-%:
+	$(call size_input,build/$*/1_synth.v)
+	$(call size_input,build/$*/6_final.def)
+	mkdir -p $(SIZE)/$*
+	$(SIZE_COUNT) classes --level $* --netlist build/$*/1_synth.v --def build/$*/6_final.def \
+	  --out $(SIZE)/$*/classes.txt > /dev/null
+	$(SIZE_COUNT) limit --level $* --classes $(SIZE)/$*/classes.txt --label "Hold buffers" --max $(HOLD_BUFFERS_$*)
