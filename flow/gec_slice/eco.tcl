@@ -65,15 +65,17 @@ remove_fillers
 
 # TRIM AND REPAIR
 # The global routes follow every edit and then lead the detailed router to
-# the changed nets only. Nets that the trim joins are known again only after
-# routing, so the repairs run once more on an extracted layout if needed.
+# the changed nets only. Nets that the trims join are known again only after
+# routing, so each round routes and extracts. The trim times a joined net
+# without wire, which keeps buffers that the routed wire makes spare, so the
+# second round trims again, and the third only repairs what is left.
 set round 0
-while {$round < 2 && (($round == 0 && $spare > 0) || [dict get $state max] < 0
+while {$round < 3 && (($round < 2 && [hold_trim $hold_margin 0] > 0) || [dict get $state max] < 0
     || [dict get $state min] < $hold_margin || [dict get $state limits] > 0)} {
   incr round
   set snapshot [layout_snapshot]
   global_route -start_incremental
-  if {$round == 1} {
+  if {$round < 3} {
     hold_trim $hold_margin
   }
   if {[dict get $state limits] > 0} {

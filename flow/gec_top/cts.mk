@@ -16,9 +16,11 @@ export TOP_SDC_FILE := $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 
 # REPAIR MARGINS
-# They hold for every repair from here on. The hold margin is the ECO's 2 ps,
-# which covers the gap to sign-off, and 5 ps for the gap by which the routed
-# top read its worst hold below the global routes' estimate in run r14 (5.4
-# against 10.0 ps).
+# They hold for every repair from here on. The hold margin is the ECO's 4 ps,
+# which covers the gap to sign-off. The routed layout reads the median
+# endpoint as its estimate did (the shard inputs 2.5 ps better, run r15c),
+# and the ECO repairs the tail below the margin and takes out what the routed
+# layout does not need. A stage margin of 11 ps, which covered the worst
+# endpoint's gap, left 192 more hold buffers after the ECO (r15h against r15i).
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 7
+export HOLD_SLACK_MARGIN  = 4

@@ -7,18 +7,21 @@ set_dont_use $::env(ECO_DONT_USE)
 # REPAIR MARGINS
 # Setup aims past zero only by what extraction and sign-off may differ. This
 # is the last repair, so hold aims at the largest gap measured between this
-# stage's view and sign-off, which reads one corner a session: 1.8 ps in run
-# r12 (5.4 here, 3.6 at sign-off) and 0.7 ps in r14 (17.0 and 16.3).
+# stage's view and sign-off, which reads one corner a session with an
+# extraction and delay calculation of its own: 3.2 ps on the shard inputs in
+# run r15f (2.9 here, -0.3 at sign-off, which clocked the capturing register
+# 5.8 ps later), 1.8 ps in r12 and 0.7 ps in r14.
 set setup_margin 5
-set hold_margin 2
+set hold_margin 4
 
 # PARTITION CLOCK BALANCE
-# The tree builder balances each partition's clock pin against the latest
-# register of its view, not the mean, and the routed wires to the far row come
-# out faster than its estimate. The partitions' registers are then clocked
-# ahead of the strip's. A partition more than half a buffer's delay ahead at
-# the slow corner gets delay buffers at its clock pin, placed beside the pin's
-# driver. One buffer of this size on the long wire to a pin adds about 33 ps.
+# The tree builder balances each partition's clock pin against the mean
+# insertion delay of its registers, on its estimate of the long wires to the
+# pins, which the routed wires can miss. A partition more than half a
+# buffer's delay ahead of the strip at the slow corner gets delay buffers at
+# its clock pin, placed beside the pin's driver. One buffer of this size on
+# the long wire to a pin adds about 33 ps. A partition behind the strip is
+# left as it is.
 set balance_step 33
 set balance_cell BUFx12_ASAP7_75t_R
 set balance_rounds 3
@@ -204,13 +207,15 @@ while {[dict size $early] > 0 && $round < $balance_rounds} {
 }
 
 # TRIM AND REPAIR
-# The parasitics of nets that the trim joins are known again only after
-# routing, so the repairs run once more on an extracted layout if needed.
+# The parasitics of nets that the trims join are known again only after
+# routing, so each round routes and extracts. The trim times a joined net
+# without wire, which keeps buffers that the routed wire makes spare, so the
+# second round trims again, and the third only repairs what is left.
 set trim [partition_input_trim $trim_hold_slack $trim_wire]
 puts "ECO trim: [llength $trim] delay buffers out of the wires into partition inputs"
 set state [eco_state]
 set round 0
-while {$round < 2 && ([llength $trim] > 0 || ($round == 0 && [hold_trim $hold_margin 0] > 0) || [dict get $state max] < 0
+while {$round < 3 && ([llength $trim] > 0 || ($round < 2 && [hold_trim $hold_margin 0] > 0) || [dict get $state max] < 0
     || [dict get $state min] < $hold_margin || [dict get $state limits] > 0)} {
   incr round
   set snapshot [layout_snapshot]
@@ -219,7 +224,7 @@ while {$round < 2 && ([llength $trim] > 0 || ($round == 0 && [hold_trim $hold_ma
     remove_buffers {*}$trim
     set trim {}
   }
-  if {$round == 1} {
+  if {$round < 3} {
     hold_trim $hold_margin
   }
   if {[dict get $state limits] > 0} {
