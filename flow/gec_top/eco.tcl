@@ -14,6 +14,16 @@ set_dont_use $::env(ECO_DONT_USE)
 set setup_margin 5
 set hold_margin 4
 
+# PARTITION OUTPUT BUDGETS
+# The partition's own outputs are quick, so its real view leaves the top room
+# to take more of an output budget than the budget gives it, and flat timing
+# then fails that port. At the slow corner this session reads the budget
+# view, in which each output leaves its pin as late as its budget allows, so
+# setup repair keeps every partition output path within its budget. The view
+# takes the late derate on top of the budget, which makes it about 48 ps
+# stricter than flat timing on the worst output of run r16. The fast
+# corner's real view serves hold.
+
 # PARTITION CLOCK BALANCE
 # The tree builder balances each partition's clock pin against the mean
 # insertion delay of its registers, on its estimate of the long wires to the

@@ -63,14 +63,15 @@ $(PLACED_VIEWS)/gec_slice.lef: $(TOP)/stamps/placed_views.sha
 # delay, and the tree builder balances the clock pin against the latest. The
 # tree step therefore reads copies of the timing views whose clock tree paths
 # both give the mean from the table. Nothing else in these copies differs,
-# and timing reads them alike.
+# and timing reads them alike. The ECO reads a third copy at the slow corner,
+# in which each budgeted output leaves its pin as late as its budget allows.
 ROUTED_VIEW_SOURCES = $(addprefix $(SLICE)/abstract/gec_slice,.lef _slow.lib _fast.lib _typical.lib) \
   $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE_RESULTS)/6_final.spef
 INSERTION_SESSION = SDC_MODE=view INSERTION_NETLIST=$(@D)/gec_slice.v INSERTION_DESIGN=gec_slice \
   INSERTION_SPEF=$(@D)/gec_slice.spef INSERTION_SDC=$(SLICE_SDC) INSERTION_CLOCK=core_clk \
   INSERTION_SLEWS='10 30 60 90 120 160' INSERTION_OUT=$(@D)/gec_slice_insertion.tsv
 
-$(eval $(call content_stamp,$(TOP)/stamps/routed_views.sha,$(ROUTED_VIEW_SOURCES) flow/common/clock_insertion.tcl scripts/tree_view.py $(SLICE_SDC),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/routed_views.sha,$(ROUTED_VIEW_SOURCES) flow/common/clock_insertion.tcl scripts/tree_view.py scripts/budget_view.py $(SLICE_SDC),$(TOOL_VERSIONS)))
 $(TOP)/stamps/routed_views.sha: $(SLICE)/abstract/gec_slice.lef $(SLICE)/6_final.gds
 
 $(ROUTED_VIEWS)/gec_slice.lef: $(TOP)/stamps/routed_views.sha
@@ -89,6 +90,8 @@ $(ROUTED_VIEWS)/gec_slice.lef: $(TOP)/stamps/routed_views.sha
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/tree_view.py --lib $(@D)/gec_slice_$$corner.lib --table $(@D)/gec_slice_insertion.tsv \
 	    --corner $$corner --out $(@D)/gec_slice_tree_$$corner.lib; done
+	$(PYTHON) scripts/budget_view.py --lib $(@D)/gec_slice_slow.lib --table $(@D)/gec_slice_insertion.tsv \
+	  --corner slow --sdc $(SLICE_SDC) --out $(@D)/gec_slice_budget_slow.lib
 
 # SYNTHESIS
 # The partitions are cells of the placed partition's slow timing view.
@@ -228,13 +231,14 @@ route-gec_top: $(BACKEND_RESULTS)/5_route.odb
 # incremental routing. With nothing to do the database passes unchanged. It
 # is written under the name that the final step reads, in place of the metal
 # fill, which the platform does not use.
-$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv,$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv $(ROUTED_VIEWS)/gec_slice_budget_slow.lib,$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/eco.sha: $(BACKEND_RESULTS)/5_route.odb
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(BACKEND)/eco
 	mkdir -p $(BACKEND)/eco
-	@$(TOP_STAGE_SESSION) STAGE_DB=$(BACKEND_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(BACKEND)/eco/drc.rpt \
+	@$(TOP_STAGE_SESSION) STAGE_SLOW_LIBS='$(SLOW_LIBS) $(ROUTED_VIEWS)/gec_slice_budget_slow.lib' \
+	  STAGE_DB=$(BACKEND_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(BACKEND)/eco/drc.rpt \
 	  ECO_DONT_USE='$(DONT_USE)' ECO_INSERTION=$(ROUTED_VIEWS)/gec_slice_insertion.tsv \
 	  $(call router_session,flow/gec_top/eco.tcl) > $(BACKEND)/eco/eco.log 2>&1 || { tail -20 $(BACKEND)/eco/eco.log; exit 1; }
 	cp $(BACKEND_RESULTS)/5_route.sdc $(BACKEND_RESULTS)/6_1_fill.sdc
