@@ -142,3 +142,21 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,781, top 6,023 of its own
+   * - `r15 <r15_area_recovery.rst>`_
+     - both
+     - development runs to GDS, sign-off of r15f
+     - +189.0 and +92.0 (ECO views)
+     - 0
+     - +2.3 and +4.1 (ECO views)
+     - 0
+     - 0
+     - partition 2,665, top 5,280 of its own; hold buffers 664 and 3,118
+   * - `r16 <r16_release_1_1.rst>`_
+     - both
+     - release run: make signoff, make handoff, release bars
+     - +191.0 and +66.5
+     - 0
+     - +1.5 and +3.0
+     - 0
+     - 0
+     - partition 2,665, top 5,280 of its own; hold buffers 664 and 3,114
