@@ -26,7 +26,7 @@ last column says so.
        and stays low until its last fold step has issued.
      - Bench run ``close_pair``, latency checked for every close. Sign-off
        plants the fault back (ready high on the accepting edge) and the run
-       fails (r13, r14).
+       fails (r13, r14, r16).
    * - R2
      - A register write raises its request and the core reset falls half a
        cycle later. The core never acknowledges, and after its reset it
@@ -39,7 +39,7 @@ last column says so.
        lengths that cover both synchronizers.
      - Bench runs ``reset_core``, ``reset_fabric`` and ``reset_both``.
        Sign-off plants an access lost in a core reset and answered OKAY, and
-       ``reset_core`` fails (r13, r14).
+       ``reset_core`` fails (r13, r14, r16).
    * - R3
      - Partition budgets taken from the far outer site give the largest -min
        delays, so the frozen partition adds no hold delay and every near site
@@ -48,9 +48,10 @@ last column says so.
      - -max from the far row's outer columns at SS, -min from the near row's
        inner columns at FF with min RC, less a skew margin.
      - Flat timing at SS and FF listing every partition port against its
-       budget in all eight sites (``make flat-gec_top``). Run r14 meets every
-       budget in both modes, with flat hold +9.7 ps at FF and setup +77.8 ps
-       at SS.
+       budget in all eight sites (``make flat-gec_top``). Run r16 meets every
+       budget in both modes, with flat hold +3.2 ps at FF and setup +61.4 ps
+       at SS. Its first attempt failed one output budget by 5 ps, which the
+       top's ECO now repairs against a view of the budgets.
    * - R4
      - With ``scan_en`` held at 1, the timer passes no edge through a clock
        gate, and held at 0 the scan path is off, so no shift hop of a gated
@@ -61,7 +62,7 @@ last column says so.
      - ``shift`` hold at SS and FF in sign-off, and the scan shift
        simulation through every chain of both routed netlists
        (``make scan-gec_slice``, ``scan-gec_top``), which passes on all 4
-       partition chains and all 40 top chains (run r14).
+       partition chains and all 40 top chains (runs r14 and r16).
    * - R5
      - With three MAC columns, bank 3 has no multiplier in the second cycle of
        a four-parity beat, so G3 is wrong.
@@ -85,7 +86,7 @@ last column says so.
        each beat that the output buffer takes.
      - Every bench run checks the tag and last flag of every output beat.
        Sign-off plants a tag FIFO popped at the port, and the bench fails
-       (r13, r14).
+       (r13, r14, r16).
    * - R8
      - Slots 1 and 2 each repair a loss in group 0 with different coefficients
        from the same decode rows, so interleaved REPAIR beats use the wrong set.
@@ -93,7 +94,7 @@ last column says so.
      - One repair open at a time. A REPAIR beat for another slot is dropped and
        flagged.
      - Bench run ``conflict``. Sign-off plants a second slot's REPAIR that
-       opens a repair, and ``conflict`` fails (r13, r14).
+       opens a repair, and ``conflict`` fails (r13, r14, r16).
    * - R9
      - Four bank pairs along one 110 um edge leave 10.8 um channels whose rows
        get no taps and would be 96% full.
@@ -153,4 +154,4 @@ last column says so.
        top. Our own check fails the top's run if its total power is below the
        sum of the levels.
      - ``make power-sum-gec_top`` on the sign-off reports of both levels
-       (run r14).
+       (runs r14 and r16).

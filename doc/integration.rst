@@ -196,12 +196,12 @@ Measured on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives what the top takes of each budget, from the partition's mean
-clock arrival, in the flat timing of run r13 (``make flat-gec_top``). For
+clock arrival, in the flat timing of run r16 (``make flat-gec_top``). For
 inputs this is the latest or earliest arrival at the partition's first cells,
 and for outputs the time that the top needs from the partition's last cell
 onwards.
 
-.. list-table:: Top's share of the port budgets, run r13 (ps)
+.. list-table:: Top's share of the port budgets, run r16 (ps)
    :header-rows: 1
 
    * - Bus
@@ -210,49 +210,57 @@ onwards.
      - Earliest, near inner, FF
      - Earliest, any site and corner
    * - ``in_data``
-     - 337.4 (``u_slice1``)
-     - 381.1 (``u_slice3``)
-     - 26.9 (``u_slice2``)
-     - 24.5 (``u_slice0``, FF)
+     - 343.9 (``u_slice1``)
+     - 357.4 (``u_slice3``)
+     - 30.3 (``u_slice2``)
+     - 13.9 (``u_slice0``, FF)
    * - ``cmd_word``
-     - 368.2 (``u_slice7``)
-     - 406.1 (``u_slice3``)
-     - 26.3 (``u_slice2``)
-     - 22.6 (``u_slice0``, FF)
+     - 359.2 (``u_slice1``)
+     - 377.6 (``u_slice5``)
+     - 33.4 (``u_slice4``)
+     - 20.9 (``u_slice0``, FF)
    * - ``cmd_valid``
-     - 336.9 (``u_slice1``)
-     - 336.9 (``u_slice1``)
-     - 21.0 (``u_slice2``)
-     - 21.0 (``u_slice2``, FF)
+     - 321.8 (``u_slice1``)
+     - 396.5 (``u_slice3``)
+     - 28.7 (``u_slice2``)
+     - 28.7 (``u_slice2``, FF)
    * - ``out_ready``
-     - 300.4 (``u_slice1``)
-     - 398.8 (``u_slice5``)
-     - 19.9 (``u_slice2``)
-     - 19.9 (``u_slice2``, FF)
+     - 399.4 (``u_slice1``)
+     - 399.4 (``u_slice1``)
+     - 28.3 (``u_slice2``)
+     - 28.3 (``u_slice2``, FF)
    * - ``core_rst_n``
-     - 286.4 (``u_slice1``)
-     - 286.4 (``u_slice1``)
-     - 15.9 (``u_slice2``)
-     - 15.9 (``u_slice2``, FF)
+     - 258.6 (``u_slice1``)
+     - 276.0 (``u_slice5``)
+     - 30.0 (``u_slice2``)
+     - 27.3 (``u_slice6``, FF)
    * - ``out_data``
-     - 232.1 (``u_slice1``)
-     - 365.4 (``u_slice3``)
-     - -10.7 (``u_slice4``)
-     - -28.1 (``u_slice6``, SS)
+     - 285.0 (``u_slice7``)
+     - 362.9 (``u_slice5``)
+     - -20.6 (``u_slice4``)
+     - -36.4 (``u_slice2``, SS)
 
 Every one of the 2,456 timed partition port paths of each run meets its
-budget in all eight sites. The worst margins are 43.9 ps against the maximum
-(``u_slice3`` ``cmd_word[1]`` at SS) and 21.9 ps against the minimum
-(``u_slice6`` ``out_data[1]`` at SS). The worst minimum margin at FF is
-35.9 ps (``u_slice2`` ``core_rst_n``). The flat slack over both levels is +77.8 ps
-setup at SS and +9.7 ps hold at FF in ``func``, and +655.8 ps and +838.9 ps
-setup at SS and FF in ``shift`` (run r13).
+budget in all eight sites. The worst margins are 50.6 ps against the maximum
+(``u_slice1`` ``out_ready`` at SS) and 13.6 ps against the minimum
+(``u_slice2`` ``out_data[2]`` at SS). The worst minimum margin at FF is
+29.4 ps (``u_slice4`` ``out_data[3]``). The flat slack over both levels is
++61.4 ps setup at SS and +3.2 ps hold at FF in ``func``, and +721.4 ps and
++873.0 ps setup at SS and FF in ``shift`` (run r16).
+
+The top's ECO repairs setup at SS against a copy of the partition's view in
+which every output leaves its pin as late as its budget allows
+(``scripts/budget_view.py``), so that the top never takes more of an output
+budget than it is given. The copy takes the late derate on top of the
+budget, so the ECO repairs an output whose margin in flat timing falls
+below about 50 ps. In the first attempt of run r16, without it, one output of
+``u_slice5`` took 5 ps more than its budget.
 
 Note that the routed top is tighter in other sites than the two that the
 budgets were derived from. The far row's inner columns (``u_slice3``,
-``u_slice5``) take the most of the maximum budget on four of the six buses,
-and the output minima come closest at SS in the near row. The budgets still hold with margin, so we keep
-them.
+``u_slice5``) take the most of the maximum budget on five of the six buses,
+and the output minima come closest at SS in the near row. The budgets still
+hold with margin, so we keep them.
 
 In ``func`` 80 pins are left untimed as the constraints intend
 (``out_valid``, ``scan_en``, ``scan_in``, ``scan_out``), and in ``shift``
@@ -352,39 +360,30 @@ Clocks
 register bridge and the ``hclk`` scan chain, all in the strip, and never
 reaches a partition. The two clocks are asynchronous.
 
-The top's tree drives the eight partition clock pins. Its builder balances
-each pin against the latest register of the partition's view, not the mean,
-and the routed wires to the far row come out faster than its estimate, so
-after routing all eight partitions were clocked ahead of the strip. The top's ECO
-then estimates each partition's mean as the pin's arrival plus the
-partition's insertion delay at the pin's clock slew. The insertion delay is
-written with the partition's views
-(``build/gec_top/views/routed/gec_slice_insertion.tsv``), and runs from 227.9 ps at 10 ps slew to 270.2 ps at 160 ps at SS, and from
-129.3 ps to 151.2 ps at FF (run r13). A partition more than half a buffer's
-delay ahead at SS gets a delay buffer (``BUFx12``, about 33 ps on the long
-wire) beside its pin's driver, in up to three rounds. Run r13 needed one
-round, with one buffer at every pin.
-
-.. list-table:: Partition clock offsets from the strip's mean in the ECO estimate, run r13 (ps)
-   :header-rows: 1
-
-   * - Corner
-     - Before the ECO
-     - After one buffer at every pin
-   * - SS
-     - -47.9 (``u_slice5``) to -18.3 (``u_slice0``)
-     - -11.6 to +7.0
-   * - FF
-     - -16.1 to -7.3
-     - -1.0 to +9.7
+The top's tree drives the eight partition clock pins. The tree builder takes
+a partition's insertion delay from the clock tree paths of its timing view,
+which give the earliest and the latest register, and balanced against the
+latest until release 1.0. The tree step now reads copies of the views whose
+clock tree paths both give the mean insertion delay of the partition's
+registers at the pin's clock slew. The table of that mean is written with
+the partition's views (``build/gec_top/views/routed/gec_slice_insertion.tsv``)
+and runs from 249.7 ps at 10 ps slew to 293.0 ps at 160 ps at SS, and from
+139.4 ps to 162.6 ps at FF (run r16). The tree builder's estimate of the
+long wires to the pins differs from the routed wires, so the top's ECO
+estimates each partition's mean again as the pin's arrival plus the
+insertion delay at the pin's slew. A partition more than half a buffer's
+delay ahead of the strip at SS gets a delay buffer (``BUFx12``, about 33 ps
+on the long wire) beside its pin's driver, in up to three rounds. A
+partition behind the strip is left as it is. In run r16 no partition was
+more than 6.4 ps ahead, and the ECO added no buffer.
 
 The flat timing measures the result. Pin arrival is taken midway between the
 early and late arrival at the partition's clock root buffer, the first cell
 behind the pin. The partition mean is the same midpoint averaged over the
 partition's registers, as sign-off measures it, and the strip's mean is
-485.7 ps at SS and 266.9 ps at FF.
+458.5 ps at SS and 250.8 ps at FF.
 
-.. list-table:: Clock arrival at each partition, flat timing of run r13 (ps)
+.. list-table:: Clock arrival at each partition, flat timing of run r16 (ps)
    :header-rows: 1
 
    * - Partition
@@ -395,67 +394,67 @@ partition's registers, as sign-off measures it, and the strip's mean is
      - Offset, SS
      - Offset, FF
    * - ``u_slice0``
-     - 263.3
-     - 147.7
-     - 490.3
-     - 272.3
-     - +4.6
-     - +5.4
+     - 225.8
+     - 123.1
+     - 482.0
+     - 260.9
+     - +23.5
+     - +10.1
    * - ``u_slice1``
-     - 239.0
-     - 141.7
-     - 483.4
-     - 276.5
-     - -2.3
-     - +9.6
+     - 197.2
+     - 117.7
+     - 459.5
+     - 262.6
+     - +1.0
+     - +11.8
    * - ``u_slice2``
-     - 255.8
-     - 145.3
-     - 484.3
-     - 270.9
-     - -1.4
-     - +4.0
+     - 203.8
+     - 115.6
+     - 454.2
+     - 251.8
+     - -4.3
+     - +1.0
    * - ``u_slice3``
-     - 235.6
-     - 138.4
-     - 481.2
-     - 273.9
-     - -4.5
-     - +7.0
+     - 189.4
+     - 109.8
+     - 451.8
+     - 254.8
+     - -6.7
+     - +4.0
    * - ``u_slice4``
-     - 251.5
-     - 141.9
-     - 478.7
-     - 266.8
-     - -7.0
-     - -0.1
+     - 204.8
+     - 109.3
+     - 461.4
+     - 247.2
+     - +2.9
+     - -3.6
    * - ``u_slice5``
-     - 229.6
-     - 133.4
-     - 473.9
-     - 268.2
-     - -11.8
-     - +1.3
+     - 200.1
+     - 117.4
+     - 462.8
+     - 262.6
+     - +4.3
+     - +11.8
    * - ``u_slice6``
-     - 249.7
-     - 139.6
-     - 476.9
-     - 264.4
-     - -8.8
-     - -2.5
+     - 207.6
+     - 116.9
+     - 462.6
+     - 254.3
+     - +4.1
+     - +3.5
    * - ``u_slice7``
-     - 236.0
-     - 139.2
-     - 479.8
-     - 273.6
-     - -5.9
-     - +6.7
+     - 203.3
+     - 120.5
+     - 465.6
+     - 265.5
+     - +7.1
+     - +14.7
 
-At SS the far row's pins see their clock about 20 ps sooner than the near
-row's, but with a slew of 81 to 87 ps against 32 to 36 ps, and the
-partition's longer insertion delay at that slew brings its registers back in
-line. Every
-partition lies within 11.8 ps of the strip, inside the 20 ps allowed.
+``u_slice0`` lies 23.5 ps behind the strip at SS, over the 20 ps that the
+budgets allow between the two means (Budgets). Flat timing still meets
+every budget in all eight sites, because the strip's port registers lie
+within 15.0 ps of the strip's mean, against the 30 ps that the skew margin
+allows them. Every other partition lies within 15 ps of the strip.
 
 Both levels have one constraint file each, and ``SDC_MODE`` selects its use.
 
@@ -598,7 +597,7 @@ A chain of even length returns its data true, and one of odd length returns
 it inverted. The scan shift check (``make scan-gec_slice``,
 ``make scan-gec_top``) shifts random data through every chain of the routed
 netlists and passes on all 4 partition chains and all 40 top chains (run
-r14). It reports the partition's chains and the top's chain 38 as true, and
+r16). It reports the partition's chains and the top's chain 38 as true, and
 the other top chains as inverted.
 
 ``scan_en`` goes to every scan flop and to the test enable of every clock gate
@@ -621,9 +620,9 @@ The bumps and the top's supply feeds follow the specification, Floorplan,
 Bump plan, and ``make bump-list-gec_top`` writes the bump list. The static IR
 drop is shared as 1.0% of the supply inside the partition and 2.0% in the
 top's grid. The partition's drop is 0.89%, fed over its M6 supply straps
-(run r14). The top's figure assumes that the package builds the bump plan,
+(run r16). The top's figure assumes that the package builds the bump plan,
 with each bump joining its strap over 16 um, and on that model the top's
-drop is 1.86% (run r14). With one point feed at each bump centre the same
+drop is 1.86% (run r16). With one point feed at each bump centre the same
 grid drops 2.46%, over the top's share (run r13), so a package that departs
 from the plan must be checked again.
 
@@ -633,15 +632,15 @@ Power
 Power is taken at TT in ``func`` over the testbench's workload, and sign-off
 counts each partition at the top with the power of its own run.
 
-.. list-table:: Power at the workload, run r14
+.. list-table:: Power at the workload, run r16
    :header-rows: 1
 
    * - Level
      - Power
    * - ``gec_slice``
-     - 25.23 mW, of which 16.12 mW is the eight SRAMs
+     - 25.16 mW, of which 16.14 mW is the eight SRAMs
    * - ``gec_top``
-     - 218.54 mW, of which 16.70 mW is its own logic and the rest eight
+     - 216.48 mW, of which 15.22 mW is its own logic and the rest eight
        partitions
 
 ``make power-sum-gec_top`` fails the top if its total falls below its own
@@ -677,10 +676,10 @@ What was not checked
   cells' pins and extracts no device. The SRAM has no layout and is taken as
   its LEF pins, and at the top each partition is traced to its pins only.
 - The DRC deck runs on a subset of windows, 36 of the partition's 99 and 212
-  of the top's 1,058 (run r14). Markers in rules that stock blocks break too
-  (12 rules at the partition, 14 at the top) are not judged.
+  of the top's 1,058 (run r16). Markers in rules that stock blocks break too
+  (12 rules at the partition, 15 at the top) are not judged.
 - The kit has no antenna rules, so antenna is not checked.
-- Two mutants of the top survive (run r10, still in r14). One removes a
+- Two mutants of the top survive (run r10, still in r16). One removes a
   reset from a register whose input is already reset, and the other holds
   open a clock gate on a register that is only read after an update. We take
   both as equivalent at the ports within the specified reset lengths, by

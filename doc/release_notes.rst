@@ -1,6 +1,99 @@
 Golconda-EC release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit e34df95. It takes out the hold and repair buffers
+that served only a margin, at both levels, by fixing why the flow put them
+in (run r15). The RTL, the testbench, the constraints, the outline and the
+pins are those of release 1.0.
+
+- Scan chains run by clock branch, so that a shift hop rarely joins two
+  clock gates.
+- Hold repair no longer pads endpoints that meet its margin, reads the
+  constraints on each stage's own parasitics and again after setup repair,
+  and aims at margins derived from the measured gap to sign-off: 2 ps in
+  the partition's ECO and 4 ps in the top's.
+- A trim after each hold repair, and two in each ECO, take out the hold
+  buffers that a path does not need.
+- The top's tree is balanced against the partitions' mean insertion delay.
+- The top keeps slew and load margins of its own, and the router's
+  crosstalk cures are off.
+- The top's ECO repairs setup against a view of the partition whose outputs
+  use their whole budget, so that every partition port stays within its
+  budget.
+- ``make handoff`` checks the top's merged GDS.
+- Sign-off holds each level's cell area and power as goals, and ``make
+  signoff`` holds its hold buffers with ``hold-buffers-gec_slice`` and
+  ``hold-buffers-gec_top``.
+
+The release run, r16, started from a clean checkout of e34df95 with an
+empty build folder. ``make signoff`` gave SIGNOFF PASS at both levels and
+passed every line but ``hold-buffers-gec_top``, whose bound the release
+does not meet, so release 1.1 is not signed off as a whole. ``make
+handoff`` then built the views. ``signoff run --release`` at both levels in
+the working checkout met the release bars.
+
+.. list-table:: Figures of releases 1.0 (run r14) and 1.1 (run r16)
+   :header-rows: 1
+
+   * - Figure
+     - ``gec_slice`` 1.0
+     - ``gec_slice`` 1.1
+     - ``gec_top`` 1.0
+     - ``gec_top`` 1.1
+   * - Hold buffers placed (bound of 1.1)
+     - 2,055
+     - 664 (700)
+     - 11,208
+     - 3,114 (3,000, not met)
+   * - Cell area (bound of 1.1)
+     - 2,781.0 um2
+     - 2,664.8 um2 (2,700)
+     - 6,022.9 um2
+     - 5,280.1 um2 (5,400)
+   * - Power at the workload (bound of 1.1)
+     - 25.23 mW
+     - 25.16 mW (25.23)
+     - 218.54 mW
+     - 216.48 mW (218.54)
+   * - Placed cells
+     - 18,087
+     - 16,731
+     - 40,650
+     - 32,901
+   * - Setup slack, worst of both modes and three corners
+     - +104.5 ps
+     - +191.0 ps
+     - +89.7 ps
+     - +66.5 ps
+   * - Hold slack
+     - +8.7 ps
+     - +1.5 ps
+     - +16.3 ps
+     - +3.0 ps
+   * - Flat timing, setup at SS and hold at FF
+     - \-
+     - \-
+     - +77.8 and +9.7 ps
+     - +61.4 and +3.2 ps
+   * - Static IR drop (share)
+     - 0.89% (1.0%)
+     - 0.89% (1.0%)
+     - 1.86% (2.0%)
+     - 1.86% (2.0%)
+
+Every other figure of the release 1.0 table below is unchanged: coverage,
+mutants, planted faults, the partition's cells at synthesis, the die, and
+router and DRC violations (none). The top synthesizes to 23,136 cells
+against 23,124, because its synthesis reads the placed partition's view,
+which the new scan order changed.
+
+Release 1.0 stays buildable from its commit: ``git checkout 51e77ca`` and
+``make signoff`` in a clean checkout rebuild it, and ``make handoff
+HANDOFF_RUN=r14`` its views.
+
 Release 1.0
 -----------
 
@@ -80,7 +173,13 @@ Runs behind the release
        bump plan's point-feed figure, and the release bars in the working
        checkout, with the faults and rebuilt files that they asked for.
    * - r14
-     - This release: ``make signoff``, ``make handoff`` and ``signoff run
+     - Release 1.0: ``make signoff``, ``make handoff`` and ``signoff run
+       --release`` at both levels.
+   * - r15
+     - Release 1.1's recovery of hold and repair buffers, cause by cause,
+       and the top's hold margin from its gap to sign-off.
+   * - r16
+     - Release 1.1: ``make signoff``, ``make handoff`` and ``signoff run
        --release`` at both levels.
 
 Hand-off contents
@@ -100,7 +199,9 @@ notes say how each is used.
        netlist, SPEF for each corner, the SDC of ``func`` and ``shift`` with
        the port budgets of all eight sites, and the pin order
    * - ``gec_top/``
-     - Final database, GDS with the eight partitions merged, LEF abstract
+     - Final database, GDS with the eight partitions merged (read back:
+       eight ``gec_slice``, eight SRAMs in each, no other cell empty or
+       undefined), LEF abstract
        (outline, south-edge pins, blockages), Liberty at SS, TT and FF, final
        netlist, SPEF for each corner, the SDC of each mode, and the bump list
    * - ``flat/``
@@ -135,14 +236,23 @@ Known weaknesses
   integration requirement that no check of ours holds an integrator to.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's metal
   to the cells' pins, and its DRC runs the deck on a subset of windows
-  (36 of the partition's 99 windows and 212 of the top's 1,058 in r14).
-- The route stage's repair times the ports from the reference register that
-  the constraints chose after the tree, and the ECO stage sets the final hold
-  margin (r13).
+  (36 of the partition's 99 windows and 212 of the top's 1,058 in r16).
+- Release 1.1 does not meet its bound of 3,000 hold buffers at the top
+  (3,114 in r16). Most lie on the shard inputs, whose hold counts from the
+  strip's mean clock arrival with the derates over the whole tree (r15).
+- The top's ECO aims at 4 ps of hold because sign-off read the shard inputs
+  1.6 to 3.2 ps below the ECO's view on five endpoints of one layout (r15).
+  Sign-off's hold slack is then +1.5 ps in the partition and +3.0 ps
+  at the top, so a layout whose gap is larger can miss.
+- The partitions lie up to 23.5 ps behind the strip's mean clock at
+  SS (r16), over the 20 ps that the budget derivation allows between the two
+  means (integration notes, Budgets). The ECO balances partitions that are
+  ahead, not those behind. Flat timing meets every budget in all eight sites.
 
 Open items
 ----------
 
-``signoff/pending`` is empty: no check of either level fails, and no limit
-is listed as misstated. The weaknesses above are not sign-off failures and
-are not listed there.
+No check of sign-off fails at either level, and no limit is listed as
+misstated. ``signoff/pending`` lists one row of the project's own: the top's
+hold-buffer bound of release 1.1, with its best figure and cause. The other
+weaknesses above are not failures and are not listed there.

@@ -192,7 +192,9 @@ Full scan with synchronous resets, since no ASAP7 scan flop has an
 asynchronous reset. Clock gates are ICG cells behind the wrapper
 ``gec_clock_gate``, with their test enable on ``scan_en``. Synchronizers are
 behind the wrapper ``gec_sync``. Chains never mix clocks, and none ends on a
-synchronizer's first stage.
+synchronizer's first stage. Within a chain the flops under one clock gate
+follow each other, so that a shift hop joins two branches of the tree only
+where one gate's run ends.
 
 The sign-off mode ``shift`` holds ``scan_en`` at 1 by case analysis, and
 ``func`` holds it at 0. The flow's own constraints leave ``scan_en`` free with
@@ -204,13 +206,13 @@ Planned size
 
 We count standard cells at synthesis and as placed. SRAMs and partitions are
 macros and are counted apart. The synthesized netlists hold 13,942 cells in
-the partition and 23,124 in the top's own logic, with ``MAC_COLUMNS`` at its
+the partition and 23,136 in the top's own logic, with ``MAC_COLUMNS`` at its
 maximum of 4. The flat netlist names only its registers after the RTL, so
 the split by unit comes from a second synthesis run with the same settings
 that keeps every module's border (``make size-gec_slice``,
 ``make size-gec_top``). Logic is then not shared or inverted across a border,
-so that run comes out 8.5% larger for the partition and 10.1% larger for the
-top, most of it in inverters.
+so that run comes out 8.5% larger for the partition and 10.0% larger for the
+top, most of it in inverters (run r16).
 
 The scan flops have only an inverted output and registers keep their
 polarity, so synthesis adds an inverter wherever a register's true value is
@@ -270,25 +272,25 @@ chains are put in during layout.
      - Cells
      - Share
    * - Inverters behind QN-only flops
-     - 8,293
+     - 8,295
      - 32.6%
    * - Input skid
-     - 5,421
+     - 5,425
      - 21.3%
    * - Tables (coefficient registers)
-     - 3,572
+     - 3,557
      - 14.0%
    * - Output skid
-     - 3,134
+     - 3,132
      - 12.3%
    * - Front end, with the repair plan
-     - 2,454
-     - 9.6%
+     - 2,456
+     - 9.7%
    * - Broadcast copies (eight)
      - 1,448
      - 5.7%
    * - AHB bridge and register core
-     - 399
+     - 398
      - 1.6%
    * - Tag FIFO
      - 386
@@ -306,59 +308,85 @@ chains are put in during layout.
      - 10
      - 0.0%
    * - Total, hierarchy kept
-     - 25,459
+     - 25,449
      - 100%
 
 The placed classes match each cell of the final DEF by name against the
 synthesized netlist. The placed total is the count that sign-off reports,
 every standard cell but fillers, decaps and taps.
 
-.. list-table:: Cells as placed, by class (run r13, ``make size-gec_slice``, ``make size-gec_top``)
+.. list-table:: Cells as placed, by class, releases 1.0 (run r14) and 1.1 (run r16)
    :header-rows: 1
 
    * - Class
-     - ``gec_slice``
-     - ``gec_top``
+     - ``gec_slice`` 1.0
+     - ``gec_slice`` 1.1
+     - ``gec_top`` 1.0
+     - ``gec_top`` 1.1
    * - Logic from synthesis, master unchanged
      - 10,063
+     - 10,056
      - 13,130
+     - 13,446
    * - Scan-swapped flops
      - 3,296
+     - 3,296
+     - 8,369
      - 8,369
    * - Synthesized cells resized by timing repair
      - 542
+     - 517
      - 1,509
+     - 1,174
    * - Timing-repair buffers (``rebuffer``, ``split``, ``input``,
        ``output``, ``load_slew`` and similar)
      - 1,390
+     - 1,396
      - 5,565
+     - 5,949
    * - Logic remapped by timing repair (``remap``)
      - 0
+     - 22
      - 129
+     - 77
    * - Hold buffers (``hold``)
      - 2,055
+     - 664
      - 11,208
+     - 3,114
    * - Clock-tree buffers (``clkbuf``, ``clock_balance``, SRAM clock
        buffers)
      - 229
+     - 268
      - 716
+     - 748
    * - Tie cells, split per load
      - 512
+     - 512
+     - 24
      - 24
    * - Placed total
      - 18,087
+     - 16,731
      - 40,650
+     - 32,901
    * - Taps and end caps, not counted
      - 1,544
+     - 1,544
+     - 1,349
      - 1,349
    * - Fillers and decaps, not counted
      - 23,274
+     - 23,467
      - 62,323
+     - 60,998
    * - SRAMs or partitions, not counted
      - 8
      - 8
+     - 8
+     - 8
 
-.. list-table:: Both levels against the requirements' estimates (run r13)
+.. list-table:: Both levels against the requirements' estimates (run r16)
    :header-rows: 1
 
    * - Count
@@ -368,26 +396,57 @@ every standard cell but fillers, decaps and taps.
    * - Partition
      - 26,000
      - 13,942
-     - 18,087
+     - 16,731
    * - Top, its own cells
      - 14,000
-     - 23,124
-     - 40,650
+     - 23,136
+     - 32,901
    * - Unique, partition plus top
      - 40,000
-     - 37,066
-     - 58,737
+     - 37,078
+     - 49,632
    * - Both levels, 8 x partition plus top
      - 222,000
-     - 134,660
-     - 185,346
+     - 134,672
+     - 166,749
 
-As placed, both levels hold 185,346 cells, 83.5% of the estimate of
-222,000. The partition is about half its estimate, because the MAC array
-forms each column's coefficient powers once for all 16 lanes. The top is 1.7
-times its estimate at synthesis and 2.9 times as placed. The inverters behind
-the QN-only flops differ most from the plan (6,076 in the flat netlist),
-followed by the input skid, and layout adds 11,208 hold buffers to the top.
+As placed, both levels hold 166,749 cells, 75.1% of the estimate of
+222,000. The partition is about two thirds of its estimate, because the MAC
+array forms each column's coefficient powers once for all 16 lanes. The top
+is 1.7 times its estimate at synthesis and 2.4 times as placed. The
+inverters behind the QN-only flops differ most from the plan (6,077 in the
+flat netlist), followed by the input skid and the 3,114 hold buffers that
+layout adds on its shard inputs.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 took out the hold and repair buffers that served only a margin
+(run r15) and holds each level to these bounds. Sign-off measures the cell
+area and the power, and its configuration holds them as goals. It does not
+count hold buffers, so ``make hold-buffers-gec_slice`` and
+``make hold-buffers-gec_top`` class the final DEF and fail above the bound.
+
+.. list-table:: Release 1.1 bounds
+   :header-rows: 1
+
+   * - Figure
+     - ``gec_slice``
+     - ``gec_top``
+   * - Hold buffers placed (class ``hold``)
+     - at most 700
+     - at most 3,000
+   * - Cell area (``cell_area_um2``)
+     - at most 2,700 um2
+     - at most 5,400 um2
+   * - Power at the workload (``power_mw``)
+     - at most 25.23 mW
+     - at most 218.54 mW
+
+Every target of release 1.0 still holds. The top's hold-buffer bound is not
+met (3,114 in run r16) and stands in ``signoff/pending``. Most of the top's
+hold buffers lie on the shard inputs, whose hold counts from the strip's
+mean clock arrival with the late and early derates over the whole tree.
 
 Floorplan
 ---------
