@@ -604,6 +604,213 @@ point at each bump centre exceeds it.
 A package that joins a bump over less than 16 um of its strap must be
 checked again. The worst VDD drop lies in ``u_slice7`` in both runs.
 
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge and reaches every
+register through a planned trunk at each level. The tree builder makes only
+the leaves below the trunk's taps and below the clock gates. ``hclk`` clocks
+about 100 registers of the AHB-Lite slave in the middle of the strip and gets
+an ordinary tree from the tree builder. Every clock cell at both levels is
+SLVT, because the RVT trees of release 1.1 put the partition's registers 250
+to 293 ps behind its pin. The trunks are built by
+``flow/gec_slice/cts_pre.tcl`` and ``flow/gec_top/cts_pre.tcl``, which find
+every sink by query.
+
+The structure is the same in ``func`` and ``shift``. In ``shift``,
+``scan_en`` opens every clock gate through its test enable, so each register
+keeps its functional branch and a shift hop sees the same skew as a capture
+path. Chains run by clock branch (Test and scan), so a hop goes from one
+gate's leaves to another's only where one gate's run ends.
+
+Partition
+~~~~~~~~~
+
+The partition has 3,296 registers, 2,944 of them behind 23 clock gates of 128
+registers each, and eight SRAMs with two clock pins each. The registers of
+every gate lie in both channels, so no gate belongs to one region. The gates
+stay where placement puts them, beside their enable logic.
+
+.. list-table:: Partition clock structure
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed
+     - Drives
+   * - Root
+     - ``BUFx24_ASAP7_75t_SL``
+     - at the clock pin, 57.6 um from the west edge
+     - the trunk net
+   * - Region taps
+     - ``BUFx16f_ASAP7_75t_SL``
+     - at the centroid of their sinks in the south band below the SRAM tiers,
+       in the west channel and in the east channel
+     - the gates and ungated registers of their region
+   * - Clock gates
+     - ``ICGx1_ASAP7_75t_R`` from the RTL, which timing repair may size up
+     - by placement
+     - 128 registers each
+   * - Leaves
+     - ``BUFx4`` to ``BUFx16f``, SLVT
+     - by the tree builder
+     - up to 64 pins each, at a 37.5 ps slew aim
+   * - SRAM clock drivers
+     - a copy of the driver of the nearest early net
+     - beside the SRAM's clock pins
+     - one SRAM each
+
+The tree builder runs three times, each time on named nets. It first builds
+the leaves behind each clock gate. It then builds the tap nets, on which a
+gate's clock pin carries the latency of its leaves, so the ungated registers
+are delayed to meet the gated ones. Last it builds the trunk net, on which
+each tap carries its own latency, and puts a delay buffer ahead of the taps
+that would otherwise come early. An SRAM is clocked from an ungated net that
+the clock reaches at least 80 ps before the registers' mean at SS. That
+spares the hold buffers that the SRAM's 50 ps hold time would take, and it
+costs nothing at the SRAM's inputs, which come straight from registers.
+
+.. list-table:: Partition insertion delay from the clock pin, routed (ps)
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - Root, with its wire
+     - 30 to 38
+     - 19 to 27
+   * - Trunk balance buffer, ahead of the south and east taps
+     - 30
+     - 18
+   * - Region tap, with its wire
+     - 28
+     - 17
+   * - Tap level, gate and gate wire
+     - 35 to 40
+     - 25 to 28
+   * - Leaves behind the gate
+     - 70 to 90
+     - 50 to 70
+   * - Registers' mean, at 10 to 160 ps pin slew (bound 220 ps at SS)
+     - 164 to 185
+     - 112 to 124
+
+The mean is tabulated against the pin's slew with the partition's views, and
+the top is balanced against that table.
+
+Top
+~~~
+
+The strip holds about 2,800 ungated registers and 300 clock gates. The eight
+partition clock pins lie on the partitions' south edges, at x = 62.3, 177.2,
+292.1 and 407.1 um and y = 35.1 um (near row) or 134.5 um (far row).
+
+.. list-table:: Top clock structure
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed
+     - Drives
+   * - Root
+     - ``BUFx24_ASAP7_75t_SL``
+     - at the ``core_clk`` pin, x = 230.4 um
+     - two branches
+   * - Branches
+     - ``BUFx24_ASAP7_75t_SL``
+     - midway between the two columns of each half, on the strip's middle
+       line (y = 18.1 um)
+     - two column taps each, 57.4 um either way
+   * - Column taps
+     - ``BUFx24_ASAP7_75t_SL``
+     - under each column's partition pins, on the middle line
+     - the far partition's pin, the near pin's driver and the strip's delay
+       line
+   * - Near pin drivers
+     - ``BUFx12f_ASAP7_75t_SL``
+     - beside the column tap
+     - the near partition's pin
+   * - Strip delay lines
+     - four ``BUFx12f_ASAP7_75t_SL`` in series
+     - beside the column tap
+     - the strip tap
+   * - Strip taps
+     - ``BUFx24_ASAP7_75t_SL``
+     - at the centroid of the column's strip sinks
+     - the column's clock gates and ungated registers
+   * - Clock gates
+     - ``ICGx1_ASAP7_75t_R`` from the RTL
+     - moved to the centroid of their registers before the tree is built
+     - up to 128 registers each
+   * - Leaves
+     - ``BUFx4`` to ``BUFx16f``, SLVT
+     - by the tree builder
+     - up to 64 pins each
+
+Root, branches and column taps form an H-tree along the strip, so each column
+tap lies 172 um of wire from the root and all four are reached together. A
+strip sink goes to the column nearest it in x, and the two middle columns
+take the front end, tables and AHB bridge. A clock gate goes with its
+registers. Placement leaves the output buffer's lane gates by the ready logic
+in the middle, up to 200 um from their lanes, so the trunk script moves every
+gate to the centroid of its registers first. The nets from the root to the
+far pins have a rule of double width and spacing. The clock routes on M4 to
+M7. The tree builder runs twice at the top, first on the nets behind the
+gates and on ``hclk``, then on the four strip tap nets.
+
+A far partition's pin is 116 um of wire above its column tap and a near one
+17 um, so the near pin's driver stands in for the longer wire. A partition's
+registers are reached at its pin's arrival plus its insertion delay at that
+pin's slew, about 168 ps at SS and 114 ps at FF. The strip's path is made to
+match that sum. Its delay line takes about 60 ps at SS, and the strip tap,
+gate and leaves the rest. The strip's mean is the reference of every top
+port budget, and each partition's offset is its mean less the strip's.
+
+.. list-table:: Top clock arrival from the ``core_clk`` pin (ps)
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - FF
+   * - Column tap output
+     - 121
+     - 82
+   * - Partition pins, near and far (flat)
+     - 140 to 150
+     - 105 to 108
+   * - Partition registers' mean (flat)
+     - 311 to 314
+     - 216 to 223
+   * - Strip registers' mean (flat, bound 400 ps at SS)
+     - 315
+     - 214
+   * - Each partition's mean less the strip's (bound +/-20 ps)
+     - -4.5 to -1.3
+     - +2.8 to +9.2
+
+The figures are those of the development runs of release 1.2 (run r17). The
+release run's figures are in the integration notes (Clocks). A partition
+whose mean comes out more than half a buffer's delay ahead of the strip
+after routing gets a delay buffer beside its pin in the top's ECO.
+
+The partition pins' paths have 22 ps of wire, which does not scale with the
+corner, and the strip's path has none, so the partitions fall about 8 ps
+further behind the strip at FF than at SS. The delay line is sized to leave
+the SS offsets a little below zero, so that both corners stay well inside
+the bound.
+
+Hold across the levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' mean arrival, with the 5% early
+and late derates over the whole tree and no common path credited. A hold
+check between the strip and a port therefore pays about a tenth of the
+strip's latency at FF, 21 ps at 214 ps, against 25 ps at 251 ps in release
+1.1. Most of the top's hold buffers lie on the shard inputs for this reason.
+The broadcast and the partition outputs are budgeted against the
+partition's own mean, and the +/-20 ps between the two means is part of the
+skew margin of the port budgets (integration notes, Budgets).
+
 Budgets
 -------
 
