@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone, working concrete cases through it and recomputing its budgets.
 Each finding below has the case that failed, the fix now in the specification,
 and the test or run that covers it. Findings R1 to R10 come from the first
-review and C1 to C4 from a second one. Where a run has not been made yet the
-last column says so.
+review, C1 to C4 from a second one, and K1 to K8 from the review of the clock
+plan of release 1.2 (specification, Clocking). Where a run has not been made
+yet the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,79 @@ last column says so.
        sum of the levels.
      - ``make power-sum-gec_top`` on the sign-off reports of both levels
        (runs r14 and r16).
+   * - K1
+     - The port budgets' skew margin of 50 ps (30 ps for a port register off
+       the mean, 20 ps between the means) holds no OCV term. At those bounds,
+       far outer at SS, the broadcast needs 462.7 ps against the 450 ps
+       budget, and near inner at FF its hold needs -26.4 ps against -20 ps.
+     - high
+     - The derivation carries an OCV term on the clock path below the column
+       tap (13 ps for setup at SS, 7 ps for hold at FF) and takes the route
+       term from the routed top, which leaves the budgets standing. Flat
+       timing applies the derates to every port in all eight sites.
+     - ``make flat-gec_top`` in runs r17 and r18, every port within its
+       budget at SS and FF, and ``make clock-figures-gec_top``.
+   * - K2
+     - The strip register's terms are taken at 20 ps clock slew and 1 fF. At
+       the leaves' 37.5 ps and 2 fF its clock to output at SS is 97 ps, not
+       80 ps, and its hold at FF 8 ps, not 2 ps, so the input maximum would
+       need 467 ps and the output minimum -53 ps.
+     - medium
+     - The derivation takes the register at the tree's slew and load, with
+       the routed route terms as in K1. The budgets stand.
+     - ``make flat-gec_top`` (r17, r18).
+   * - K3
+     - The partition's insertion rows cannot give the tabulated mean, and a
+       30 ps balance buffer ahead of two taps would put the south band's port
+       registers 29 to 54 ps after the mean, outside sign-off's 30 ps.
+     - medium
+     - The plan gives the measured minimum, mean and maximum of each region
+       at SS and FF, and of the port registers.
+     - Sign-off's clocks check (registers on port paths within 30 ps of the
+       mean) at both levels in run r18.
+   * - K4
+     - The clock gates are the RTL's RVT ``ICGx1``, not SLVT as the plan
+       says. A gate slows by about 2x from FF to SS against 1.5x for the
+       SLVT buffers, so gated and ungated registers drift 6 to 8 ps apart
+       between the corners.
+     - medium
+     - The plan names the gates as they are. Timing repair sizes the
+       partition's gates up to SLVT cells. The drift is measured at both
+       corners and stays within the bounds.
+     - Sign-off's clocks and hold checks at SS and FF, and
+       ``make clock-figures-gec_top`` at both corners (r18).
+   * - K5
+     - The plan states no minimum delay for the shard inputs. At 0 ps a
+       capture register 30 ps after the strip's mean needs about 69 ps of
+       data path a bit at FF, mostly for its place in the tree rather than
+       for the derates.
+     - medium
+     - The plan states the 0 ps minimum, which the fabric's timing gives us
+       no reason to raise. Clocking the input buffer's first stage early
+       would save most of those buffers, and is left as a known weakness.
+     - ``make hold-buffers-gec_top`` (bound 3,000) in run r18.
+   * - K6
+     - The SRAM's 80 ps clock lead is stated at SS, but its hold binds at FF,
+       where the lead shrinks to about 55 ps against the 63 to 70 ps that the
+       SRAM's 50 ps hold, its derate and OCV ask for.
+     - low
+     - The plan states the lead at both corners. Where it falls short, hold
+       repair delays the SRAM's inputs.
+     - Sign-off hold at FF of the partition (r18).
+   * - K7
+     - The H-tree is 186.2 um of wire from the root to the west column taps
+       and 194.8 um to the east ones, not 172 um, and the FF pin arrivals in
+       the plan do not follow from the SS ones.
+     - low
+     - The lengths and the arrival table are corrected from the flat run,
+       and the east columns' few ps are stated.
+     - ``make flat-gec_top`` clock table (r18).
+   * - K8
+     - ``scan_en`` is a constant in both sign-off modes, so its own net to
+       the scan flops and clock gates is never timed with extracted
+       parasitics by sign-off.
+     - low
+     - None in this release. The flow's constraints time ``scan_en`` with
+       its 5 ns budget at every stage, and the scan shift simulation runs
+       every chain on the routed netlists. Listed as a known weakness.
+     - ``make scan-gec_slice`` and ``make scan-gec_top`` (r18).

@@ -179,6 +179,19 @@ uncertainty. For hold it must keep every input path at FF longer than 28 ps
 register's hold, and no output may change until 58 ps after its mean clock
 arrival. Its hold repair adds that delay once, and all sites then have margin.
 
+The review of the clock plan of release 1.2 (design review, K1 and K2) found
+two terms missing from this derivation. At the leaves' 37.5 ps slew and a
+2 fF load the strip register's clock to output at SS is 97 ps rather than
+80 ps, and its hold at FF 8 ps rather than 2 ps. The two levels also share
+no clock path below the column tap of the top's trunk, so the 5% derates on
+that path add about 13 ps to a setup check at SS and 7 ps to a hold check
+at FF. Taken at the corners of the skew margin, these would ask for 467 ps
+and -53 ps. The route terms above are the floorplan's estimate, and the
+routed top takes far less of them (Measured on the routed top), so we keep
+the budgets. Flat timing applies the derates, the registers' real slews and
+the routed wires to every port in all eight sites, and it is the check that
+the budgets hold.
+
 The top must meet the mirror of these figures. From a strip register to a
 far outer pin it has 400 ps at SS including the register's clock to output,
 and from a far outer pin back to a strip register 320 ps before that

@@ -611,9 +611,11 @@ Clocking
 register through a planned trunk at each level. The tree builder makes only
 the leaves below the trunk's taps and below the clock gates. ``hclk`` clocks
 about 100 registers of the AHB-Lite slave in the middle of the strip and gets
-an ordinary tree from the tree builder. Every clock cell at both levels is
+an ordinary tree from the tree builder. Every clock buffer at both levels is
 SLVT, because the RVT trees of release 1.1 put the partition's registers 250
-to 293 ps behind its pin. The trunks are built by
+to 293 ps behind its pin. The clock gates are the RTL's
+``ICGx1_ASAP7_75t_R``. Timing repair sizes most of the partition's gates up
+to SLVT gates of higher drive, and leaves the top's as they are. The trunks are built by
 ``flow/gec_slice/cts_pre.tcl`` and ``flow/gec_top/cts_pre.tcl``, which find
 every sink by query.
 
@@ -665,38 +667,53 @@ the leaves behind each clock gate. It then builds the tap nets, on which a
 gate's clock pin carries the latency of its leaves, so the ungated registers
 are delayed to meet the gated ones. Last it builds the trunk net, on which
 each tap carries its own latency, and puts a delay buffer ahead of the taps
-that would otherwise come early. An SRAM is clocked from an ungated net that
-the clock reaches at least 80 ps before the registers' mean at SS. That
-spares the hold buffers that the SRAM's 50 ps hold time would take, and it
-costs nothing at the SRAM's inputs, which come straight from registers.
+that would otherwise come early. An SRAM is clocked from the nearest ungated
+net that the clock reaches at least 80 ps before the registers' mean at SS in
+the tree step's estimate. Its lead spares the hold buffers that the SRAM's
+50 ps hold time would take, and costs nothing at the SRAM's inputs, which
+come straight from registers.
 
-.. list-table:: Partition insertion delay from the clock pin, routed (ps)
+.. list-table:: Partition clock arrival from the pin at 30 ps slew, routed (ps)
    :header-rows: 1
 
-   * - Part
-     - SS
-     - FF
-   * - Root, with its wire
-     - 30 to 38
-     - 19 to 27
-   * - Trunk balance buffer, ahead of the south and east taps
-     - 30
-     - 18
-   * - Region tap, with its wire
-     - 28
-     - 17
-   * - Tap level, gate and gate wire
-     - 35 to 40
-     - 25 to 28
-   * - Leaves behind the gate
-     - 70 to 90
-     - 50 to 70
-   * - Registers' mean, at 10 to 160 ps pin slew (bound 220 ps at SS)
-     - 164 to 185
-     - 112 to 124
+   * - Sinks
+     - Count
+     - SS mean (min to max)
+     - FF mean (min to max)
+   * - Registers of the south tap
+     - 1,259
+     - 170.5 (145.8 to 186.3)
+     - 114.6 (97.0 to 126.9)
+   * - Registers of the west tap
+     - 1,743
+     - 167.7 (127.4 to 193.8)
+     - 115.5 (86.9 to 136.6)
+   * - Registers of the east tap
+     - 302
+     - 174.4 (146.7 to 216.7)
+     - 121.2 (99.0 to 162.4)
+   * - All registers (bound 220 ps at SS for the mean)
+     - 3,304
+     - 169.4 (127.4 to 216.7)
+     - 115.7 (86.9 to 162.4)
+   * - Registers on port paths
+     - 323
+     - 154.9 (145.8 to 164.7)
+     - 104.3 (97.0 to 109.3)
+   * - SRAM clock pins
+     - 16
+     - 138.6 (126.8 to 147.3)
+     - 95.0 (86.3 to 102.9)
 
-The mean is tabulated against the pin's slew with the partition's views, and
-the top is balanced against that table.
+A register is counted with the tap that its clock gate or its own clock pin
+hangs on, and most gates sit in the west channel. The port registers lie 5 to
+24 ps before the mean at SS and 6 to 19 ps at FF, inside sign-off's 30 ps.
+The SRAMs' clock buffers and wires take back most of the 80 ps lead that
+their nets had at the tree step, so an SRAM is clocked about 31 ps before the
+registers' mean at SS and 21 ps at FF. That is enough: no hold buffer drives
+an SRAM input. The mean is tabulated against the pin's slew with the
+partition's views (164.7 ps at 10 ps to 185.5 ps at 160 ps, SS), and the top
+is balanced against that table. The figures are those of run r17.
 
 Top
 ~~~
@@ -747,8 +764,10 @@ partition clock pins lie on the partitions' south edges, at x = 62.3, 177.2,
      - by the tree builder
      - up to 64 pins each
 
-Root, branches and column taps form an H-tree along the strip, so each column
-tap lies 172 um of wire from the root and all four are reached together. A
+Root, branches and column taps form an H-tree along the strip. Each column
+tap lies 186.2 um of wire from the root in the west half and 194.8 um in the
+east half, because the clock pin sits 4.3 um west of the columns' centre, so
+the east columns are reached a few ps later. A
 strip sink goes to the column nearest it in x, and the two middle columns
 take the front end, tables and AHB bridge. A clock gate goes with its
 registers. Placement leaves the output buffer's lane gates by the ready logic
@@ -766,50 +785,64 @@ match that sum. Its delay line takes about 60 ps at SS, and the strip tap,
 gate and leaves the rest. The strip's mean is the reference of every top
 port budget, and each partition's offset is its mean less the strip's.
 
-.. list-table:: Top clock arrival from the ``core_clk`` pin (ps)
+.. list-table:: Top clock arrival from the ``core_clk`` pin, flat timing (ps)
    :header-rows: 1
 
    * - Point
      - SS
      - FF
    * - Column tap output
-     - 121
-     - 82
-   * - Partition pins, near and far (flat)
-     - 140 to 150
-     - 105 to 108
-   * - Partition registers' mean (flat)
-     - 311 to 314
-     - 216 to 223
-   * - Strip registers' mean (flat, bound 400 ps at SS)
-     - 315
-     - 214
+     - about 125
+     - about 90
+   * - Near partition pins (``u_slice0``, 2, 4, 6)
+     - 142.0 to 145.0
+     - 101.1 to 104.2
+   * - Far partition pins (``u_slice1``, 3, 5, 7)
+     - 135.1 to 137.5
+     - 100.2 to 102.8
+   * - Partition registers' means
+     - 306.8 to 309.7
+     - 212.9 to 219.7
+   * - Strip registers' mean (bound 400 ps at SS)
+     - 312.8
+     - 210.3
    * - Each partition's mean less the strip's (bound +/-20 ps)
-     - -4.5 to -1.3
-     - +2.8 to +9.2
+     - -6.0 to -3.1
+     - +2.6 to +9.4
 
-The figures are those of the development runs of release 1.2 (run r17). The
-release run's figures are in the integration notes (Clocks). A partition
-whose mean comes out more than half a buffer's delay ahead of the strip
-after routing gets a delay buffer beside its pin in the top's ECO.
+The figures are those of the flat timing of run r17, and the release run's
+are in the integration notes (Clocks). Arrivals are midway between the early
+and the late arrival. A partition whose mean comes out more than half a
+buffer's delay ahead of the strip after routing gets a delay buffer beside
+its pin in the top's ECO.
 
-The partition pins' paths have 22 ps of wire, which does not scale with the
-corner, and the strip's path has none, so the partitions fall about 8 ps
-further behind the strip at FF than at SS. The delay line is sized to leave
-the SS offsets a little below zero, so that both corners stay well inside
-the bound.
+The far pins' 116 um of wire does not scale with the corner, while the near
+pins' driver and the strip's delay line do. The near pins therefore come
+7 ps after the far ones at SS and level with them at FF, and every partition
+falls about 10 ps further behind the strip at FF than at SS. The delay line
+is sized to leave the SS offsets a little below zero, so that both corners
+stay well inside the bound.
 
 Hold across the levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the registers' mean arrival, with the 5% early
-and late derates over the whole tree and no common path credited. A hold
-check between the strip and a port therefore pays about a tenth of the
-strip's latency at FF, 21 ps at 214 ps, against 25 ps at 251 ps in release
-1.1. Most of the top's hold buffers lie on the shard inputs for this reason.
+and late derates over the whole tree and no common path credited. The shard
+inputs' minimum input delay is 0 ps, because the requirements give only the
+450 ps maximum and the fabric gives no later hold guarantee. A hold check
+from a port to the strip therefore pays about a tenth of the strip's latency
+at FF, 21 ps at 214 ps against 25 ps at 251 ps in release 1.1, and more for
+a capture register behind the strip's mean. Most of the top's hold buffers
+lie on the shard inputs for this reason. Clocking the input buffer's first
+stage from an early leaf would save most of them, and is not done in this
+release.
+
 The broadcast and the partition outputs are budgeted against the
-partition's own mean, and the +/-20 ps between the two means is part of the
-skew margin of the port budgets (integration notes, Budgets).
+partition's own mean. The skew margin of the port budgets holds the +/-20 ps
+between the two means and a port register's 30 ps from its mean, and the
+derates on the clock path below the column tap come on top (integration
+notes, Budgets). Flat timing applies all of them to every port in all eight
+sites.
 
 Budgets
 -------
