@@ -273,7 +273,7 @@ CLASSES = [
     ("Timing-repair buffers", "rebuffer*, split*, input*, output*, load_slew*, wire*, max_length*, place*"),
     ("Remapped by timing repair", "remap*, logic that repair rebuilt in place of synthesized cells"),
     ("Hold buffers", "hold*"),
-    ("Clock-tree buffers", "clkbuf*, clkload*, clock_balance*, cts*, *_clock_buffer (SRAM clocks)"),
+    ("Clock-tree buffers", "clock_trunk*, clkbuf*, clkload*, clock_balance*, cts*, *_clock_buffer (SRAM clocks)"),
     ("Tie cells", "TIEHI and TIELO, synthesized or split per load"),
     ("Taps and end caps", "TAPCELL (TAP_*, PHY_EDGE_ROW_*)"),
     ("Fillers and decaps", "FILLER* and DECAP* masters"),
@@ -282,7 +282,7 @@ CLASSES = [
 NEW_CELLS = [
     ("Hold buffers", r"^hold\d"),
     ("Remapped by timing repair", r"^remap\d"),
-    ("Clock-tree buffers", r"^(clkbuf|clkload|clock_balance|cts)|_clock_buffer$"),
+    ("Clock-tree buffers", r"^(clock_trunk|clkbuf|clkload|clock_balance|cts)|_clock_buffer$"),
     ("Timing-repair buffers", r"^(rebuffer|split|input|output|load_slew|wire|max_length|place|repair)\d*"),
 ]
 

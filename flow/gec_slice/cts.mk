@@ -7,6 +7,12 @@ export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
 export SLICE_SDC_FILE := $(SDC_FILE)
 
-# The skew bound keeps the registers at the ports within sign-off's 30 ps of
-# the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+# TRUNK AND LEAVES
+# The trunk's cells are placed by the hook before the tree (specification,
+# Clocking), and the tree builder makes the leaves of SLVT buffers. The skew
+# bound keeps the registers at the ports within sign-off's 30 ps of the mean
+# arrival.
+export TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export TRUNK_TAP_CELL  = BUFx16f_ASAP7_75t_SL
+CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}

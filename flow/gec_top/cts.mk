@@ -8,19 +8,33 @@ export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC_FILE := $(SDC_FILE)
 
-# The skew bound keeps the strip's registers at the ports within sign-off's
-# 30 ps of their mean arrival. The partitions' clock pins are sinks that carry
-# the insertion delay of their views, which this step reads at the mean of
-# their registers (top.mk, TREE_SETTINGS). The ECO evens out what the routed
-# wires change.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+# TRUNK AND LEAVES
+# The trunk's cells are placed by the hook before the tree (specification,
+# Clocking). Four delay stages leave the partitions' means a little behind the
+# strip's at SS and ahead of it by under 10 ps at FF (run r17). The tree
+# builder makes the leaves of SLVT buffers, and the skew bound keeps the
+# strip's registers at the ports within sign-off's 30 ps of their mean
+# arrival. The partitions' clock pins are sinks that carry the insertion delay
+# of their views at the mean of their registers (top.mk, SLICE_SLOW_LIB).
+export TRUNK_ROOT_CELL    = BUFx24_ASAP7_75t_SL
+export TRUNK_BRANCH_CELL  = BUFx24_ASAP7_75t_SL
+export TRUNK_COLUMN_CELL  = BUFx24_ASAP7_75t_SL
+export TRUNK_NEAR_CELL    = BUFx12f_ASAP7_75t_SL
+export TRUNK_DELAY_CELL   = BUFx12f_ASAP7_75t_SL
+export TRUNK_DELAY_STAGES = 4
+export TRUNK_STRIP_CELL   = BUFx24_ASAP7_75t_SL
+CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}
 
 # REPAIR MARGINS
-# They hold for every repair from here on. The hold margin is the ECO's 4 ps,
-# which covers the gap to sign-off. The routed layout reads the median
-# endpoint as its estimate did (the shard inputs 2.5 ps better, run r15c),
-# and the ECO repairs the tail below the margin and takes out what the routed
-# layout does not need. A stage margin of 11 ps, which covered the worst
-# endpoint's gap, left 192 more hold buffers after the ECO (r15h against r15i).
+# They hold for every repair from here on. The ECO repairs hold to 4.5 ps,
+# the gap to sign-off measured on the planned clock structure (run r17), and
+# the stages keep the 4 ps of release 1.1: with 4.5 ps their hold buffers left
+# one gcell edge over its capacity after global routing. The routed layout
+# reads the median endpoint as its estimate did (the shard inputs 2.5 ps
+# better, run r15c), and the ECO repairs the tail below its margin and takes
+# out what the routed layout does not need. A stage margin of 11 ps, which
+# covered the worst endpoint's gap, left 192 more hold buffers after the ECO
+# (r15h against r15i).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 4

@@ -11,11 +11,11 @@ TOP_REPORTS = $(TOP)/flow/reports/asap7/gec_top/base
 # The back end's settings and hooks, the scripts run outside the flow and the
 # rule checks in flow/common are left out, so that a change to them does not
 # place the top again.
-TOP_CTS_FILES = $(wildcard flow/gec_top/cts*) flow/common/hold_trim.tcl
+TOP_CTS_FILES = $(wildcard flow/gec_top/cts*) flow/common/hold_trim.tcl flow/common/clock_trunk.tcl
 TOP_ROUTE_FILES = $(wildcard flow/gec_top/route.mk flow/gec_top/grt_*) flow/common/hold_trim.tcl
 TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl
 TOP_FINAL_FILES = $(wildcard flow/gec_top/final*)
-TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl,$(wildcard flow/common/*.tcl)) \
+TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl %/clock_trunk.tcl,$(wildcard flow/common/*.tcl)) \
   $(wildcard flow/common/*.mk) tools/place_report.tcl tools/router_settings.tcl tools/tools.mk \
   $(filter-out %/top.mk %/partition_paths.tcl %/image.tcl %/flat_timing.tcl %/flat_report.tcl %/bump_sources.tcl \
     $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) $(TOP_ECO_FILES) $(TOP_FINAL_FILES),$(wildcard flow/gec_top/*))
@@ -61,10 +61,11 @@ $(PLACED_VIEWS)/gec_slice.lef: $(TOP)/stamps/placed_views.sha
 # clock pin, one corner per session, against which the top's tree is balanced.
 # The timing views state the earliest and the latest register's insertion
 # delay, and the tree builder balances the clock pin against the latest. The
-# tree step therefore reads copies of the timing views whose clock tree paths
-# both give the mean from the table. Nothing else in these copies differs,
-# and timing reads them alike. The ECO reads a third copy at the slow corner,
-# in which each budgeted output leaves its pin as late as its budget allows.
+# back end therefore reads copies of the timing views whose clock tree paths
+# both give the mean from the table. At the slow corner each budgeted output
+# of that copy also leaves its pin as late as its budget allows, so that the
+# top is timed against the budgets from placement on. Flat timing reads the
+# partition's netlist and parasitics instead.
 ROUTED_VIEW_SOURCES = $(addprefix $(SLICE)/abstract/gec_slice,.lef _slow.lib _fast.lib _typical.lib) \
   $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE_RESULTS)/6_final.spef
 INSERTION_SESSION = SDC_MODE=view INSERTION_NETLIST=$(@D)/gec_slice.v INSERTION_DESIGN=gec_slice \
@@ -90,7 +91,7 @@ $(ROUTED_VIEWS)/gec_slice.lef: $(TOP)/stamps/routed_views.sha
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/tree_view.py --lib $(@D)/gec_slice_$$corner.lib --table $(@D)/gec_slice_insertion.tsv \
 	    --corner $$corner --out $(@D)/gec_slice_tree_$$corner.lib; done
-	$(PYTHON) scripts/budget_view.py --lib $(@D)/gec_slice_slow.lib --table $(@D)/gec_slice_insertion.tsv \
+	$(PYTHON) scripts/budget_view.py --lib $(@D)/gec_slice_tree_slow.lib --table $(@D)/gec_slice_insertion.tsv \
 	  --corner slow --sdc $(SLICE_SDC) --out $(@D)/gec_slice_budget_slow.lib
 
 # SYNTHESIS
@@ -110,14 +111,14 @@ $(TOP)/synth/gec_top.v: $(TOP)/stamps/synth.sha
 synth-gec_top: $(TOP)/synth/gec_top.v
 
 # PLACEMENT
-# $(call top_placement,folder,views) runs floorplan, partitions, taps, power
+# $(call top_placement,folder,view settings) runs floorplan, partitions, taps, power
 # grid and pins, then scan, global and detailed placement of the strip.
 define top_placement
 rm -rf $(1)/flow $(1)/placed
 mkdir -p $(1)/flow/results/asap7/gec_top/base $(1)/placed
 cp $(TOP)/synth/gec_top.v $(1)/flow/results/asap7/gec_top/base/1_2_yosys.v
 cp $(TOP_SDC) $(1)/flow/results/asap7/gec_top/base/1_2_yosys.sdc
-$(call layout_flow,$(TOP_CONFIG),$(1)/flow,$(TOP_SDC),$(call view_settings,$(2)) do-1_synth do-floorplan do-place) \
+$(call layout_flow,$(TOP_CONFIG),$(1)/flow,$(TOP_SDC),$(2) do-1_synth do-floorplan do-place) \
   > $(1)/placed/flow.log 2>&1 || { tail -20 $(1)/placed/flow.log; exit 1; }
 $(call flow_log_check,$(1)/flow/logs)
 LAYOUT_DB=$(1)/flow/results/asap7/gec_top/base/2_floorplan.odb LAYOUT_DEF=$(1)/placed/floorplan.def \
@@ -134,7 +135,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/place.sha,$(TOP)/synth/gec_top.v $(TOP
 $(TOP)/stamps/place.sha: $(TOP)/synth/gec_top.v $(PLACED_VIEWS)/gec_slice.lef
 
 $(TOP)/placed/gec_top.def: $(TOP)/stamps/place.sha
-	$(call top_placement,$(TOP),$(PLACED_VIEWS))
+	$(call top_placement,$(TOP),$(call view_settings,$(PLACED_VIEWS)))
 
 place-gec_top: $(TOP)/placed/gec_top.def
 
@@ -146,37 +147,36 @@ BACKEND = $(TOP)/backend
 BACKEND_RESULTS = $(BACKEND)/flow/results/asap7/gec_top/base
 BACKEND_REPORTS = $(BACKEND)/flow/reports/asap7/gec_top/base
 BACKEND_LOGS = $(BACKEND)/flow/logs/asap7/gec_top/base
-ROUTED_SETTINGS = $(call view_settings,$(ROUTED_VIEWS))
+ROUTED_TIMING_VIEWS = $(ROUTED_VIEWS)/gec_slice_budget_slow.lib $(ROUTED_VIEWS)/gec_slice_tree_fast.lib
+ROUTED_SETTINGS = $(call view_settings,$(ROUTED_VIEWS)) SLICE_SLOW_LIB=$(abspath $(word 1,$(ROUTED_TIMING_VIEWS))) \
+  SLICE_FAST_LIB=$(abspath $(word 2,$(ROUTED_TIMING_VIEWS)))
 
-$(eval $(call content_stamp,$(TOP)/stamps/place_routed.sha,$(TOP)/synth/gec_top.v $(TOP_SDC) $(ROUTED_VIEWS)/gec_slice.lef $(ROUTED_VIEWS)/gec_slice_slow.lib $(ROUTED_VIEWS)/gec_slice_fast.lib $(TOP_FLOW_FILES),$(DONT_USE) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/place_routed.sha,$(TOP)/synth/gec_top.v $(TOP_SDC) $(ROUTED_VIEWS)/gec_slice.lef $(ROUTED_TIMING_VIEWS) $(TOP_FLOW_FILES),$(DONT_USE) $(TOOL_VERSIONS)))
 $(TOP)/stamps/place_routed.sha: $(TOP)/synth/gec_top.v $(ROUTED_VIEWS)/gec_slice.lef
 
 $(BACKEND)/placed/gec_top.def: $(TOP)/stamps/place_routed.sha
-	$(call top_placement,$(BACKEND),$(ROUTED_VIEWS))
+	$(call top_placement,$(BACKEND),$(ROUTED_SETTINGS))
 
 place-routed-gec_top: $(BACKEND)/placed/gec_top.def
 
 # STAGE REPORTS
 # $(call top_stage_report,database,parasitics,folder) times a stage's
 # database at both corners, after the tree, in a session of its own.
-TOP_STAGE_SESSION = STAGE_SDC=$(TOP_SDC) STAGE_SLOW_LIBS='$(SLOW_LIBS) $(ROUTED_VIEWS)/gec_slice_slow.lib' \
-  STAGE_FAST_LIBS='$(FAST_LIBS) $(ROUTED_VIEWS)/gec_slice_fast.lib' \
+TOP_STAGE_SESSION = STAGE_SDC=$(TOP_SDC) STAGE_SLOW_LIBS='$(SLOW_LIBS) $(word 1,$(ROUTED_TIMING_VIEWS))' \
+  STAGE_FAST_LIBS='$(FAST_LIBS) $(word 2,$(ROUTED_TIMING_VIEWS))' \
   STAGE_RC=$(PLATFORM_FOLDER)/setRC.tcl STAGE_RULES=$(PLATFORM_FOLDER)/rcx_patterns.rules
 top_stage_report = $(TOP_STAGE_SESSION) STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_REPORT=$(3)/timing.txt \
   STAGE_DETAIL=$(3)/timing.rpt $(call router_session,flow/common/stage_report.tcl) > $(3)/timing.log 2>&1 \
   || { tail -20 $(3)/timing.log; exit 1; }
 
 # CLOCK TREE
-TREE_VIEWS = $(ROUTED_VIEWS)/gec_slice_tree_slow.lib $(ROUTED_VIEWS)/gec_slice_tree_fast.lib
-TREE_SETTINGS = SLICE_SLOW_LIB=$(abspath $(ROUTED_VIEWS))/gec_slice_tree_slow.lib \
-  SLICE_FAST_LIB=$(abspath $(ROUTED_VIEWS))/gec_slice_tree_fast.lib
-$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES) $(TREE_VIEWS),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/cts.sha,$(BACKEND)/placed/gec_top.def $(TOP_CTS_FILES) $(ROUTED_TIMING_VIEWS),$(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/cts.sha: $(BACKEND)/placed/gec_top.def
 
 $(BACKEND_RESULTS)/4_cts.odb: $(TOP)/stamps/cts.sha
 	rm -rf $(BACKEND)/cts
 	mkdir -p $(BACKEND)/cts
-	$(call layout_flow,$(TOP_CONFIG),$(BACKEND)/flow,$(TOP_SDC),$(ROUTED_SETTINGS) $(TREE_SETTINGS) do-4_1_cts do-4_cts) \
+	$(call layout_flow,$(TOP_CONFIG),$(BACKEND)/flow,$(TOP_SDC),$(ROUTED_SETTINGS) do-4_1_cts do-4_cts) \
 	  > $(BACKEND)/cts/flow.log 2>&1 || { tail -20 $(BACKEND)/cts/flow.log; exit 1; }
 	$(call flow_log_check,$(BACKEND)/flow/logs)
 	grep -h -E 'Clock balance|CTS-0901|CTS-0912' $(BACKEND_LOGS)/4_1_cts.log > $(BACKEND)/cts/tree.txt
@@ -231,14 +231,13 @@ route-gec_top: $(BACKEND_RESULTS)/5_route.odb
 # incremental routing. With nothing to do the database passes unchanged. It
 # is written under the name that the final step reads, in place of the metal
 # fill, which the platform does not use.
-$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv $(ROUTED_VIEWS)/gec_slice_budget_slow.lib,$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(TOP)/stamps/eco.sha,$(BACKEND_RESULTS)/5_route.odb $(TOP_ECO_FILES) $(ROUTED_VIEWS)/gec_slice_insertion.tsv $(ROUTED_TIMING_VIEWS),$(DONT_USE) $(HOLD_REPAIR_OPTIONS) $(TOOL_VERSIONS)))
 $(TOP)/stamps/eco.sha: $(BACKEND_RESULTS)/5_route.odb
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(TOP)/stamps/eco.sha
 	rm -rf $(BACKEND)/eco
 	mkdir -p $(BACKEND)/eco
-	@$(TOP_STAGE_SESSION) STAGE_SLOW_LIBS='$(SLOW_LIBS) $(ROUTED_VIEWS)/gec_slice_budget_slow.lib' \
-	  STAGE_DB=$(BACKEND_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(BACKEND)/eco/drc.rpt \
+	@$(TOP_STAGE_SESSION) STAGE_DB=$(BACKEND_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(BACKEND)/eco/drc.rpt \
 	  ECO_DONT_USE='$(DONT_USE)' ECO_INSERTION=$(ROUTED_VIEWS)/gec_slice_insertion.tsv \
 	  $(call router_session,flow/gec_top/eco.tcl) > $(BACKEND)/eco/eco.log 2>&1 || { tail -20 $(BACKEND)/eco/eco.log; exit 1; }
 	cp $(BACKEND_RESULTS)/5_route.sdc $(BACKEND_RESULTS)/6_1_fill.sdc
