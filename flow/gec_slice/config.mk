@@ -44,10 +44,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_outputs.tcl
 
 # REPAIR MARGINS
-# They hold for every repair from the floorplan on. The hold margin is the
-# ECO's 2 ps, which covers the gap to sign-off, and 1 ps for the gap by which
-# the routed block read its worst hold below the global routes' estimate in
-# run r14 (9.7 against 10.0 ps). The routed wires of a few nets come out
+# They hold for every repair from the floorplan on. The hold margin is that
+# of release 1.1, the ECO's 2 ps then and 1 ps for the gap by which the routed
+# block read its worst hold below the global routes' estimate in run r14.
+# The ECO now repairs to 6.5 ps (eco.tcl). The stages keep 3 ps, because at
+# 7.5 ps their hold buffers crowded the SRAMs' pins and detailed routing left
+# 588 violations over them (run r17). The routed wires of a few nets come out
 # longer than their global routes, which the slew and load margins (in
 # percent) allow for.
 export SETUP_SLACK_MARGIN = 20

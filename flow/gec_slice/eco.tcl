@@ -6,13 +6,15 @@ set_dont_use $::env(ECO_DONT_USE)
 
 # REPAIR MARGINS
 # Setup aims past zero only by what extraction and sign-off may differ. Hold
-# aims at the largest gap measured between this stage's view and a reading of
-# the same layout by sign-off or by the top's flat timing: 1.0 ps below it in
-# run r14 (9.7 here, 8.7 at sign-off, 9.7 flat), 1.8 ps at the top in r12.
-# Slew and load keep the flow's margins (percent), because rerouted nets can
-# come out longer.
+# aims at the largest gap between this stage's view and sign-off over every
+# endpoint within 10 ps of the margin (make hold-gap-gec_slice). On the
+# layout with the planned clock structure that gap was 6.2 ps at FF, on the
+# port inputs and the bank 3 forwarding words (run r17). Both corners are
+# loaded here, so the register that stands for the mean at FF is not the one
+# that sign-off picks. Slew and load keep the flow's margins (percent),
+# because rerouted nets can come out longer.
 set setup_margin 5
-set hold_margin 2
+set hold_margin 6.5
 set limit_margin 20
 
 # WHAT IS LEFT

@@ -6,13 +6,13 @@ set_dont_use $::env(ECO_DONT_USE)
 
 # REPAIR MARGINS
 # Setup aims past zero only by what extraction and sign-off may differ. This
-# is the last repair, so hold aims at the largest gap measured between this
-# stage's view and sign-off, which reads one corner a session with an
-# extraction and delay calculation of its own: 3.2 ps on the shard inputs in
-# run r15f (2.9 here, -0.3 at sign-off, which clocked the capturing register
-# 5.8 ps later), 1.8 ps in r12 and 0.7 ps in r14.
+# is the last repair, so hold aims at the largest gap between this stage's
+# view and sign-off, which reads one corner a session with an extraction and
+# delay calculation of its own, over every endpoint within 10 ps of the
+# margin (make hold-gap-gec_top): 4.4 ps at FF on the layout with the planned
+# clock structure (run r17), against 3.2 ps in run r15f.
 set setup_margin 5
-set hold_margin 4
+set hold_margin 4.5
 
 # PARTITION OUTPUT BUDGETS
 # The partition's own outputs are quick, so its real view leaves the top room
