@@ -382,7 +382,7 @@ power-sum-gec_top:
 # checks of the routed design, one line each.
 SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top power-sum-gec_top \
   check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
-  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top
+  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)
