@@ -17,10 +17,11 @@ HOLD_GAP_SESSION_gec_top = $(TOP_STAGE_SESSION)
 HOLD_GAP_INPUTS_gec_top = $(HOLD_GAP_VIEWS)
 
 # MARGINS
-# The partition's ECO repairs to 6.5 ps and its stages to 3 ps, the top to
-# 4.5 ps. The window is taken from the ECO's margin, the last repair.
+# The ECOs repair to 6.5 ps at both levels, and the stages to 3 ps
+# (partition) and 4 ps (top). The window is taken from the ECO's margin, the
+# last repair.
 HOLD_GAP_MARGIN_gec_slice ?= 6.5
-HOLD_GAP_MARGIN_gec_top ?= 4.5
+HOLD_GAP_MARGIN_gec_top ?= 6.5
 HOLD_GAP_MARGIN ?= $(HOLD_GAP_MARGIN_$*)
 HOLD_GAP_BELOW ?= $(shell awk 'BEGIN { print $(HOLD_GAP_MARGIN) + 10 }')
 

@@ -27,7 +27,7 @@ CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}
 
 # REPAIR MARGINS
-# They hold for every repair from here on. The ECO repairs hold to 4.5 ps,
+# They hold for every repair from here on. The ECO repairs hold to 6.5 ps,
 # the gap to sign-off measured on the planned clock structure (run r17), and
 # the stages keep the 4 ps of release 1.1: with 4.5 ps their hold buffers left
 # one gcell edge over its capacity after global routing. The routed layout
