@@ -160,3 +160,13 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,665, top 5,280 of its own; hold buffers 664 and 3,114
+   * - `r17 <r17_clock_structure.rst>`_
+     - both
+     - development runs of the clock trunks to GDS and flat timing, sign-off
+       timing of r17m and r17n
+     - +141.1 and +106.0 (sign-off)
+     - 0
+     - +2.98 and +5.58 (sign-off)
+     - 0, and one track on one edge at the top in r17l
+     - 588 in r17k, 0 otherwise
+     - hold buffers 561 and 2,592, placed cells 16,622 and 31,758
