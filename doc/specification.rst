@@ -448,6 +448,32 @@ met (3,114 in run r16) and stands in ``signoff/pending``. Most of the top's
 hold buffers lie on the shard inputs, whose hold counts from the strip's
 mean clock arrival with the late and early derates over the whole tree.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 replaces the tree builder's trees by the planned structure of
+Clocking, below, and holds it to these bounds. Sign-off times each level
+alone, so ``make clock-figures-gec_top`` reads them from the flat timing and
+fails beyond a bound. Every bound of releases 1.0 and 1.1 still holds.
+
+.. list-table:: Release 1.2 bounds
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - Each partition's mean insertion delay from its clock pin at SS, at the
+       pin slew of the routed top
+     - at most 220 ps
+   * - Strip registers' mean clock arrival at SS
+     - at most 400 ps
+   * - Each partition's mean clock arrival less the strip's, at SS and at FF,
+       in all eight sites
+     - within +/-20 ps
+   * - Hold buffers placed, top and partition
+     - at most 3,000 and 700 (release 1.1)
+   * - Cell area and power at each level
+     - the goals of release 1.1
+
 Floorplan
 ---------
 
@@ -822,6 +848,49 @@ pins' driver and the strip's delay line do. The near pins therefore come
 falls about 10 ps further behind the strip at FF than at SS. The delay line
 is sized to leave the SS offsets a little below zero, so that both corners
 stay well inside the bound.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+Each part of the structure may take these figures. The first three are the
+release's bounds, and the rest keep the bounds and the port budgets within
+reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - Partition registers' mean from the pin
+     - at most 220 ps
+     - at most 150 ps
+   * - Strip registers' mean from the ``core_clk`` pin
+     - at most 400 ps
+     - at most 260 ps
+   * - Each partition's mean less the strip's
+     - +/-20 ps
+     - +/-20 ps
+   * - Registers on port paths from their level's mean (sign-off)
+     - 30 ps
+     - 30 ps
+   * - Skew on one net that the tree builder builds (``-max_skew``)
+     - 25 ps
+     - 25 ps
+   * - The four column taps' outputs
+     - within 10 ps
+     - within 10 ps
+   * - A near and a far partition pin of one column
+     - within 10 ps
+     - within 10 ps
+   * - An SRAM's clock ahead of its partition's registers' mean
+     - at least 20 ps
+     - at least 10 ps
+
+The partition's clock routes on M4 to M6 and the top's on M4 to M7, and the
+flow estimates clock wires as M5. The tree builder gives the upper half of
+the levels that it builds double spacing. The top's trunk nets, from the root to the
+far partition pins, have a rule of double width and spacing.
 
 Hold across the levels
 ~~~~~~~~~~~~~~~~~~~~~~
