@@ -1,9 +1,10 @@
-# A trunk buffer centred on (x, y), fed from the net input, and the new net of
-# the same name that it drives.
+# A trunk buffer centred on (x, y), fed from the net input, and the new net
+# that it drives. The net takes the buffer's name with _net appended, because
+# a Verilog netlist may not hold a cell and a wire of one name.
 proc clock_trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -34,4 +35,26 @@ proc clock_gate_nets {} {
     }
   }
   return $nets
+}
+
+# Marks every buffer and gate that drives a clock net as not to be touched,
+# and returns their count
+proc keep_clock_cells {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  return $kept
 }

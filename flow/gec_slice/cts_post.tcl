@@ -1,3 +1,4 @@
+unset_dont_use $::env(CLOCK_LARGE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -108,6 +109,12 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# CLOCK CELLS KEPT
+# Timing repair would size the clock gates and buffers up and swap them to
+# SLVT, for slack that the built tree already gives. It leaves them alone, so
+# that the tree keeps the cells it was built and balanced with.
+puts "Clock cells kept from repair: [keep_clock_cells]"
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -23,7 +23,11 @@ export TRUNK_NEAR_CELL    = BUFx12f_ASAP7_75t_SL
 export TRUNK_DELAY_CELL   = BUFx12f_ASAP7_75t_SL
 export TRUNK_DELAY_STAGES = 4
 export TRUNK_STRIP_CELL   = BUFx24_ASAP7_75t_SL
-CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# The tree builder sizes its leaves up to BUFx12f for the slew aim whatever
+# the list says, which doubled the partition's clock power (run r18). The
+# larger buffers are barred while it builds.
+export CLOCK_LARGE_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}
 
 # REPAIR MARGINS

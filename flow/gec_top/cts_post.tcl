@@ -1,3 +1,4 @@
+unset_dont_use $::env(CLOCK_LARGE_CELLS)
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the mean arrival at the strip's registers.
 # The register that stands for the mean is chosen as they are read, so the
@@ -24,6 +25,12 @@ foreach scene [sta::scenes] {
   }
   puts $line
 }
+
+# CLOCK CELLS KEPT
+# Timing repair would size the clock gates and buffers up and swap them to
+# SLVT, for slack that the built tree already gives. It leaves them alone, so
+# that the tree keeps the cells it was built and balanced with.
+puts "Clock cells kept from repair: [keep_clock_cells]"
 
 # TIMING REPAIR
 repair_timing_helper -setup

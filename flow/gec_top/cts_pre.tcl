@@ -43,9 +43,11 @@ set column_master [$db findMaster $::env(TRUNK_COLUMN_CELL)]
 set trunk [clock_trunk_buffer clock_trunk_root $root_master [[$clock_port getBBox] xCenter] \
   [expr {[$core yMin] + [$root_master getHeight]}] $clock_net]
 set column_nets {}
+set branch_nets {}
 foreach {west east} $columns side {west east} {
   set branch [clock_trunk_buffer clock_trunk_branch_$side $branch_master [expr {($west + $east) / 2}] \
     $trunk_y $trunk]
+  lappend branch_nets $branch
   foreach x [list $west $east] {
     set index [lsearch $columns $x]
     lappend column_nets [clock_trunk_buffer clock_trunk_column$index $column_master $x $trunk_y $branch]
@@ -136,11 +138,8 @@ detailed_placement
 # TRUNK WIRES
 # Double width and spacing from the root to the far partition pins
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat [list $trunk] $column_nets] {
+foreach net [concat [list $trunk] $branch_nets $column_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-}
-foreach side {west east} {
-  assign_ndr -ndr clock_trunk -net clock_trunk_branch_$side
 }
 
 # LEAVES
@@ -148,5 +147,6 @@ foreach side {west east} {
 # clock gates and the fabric clock, then the strip taps, on which each gate's
 # clock pin carries the latency of its leaves. The flow's own call builds the
 # strip taps.
+set_dont_use $::env(CLOCK_LARGE_CELLS)
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [concat [clock_gate_nets] [[[$block findBTerm hclk] getNet] getName]]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$strip_nets}"
