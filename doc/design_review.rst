@@ -192,9 +192,9 @@ yet the last column says so.
        SLVT buffers, so gated and ungated registers drift 6 to 8 ps apart
        between the corners.
      - medium
-     - The plan names the gates as they are. Timing repair sizes the
-       partition's gates up to SLVT cells. The drift is measured at both
-       corners and stays within the bounds.
+     - The plan names the gates as they are. The tree builder sizes the
+       partition's gates up to SLVT gates and leaves the top's RVT ones.
+       The drift is measured at both corners and stays within the bounds.
      - Sign-off's clocks and hold checks at SS and FF, and
        ``make clock-figures-gec_top`` at both corners (r18).
    * - K5

@@ -209,12 +209,12 @@ Measured on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives what the top takes of each budget, from the partition's mean
-clock arrival, in the flat timing of run r16 (``make flat-gec_top``). For
+clock arrival, in the flat timing of run r18 (``make flat-gec_top``). For
 inputs this is the latest or earliest arrival at the partition's first cells,
 and for outputs the time that the top needs from the partition's last cell
 onwards.
 
-.. list-table:: Top's share of the port budgets, run r16 (ps)
+.. list-table:: Top's share of the port budgets, run r18 (ps)
    :header-rows: 1
 
    * - Bus
@@ -223,51 +223,52 @@ onwards.
      - Earliest, near inner, FF
      - Earliest, any site and corner
    * - ``in_data``
-     - 343.9 (``u_slice1``)
-     - 357.4 (``u_slice3``)
-     - 30.3 (``u_slice2``)
-     - 13.9 (``u_slice0``, FF)
+     - 309.6 (``u_slice7``)
+     - 356.4 (``u_slice5``)
+     - 31.6 (``u_slice2``)
+     - 17.7 (``u_slice6``, FF)
    * - ``cmd_word``
-     - 359.2 (``u_slice1``)
-     - 377.6 (``u_slice5``)
-     - 33.4 (``u_slice4``)
-     - 20.9 (``u_slice0``, FF)
+     - 360.2 (``u_slice1``)
+     - 372.1 (``u_slice5``)
+     - 36.9 (``u_slice2``)
+     - 33.5 (``u_slice0``, FF)
    * - ``cmd_valid``
-     - 321.8 (``u_slice1``)
-     - 396.5 (``u_slice3``)
-     - 28.7 (``u_slice2``)
-     - 28.7 (``u_slice2``, FF)
-   * - ``out_ready``
-     - 399.4 (``u_slice1``)
-     - 399.4 (``u_slice1``)
-     - 28.3 (``u_slice2``)
-     - 28.3 (``u_slice2``, FF)
-   * - ``core_rst_n``
-     - 258.6 (``u_slice1``)
-     - 276.0 (``u_slice5``)
+     - 299.2 (``u_slice1``)
+     - 343.8 (``u_slice5``)
      - 30.0 (``u_slice2``)
-     - 27.3 (``u_slice6``, FF)
+     - 25.3 (``u_slice6``, FF)
+   * - ``out_ready``
+     - 298.0 (``u_slice1``)
+     - 318.6 (``u_slice3``)
+     - 31.1 (``u_slice2``)
+     - 19.6 (``u_slice6``, FF)
+   * - ``core_rst_n``
+     - 230.7 (``u_slice1``)
+     - 295.2 (``u_slice5``)
+     - 31.6 (``u_slice2``)
+     - 17.5 (``u_slice6``, FF)
    * - ``out_data``
-     - 285.0 (``u_slice7``)
-     - 362.9 (``u_slice5``)
-     - -20.6 (``u_slice4``)
-     - -36.4 (``u_slice2``, SS)
+     - 237.5 (``u_slice1``)
+     - 255.8 (``u_slice3``)
+     - -14.4 (``u_slice4``)
+     - -36.6 (``u_slice4``, SS)
 
-Every one of the 2,456 timed partition port paths of each run meets its
-budget in all eight sites. The worst margins are 50.6 ps against the maximum
-(``u_slice1`` ``out_ready`` at SS) and 13.6 ps against the minimum
-(``u_slice2`` ``out_data[2]`` at SS). The worst minimum margin at FF is
-29.4 ps (``u_slice4`` ``out_data[3]``). The flat slack over both levels is
-+61.4 ps setup at SS and +3.2 ps hold at FF in ``func``, and +721.4 ps and
-+873.0 ps setup at SS and FF in ``shift`` (run r16).
+Every timed partition port path of each run meets its budget in all eight
+sites. The worst margins are 77.9 ps against the maximum (``u_slice5``
+``cmd_word[19]`` at SS) and 13.4 ps against the minimum (``u_slice4``
+``out_data[39]`` at SS). The worst minimum margin at FF is 35.6 ps
+(``u_slice4`` ``out_data[5]``). The flat slack over both levels is +128.1 ps
+setup at SS and +6.7 ps hold at FF in ``func``, and +713.5 ps and +869.5 ps
+setup at SS and FF in ``shift`` (run r18).
 
-The top's ECO repairs setup at SS against a copy of the partition's view in
-which every output leaves its pin as late as its budget allows
-(``scripts/budget_view.py``), so that the top never takes more of an output
-budget than it is given. The copy takes the late derate on top of the
-budget, so the ECO repairs an output whose margin in flat timing falls
-below about 50 ps. In the first attempt of run r16, without it, one output of
-``u_slice5`` took 5 ps more than its budget.
+The top's back end times the partition at SS by a copy of its view in which
+every output leaves its pin as late as its budget allows
+(``scripts/budget_view.py``), from placement on, so that the top never takes
+more of an output budget than it is given. In release 1.1 only the ECO read
+it, and in the first attempt of run r16, without it, one output of
+``u_slice5`` took 5 ps more than its budget. The copy takes the late derate
+on top of the budget, so the top repairs an output whose margin in flat
+timing falls below about 50 ps.
 
 Note that the routed top is tighter in other sites than the two that the
 budgets were derived from. The far row's inner columns (``u_slice3``,
@@ -373,30 +374,38 @@ Clocks
 register bridge and the ``hclk`` scan chain, all in the strip, and never
 reaches a partition. The two clocks are asynchronous.
 
-The top's tree drives the eight partition clock pins. The tree builder takes
-a partition's insertion delay from the clock tree paths of its timing view,
-which give the earliest and the latest register, and balanced against the
-latest until release 1.0. The tree step now reads copies of the views whose
-clock tree paths both give the mean insertion delay of the partition's
-registers at the pin's clock slew. The table of that mean is written with
-the partition's views (``build/gec_top/views/routed/gec_slice_insertion.tsv``)
-and runs from 249.7 ps at 10 ps slew to 293.0 ps at 160 ps at SS, and from
-139.4 ps to 162.6 ps at FF (run r16). The tree builder's estimate of the
-long wires to the pins differs from the routed wires, so the top's ECO
-estimates each partition's mean again as the pin's arrival plus the
-insertion delay at the pin's slew. A partition more than half a buffer's
-delay ahead of the strip at SS gets a delay buffer (``BUFx12``, about 33 ps
-on the long wire) beside its pin's driver, in up to three rounds. A
-partition behind the strip is left as it is. In run r16 no partition was
-more than 6.4 ps ahead, and the ECO added no buffer.
+Both levels have a planned trunk, and the tree builder makes only the
+leaves (specification, Clocking). At the top a root at the ``core_clk`` pin
+feeds an H-tree of two branches and four column taps along the strip. Each
+column tap drives its far partition's pin directly and its near
+partition's pin through a driver, and the strip through a delay line of four
+buffers and a strip tap. The delay line matches the strip's path to a
+partition's pin arrival plus its insertion delay. The tree builder takes a
+partition's insertion delay from the clock tree paths of its timing view,
+which give the earliest and the latest register, so the top's back end reads
+copies of the views whose clock tree paths both give the mean insertion
+delay of the partition's registers at the pin's clock slew. The table of
+that mean is written with the partition's views
+(``build/gec_top/views/routed/gec_slice_insertion.tsv``) and runs from
+167.8 ps at 10 ps slew to 189.1 ps at 160 ps at SS, and from 109.1 ps to
+121.9 ps at FF (run r18, against 249.7 to 293.0 ps and 139.4 to 162.6 ps in
+release 1.1). The top's ECO estimates each partition's mean again as the
+pin's arrival plus the insertion delay at the pin's slew. A partition more
+than half a buffer's delay ahead of the strip at SS gets a delay buffer
+(``BUFx12``, about 33 ps on the long wire) beside its pin's driver, in up to
+three rounds. A partition behind the strip is left as it is. In run r18 the
+partitions were 3.6 to 9.3 ps ahead at SS by the ECO's estimate, under half
+a buffer's delay, and the ECO added no such buffer.
 
 The flat timing measures the result. Pin arrival is taken midway between the
 early and late arrival at the partition's clock root buffer, the first cell
 behind the pin. The partition mean is the same midpoint averaged over the
 partition's registers, as sign-off measures it, and the strip's mean is
-458.5 ps at SS and 250.8 ps at FF.
+318.1 ps at SS and 209.8 ps at FF (458.5 ps and 250.8 ps in release 1.1).
+``make clock-figures-gec_top`` holds these figures to the specification's
+bounds (Release 1.2).
 
-.. list-table:: Clock arrival at each partition, flat timing of run r16 (ps)
+.. list-table:: Clock arrival at each partition, flat timing of run r18 (ps)
    :header-rows: 1
 
    * - Partition
@@ -407,67 +416,68 @@ partition's registers, as sign-off measures it, and the strip's mean is
      - Offset, SS
      - Offset, FF
    * - ``u_slice0``
-     - 225.8
-     - 123.1
-     - 482.0
-     - 260.9
-     - +23.5
-     - +10.1
+     - 142.8
+     - 101.6
+     - 310.7
+     - 210.1
+     - -7.4
+     - +0.3
    * - ``u_slice1``
-     - 197.2
-     - 117.7
-     - 459.5
-     - 262.6
-     - +1.0
-     - +11.8
+     - 137.3
+     - 102.4
+     - 313.7
+     - 216.7
+     - -4.4
+     - +6.9
    * - ``u_slice2``
-     - 203.8
-     - 115.6
-     - 454.2
-     - 251.8
-     - -4.3
-     - +1.0
+     - 141.6
+     - 100.8
+     - 309.5
+     - 209.3
+     - -8.6
+     - -0.5
    * - ``u_slice3``
-     - 189.4
-     - 109.8
-     - 451.8
-     - 254.8
-     - -6.7
-     - +4.0
+     - 134.1
+     - 99.4
+     - 309.0
+     - 212.8
+     - -9.1
+     - +3.0
    * - ``u_slice4``
-     - 204.8
-     - 109.3
-     - 461.4
-     - 247.2
-     - +2.9
-     - -3.6
+     - 146.2
+     - 105.1
+     - 314.0
+     - 213.6
+     - -4.1
+     - +3.8
    * - ``u_slice5``
-     - 200.1
-     - 117.4
-     - 462.8
-     - 262.6
-     - +4.3
-     - +11.8
+     - 139.2
+     - 104.4
+     - 314.7
+     - 218.1
+     - -3.4
+     - +8.3
    * - ``u_slice6``
-     - 207.6
-     - 116.9
-     - 462.6
-     - 254.3
-     - +4.1
-     - +3.5
+     - 143.8
+     - 102.9
+     - 311.6
+     - 211.4
+     - -6.5
+     - +1.6
    * - ``u_slice7``
-     - 203.3
-     - 120.5
-     - 465.6
-     - 265.5
-     - +7.1
-     - +14.7
+     - 137.5
+     - 102.8
+     - 312.5
+     - 216.2
+     - -5.6
+     - +6.4
 
-``u_slice0`` lies 23.5 ps behind the strip at SS, over the 20 ps that the
-budgets allow between the two means (Budgets). Flat timing still meets
-every budget in all eight sites, because the strip's port registers lie
-within 15.0 ps of the strip's mean, against the 30 ps that the skew margin
-allows them. Every other partition lies within 15 ps of the strip.
+Every partition lies within 9.1 ps of the strip at both corners, against
+the 20 ps that the budgets allow between the two means (Budgets). The near
+pins come a few ps after the far ones at SS, because their driver slows
+with the corner and the far pins' wire does not, and the east columns a few
+ps after the west ones, because the clock pin sits 4.3 um west of the
+columns' centre.
 
 Both levels have one constraint file each, and ``SDC_MODE`` selects its use.
 

@@ -1,6 +1,113 @@
 Golconda-EC release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2b074f0. It replaces the tree builder's clock trees at
+both levels by the planned structure of the specification's Clocking
+section (runs r17 and r18). The RTL, the testbench, the constraints, the
+port budgets, the outline and the pins are those of release 1.1.
+
+- The partition's clock pin drives a root and three region taps, and the
+  top's an H-tree of two branches and four column taps, a driver for each
+  near partition pin and a four-stage delay line and strip tap for the
+  strip. Both are placed by script, and the tree builder makes only the
+  leaves, with buffers above ``BUFx8`` barred.
+- The top's clock gates move to their registers' centroid before the tree is
+  built, and the built tree is kept from timing repair at both levels.
+- The top's back end times the partition by a view whose outputs use their
+  whole budget, from placement on.
+- Hold margins come from the gap between the flow's view and sign-off over
+  every endpoint within 10 ps of the margin (``make hold-gap-gec_slice``,
+  ``make hold-gap-gec_top``): 6.5 ps in both ECOs.
+- ``make signoff`` holds the clock figures with ``clock-figures-gec_top``.
+
+The release run, r18, started from a clean checkout of 2b074f0 with an empty
+build folder. ``make signoff`` passed every line but the two sign-offs, which
+failed only their power goals (and the top's check of the partition's
+verdict), in 38 minutes. The partition takes 25.46 mW against its goal of
+25.23 mW, and the top 218.76 mW against 218.54 mW, because the planned
+tree's SLVT leaves take 0.28 mW more in each partition. Both goals were
+missed after four attempts and stand in ``signoff/pending``, so release 1.2
+is not signed off. ``make handoff`` built the views, and ``signoff run
+--release`` at both levels in the working checkout failed on the same goals
+alone, 29 checks passing at the partition and 30 at the top, the lock and
+record checks among them.
+
+.. list-table:: Figures of releases 1.1 (run r16) and 1.2 (run r18)
+   :header-rows: 1
+
+   * - Figure
+     - ``gec_slice`` 1.1
+     - ``gec_slice`` 1.2
+     - ``gec_top`` 1.1
+     - ``gec_top`` 1.2
+   * - Mean insertion delay from the partition's pin at SS (bound 220 ps)
+     - 250.4 to 262.7 ps (flat)
+     - 167.8 to 176.4 ps (flat)
+     - \-
+     - \-
+   * - Strip registers' mean clock arrival at SS (bound 400 ps)
+     - \-
+     - \-
+     - 458.5 ps
+     - 318.1 ps
+   * - Partitions' means less the strip's at SS / FF (bound +/-20 ps)
+     - \-
+     - \-
+     - -6.7 to +23.5 / -3.6 to +14.7 ps
+     - -9.1 to -3.4 / -0.5 to +8.3 ps
+   * - Hold buffers placed (bound)
+     - 664 (700)
+     - 653 (700)
+     - 3,114 (3,000, not met)
+     - 2,223 (3,000)
+   * - Cell area (goal)
+     - 2,664.8 um2 (2,700)
+     - 2,676.5 um2 (2,700)
+     - 5,280.1 um2 (5,400)
+     - 5,233.1 um2 (5,400)
+   * - Power at the workload (goal)
+     - 25.16 mW (25.23)
+     - 25.46 mW (25.23, not met)
+     - 216.48 mW (218.54)
+     - 218.76 mW (218.54, not met)
+   * - Clock power, buffers and gates
+     - 1.35 mW
+     - 1.63 mW
+     - 3.87 mW
+     - 3.93 mW
+   * - Placed cells
+     - 16,731
+     - 16,744
+     - 32,901
+     - 31,583
+   * - Setup slack, worst of both modes and three corners
+     - +191.0 ps
+     - +203.3 ps
+     - +66.5 ps
+     - +124.9 ps
+   * - Hold slack
+     - +1.5 ps
+     - +5.8 ps
+     - +3.0 ps
+     - +5.6 ps
+   * - Flat timing, setup at SS and hold at FF
+     - \-
+     - \-
+     - +61.4 and +3.2 ps
+     - +128.1 and +6.7 ps
+
+Every other figure of the release 1.0 table below is unchanged: coverage,
+mutants, planted faults, cells at synthesis, the die, IR drop within its
+shares, and router and DRC violations (none).
+
+Release 1.1 stays buildable from its commit: ``git checkout e34df95`` and
+``make signoff`` in a clean checkout rebuild it, and ``make handoff
+HANDOFF_RUN=r16`` its views. Release 1.0 is rebuilt the same way from
+51e77ca with ``HANDOFF_RUN=r14``.
+
 Release 1.1
 -----------
 
@@ -237,22 +344,44 @@ Known weaknesses
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's metal
   to the cells' pins, and its DRC runs the deck on a subset of windows
   (36 of the partition's 99 windows and 212 of the top's 1,058 in r16).
-- Release 1.1 does not meet its bound of 3,000 hold buffers at the top
-  (3,114 in r16). Most lie on the shard inputs, whose hold counts from the
-  strip's mean clock arrival with the derates over the whole tree (r15).
-- The top's ECO aims at 4 ps of hold because sign-off read the shard inputs
-  1.6 to 3.2 ps below the ECO's view on five endpoints of one layout (r15).
-  Sign-off's hold slack is then +1.5 ps in the partition and +3.0 ps
-  at the top, so a layout whose gap is larger can miss.
-- The partitions lie up to 23.5 ps behind the strip's mean clock at
-  SS (r16), over the 20 ps that the budget derivation allows between the two
-  means (integration notes, Budgets). The ECO balances partitions that are
-  ahead, not those behind. Flat timing meets every budget in all eight sites.
+- Release 1.2 misses the power goals of release 1.1 at both levels, by
+  0.23 mW in the partition (25.46 mW) and 0.22 mW at the top (218.76 mW).
+  The planned tree's SLVT leaves and the tree builder's SLVT gates take
+  0.28 mW more in each partition than the RVT tree of release 1.1 (r18).
+- No crosstalk delay or noise analysis is run at either level, and the
+  router's crosstalk buffering is off since release 1.1. Coupling is 3.2% to
+  63.1% of the capacitance of the top's 20 longest signal nets (143 to
+  258 um, ten of them scan outputs) and 38.8% over all its signal nets, read
+  from the final parasitics (``make coupling-gec_top``, r18).
+- The partition's port registers lie up to 37.6 ps before its mean clock
+  arrival, within sign-off's 5% of the period but over the 30 ps for which
+  the port budgets were derived (integration notes, Budgets). Flat timing
+  meets every budget in all eight sites, so the budgets stand.
+- The budget derivation's route terms are the floorplan's estimate, and it
+  leaves out the strip register's slew and load and the derates below the
+  column tap (design review, K1 and K2). Flat timing is the check that the
+  budgets hold.
+- ``scan_en`` is a constant in both sign-off modes, so no extracted
+  sign-off run times its own net. The flow's constraints time it with its
+  5 ns budget, and the scan shift simulation runs every chain (design review,
+  K8).
+- The shard inputs' hold, with a minimum input delay of 0 ps, takes most of
+  the top's 2,223 hold buffers. Clocking the input buffer's first stage from
+  an early leaf would save most of them (design review, K5).
+- Hold margins of 6.5 ps in both ECOs rest on the gap measured on the layouts
+  of runs r17 and r18, at FF only, because no endpoint at SS lies within
+  10 ps of its margin. A layout whose gap is larger can miss hold at
+  sign-off (+5.8 ps and +5.6 ps in r18).
+- The top's H-tree is 8.6 um longer in its east half, because the clock pin
+  sits 4.3 um west of the columns' centre, and the east columns' pins come a
+  few ps later.
 
 Open items
 ----------
 
-No check of sign-off fails at either level, and no limit is listed as
-misstated. ``signoff/pending`` lists one row of the project's own: the top's
-hold-buffer bound of release 1.1, with its best figure and cause. The other
-weaknesses above are not failures and are not listed there.
+``signoff/pending`` lists the power goal of each level, with its best figure
+and cause, and the top's check of the partition's verdict, which fails on
+the partition's power goal alone. No other check of sign-off fails at either level, and no limit is
+listed as misstated. The other weaknesses above are not failures and are
+not listed there.
+

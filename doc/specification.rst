@@ -315,78 +315,78 @@ The placed classes match each cell of the final DEF by name against the
 synthesized netlist. The placed total is the count that sign-off reports,
 every standard cell but fillers, decaps and taps.
 
-.. list-table:: Cells as placed, by class, releases 1.0 (run r14) and 1.1 (run r16)
+.. list-table:: Cells as placed, by class, releases 1.1 (run r16) and 1.2 (run r18)
    :header-rows: 1
 
    * - Class
-     - ``gec_slice`` 1.0
      - ``gec_slice`` 1.1
-     - ``gec_top`` 1.0
+     - ``gec_slice`` 1.2
      - ``gec_top`` 1.1
+     - ``gec_top`` 1.2
    * - Logic from synthesis, master unchanged
-     - 10,063
      - 10,056
-     - 13,130
+     - 9,985
      - 13,446
+     - 12,568
    * - Scan-swapped flops
      - 3,296
      - 3,296
      - 8,369
      - 8,369
    * - Synthesized cells resized by timing repair
-     - 542
      - 517
-     - 1,509
+     - 577
      - 1,174
+     - 1,980
    * - Timing-repair buffers (``rebuffer``, ``split``, ``input``,
        ``output``, ``load_slew`` and similar)
-     - 1,390
      - 1,396
-     - 5,565
+     - 1,399
      - 5,949
+     - 5,402
    * - Logic remapped by timing repair (``remap``)
-     - 0
      - 22
-     - 129
+     - 35
      - 77
+     - 154
    * - Hold buffers (``hold``)
-     - 2,055
      - 664
-     - 11,208
+     - 653
      - 3,114
-   * - Clock-tree buffers (``clkbuf``, ``clock_balance``, SRAM clock
-       buffers)
-     - 229
+     - 2,223
+   * - Clock-tree buffers (``clock_trunk``, ``clkbuf``,
+       ``clock_balance``, SRAM clock buffers)
      - 268
-     - 716
+     - 287
      - 748
+     - 863
    * - Tie cells, split per load
      - 512
      - 512
      - 24
      - 24
    * - Placed total
-     - 18,087
      - 16,731
-     - 40,650
+     - 16,744
      - 32,901
+     - 31,583
    * - Taps and end caps, not counted
      - 1,544
      - 1,544
      - 1,349
      - 1,349
    * - Fillers and decaps, not counted
-     - 23,274
      - 23,467
-     - 62,323
+     - 23,499
      - 60,998
+     - 61,038
    * - SRAMs or partitions, not counted
      - 8
      - 8
      - 8
      - 8
 
-.. list-table:: Both levels against the requirements' estimates (run r16)
+.. list-table:: Both levels against the requirements' estimates (run r18)
    :header-rows: 1
 
    * - Count
@@ -396,27 +396,28 @@ every standard cell but fillers, decaps and taps.
    * - Partition
      - 26,000
      - 13,942
-     - 16,731
+     - 16,744
    * - Top, its own cells
      - 14,000
      - 23,136
-     - 32,901
+     - 31,583
    * - Unique, partition plus top
      - 40,000
      - 37,078
-     - 49,632
+     - 48,327
    * - Both levels, 8 x partition plus top
      - 222,000
      - 134,672
-     - 166,749
+     - 165,535
 
-As placed, both levels hold 166,749 cells, 75.1% of the estimate of
+As placed, both levels hold 165,535 cells, 74.6% of the estimate of
 222,000. The partition is about two thirds of its estimate, because the MAC
 array forms each column's coefficient powers once for all 16 lanes. The top
-is 1.7 times its estimate at synthesis and 2.4 times as placed. The
+is 1.7 times its estimate at synthesis and 2.3 times as placed. The
 inverters behind the QN-only flops differ most from the plan (6,077 in the
-flat netlist), followed by the input skid and the 3,114 hold buffers that
-layout adds on its shard inputs.
+flat netlist), followed by the input skid and the 2,223 hold buffers that
+layout adds, most of them on its shard inputs. Release 1.0 placed 18,087
+and 40,650 cells (run r14).
 
 Release 1.1
 ~~~~~~~~~~~
@@ -443,10 +444,13 @@ count hold buffers, so ``make hold-buffers-gec_slice`` and
      - at most 25.23 mW
      - at most 218.54 mW
 
-Every target of release 1.0 still holds. The top's hold-buffer bound is not
-met (3,114 in run r16) and stands in ``signoff/pending``. Most of the top's
-hold buffers lie on the shard inputs, whose hold counts from the strip's
-mean clock arrival with the late and early derates over the whole tree.
+Every target of release 1.0 still holds. The top's hold-buffer bound was not
+met in release 1.1 (3,114 in run r16) and is met in release 1.2 (2,223 in
+run r18). Most of the top's hold buffers lie on the shard inputs, whose hold
+counts from the strip's mean clock arrival with the late and early derates
+over the whole tree. Release 1.2 misses both power bounds, by 0.23 mW in the
+partition (25.46 mW) and 0.22 mW at the top (218.76 mW), and they stand in
+``signoff/pending`` (run r18).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -637,11 +641,19 @@ Clocking
 register through a planned trunk at each level. The tree builder makes only
 the leaves below the trunk's taps and below the clock gates. ``hclk`` clocks
 about 100 registers of the AHB-Lite slave in the middle of the strip and gets
-an ordinary tree from the tree builder. Every clock buffer at both levels is
-SLVT, because the RVT trees of release 1.1 put the partition's registers 250
-to 293 ps behind its pin. The clock gates are the RTL's
-``ICGx1_ASAP7_75t_R``. Timing repair sizes most of the partition's gates up
-to SLVT gates of higher drive, and leaves the top's as they are. The trunks are built by
+an ordinary tree from the tree builder. The clock buffers at both levels are
+SLVT, but for a few LVT ones that the tree builder takes from its list,
+because the RVT trees of release 1.1 put the partition's registers 250 to
+293 ps behind its pin. The clock gates are the RTL's
+``ICGx1_ASAP7_75t_R``. The tree builder sizes the partition's gates, which
+drive 128 registers each, up to SLVT gates of the same function and more
+drive (``ICGx5p33DC`` to ``ICGx8DC``), and leaves the top's, which drive 8
+to 128, as they are. While the tree builder runs, buffers larger than
+``BUFx8`` are barred, because it otherwise sizes every leaf to ``BUFx12f``
+for its slew aim, which took the partition's clock buffers from 1.3 to
+2.2 mW. Once the tree is built, its buffers and gates are kept from timing
+repair, which would size them up again for slack that the tree already
+gives. The trunks are built by
 ``flow/gec_slice/cts_pre.tcl`` and ``flow/gec_top/cts_pre.tcl``, which find
 every sink by query.
 
@@ -676,11 +688,11 @@ stay where placement puts them, beside their enable logic.
        in the west channel and in the east channel
      - the gates and ungated registers of their region
    * - Clock gates
-     - ``ICGx1_ASAP7_75t_R`` from the RTL, which timing repair may size up
+     - ``ICGx1_ASAP7_75t_R`` from the RTL, sized up by the tree builder
      - by placement
      - 128 registers each
    * - Leaves
-     - ``BUFx4`` to ``BUFx16f``, SLVT
+     - ``BUFx4`` to ``BUFx8``, SLVT, nearly all ``BUFx6f``
      - by the tree builder
      - up to 64 pins each, at a 37.5 ps slew aim
    * - SRAM clock drivers
@@ -708,38 +720,42 @@ come straight from registers.
      - FF mean (min to max)
    * - Registers of the south tap
      - 1,259
-     - 170.5 (145.8 to 186.3)
-     - 114.6 (97.0 to 126.9)
+     - 164.8 (139.6 to 172.8)
+     - 106.4 (89.0 to 112.5)
    * - Registers of the west tap
-     - 1,743
-     - 167.7 (127.4 to 193.8)
-     - 115.5 (86.9 to 136.6)
+     - 1,739
+     - 175.7 (124.4 to 189.0)
+     - 116.0 (86.6 to 126.9)
    * - Registers of the east tap
      - 302
-     - 174.4 (146.7 to 216.7)
-     - 121.2 (99.0 to 162.4)
+     - 186.7 (159.3 to 200.7)
+     - 115.9 (98.3 to 124.3)
    * - All registers (bound 220 ps at SS for the mean)
      - 3,304
-     - 169.4 (127.4 to 216.7)
-     - 115.7 (86.9 to 162.4)
+     - 172.6 (124.4 to 200.7)
+     - 112.3 (86.6 to 126.9)
    * - Registers on port paths
      - 323
-     - 154.9 (145.8 to 164.7)
-     - 104.3 (97.0 to 109.3)
+     - 144.3 (134.9 to 162.0)
+     - 92.9 (89.0 to 100.9)
    * - SRAM clock pins
      - 16
-     - 138.6 (126.8 to 147.3)
-     - 95.0 (86.3 to 102.9)
+     - 162.2 (123.8 to 200.5)
+     - 100.7 (86.0 to 115.0)
 
 A register is counted with the tap that its clock gate or its own clock pin
-hangs on, and most gates sit in the west channel. The port registers lie 5 to
-24 ps before the mean at SS and 6 to 19 ps at FF, inside sign-off's 30 ps.
-The SRAMs' clock buffers and wires take back most of the 80 ps lead that
-their nets had at the tree step, so an SRAM is clocked about 31 ps before the
-registers' mean at SS and 21 ps at FF. That is enough: no hold buffer drives
-an SRAM input. The mean is tabulated against the pin's slew with the
-partition's views (164.7 ps at 10 ps to 185.5 ps at 160 ps, SS), and the top
-is balanced against that table. The figures are those of run r17.
+hangs on, and most gates sit in the west channel. Four registers hang on
+neither. The port registers lie in
+the south band, 11 to 38 ps before the mean at SS. Sign-off allows them 5%
+of the period (50 ps) and measures 37.6 ps, but the port budgets were derived
+for 30 ps, so flat timing is what shows that they hold (integration notes,
+Budgets). The SRAMs' clock buffers and wires take back most of the 80 ps lead
+that their nets had at the tree step, so an SRAM is clocked about 10 ps
+before the registers' mean at SS and FF, and some of them later. Five hold
+buffers drive SRAM inputs. The mean is tabulated against the pin's slew
+with the partition's views (167.8 ps at 10 ps to 189.1 ps at 160 ps, SS),
+and the top is balanced against that table. The figures are those of the
+release run, r18.
 
 Top
 ~~~
@@ -786,7 +802,7 @@ partition clock pins lie on the partitions' south edges, at x = 62.3, 177.2,
      - moved to the centroid of their registers before the tree is built
      - up to 128 registers each
    * - Leaves
-     - ``BUFx4`` to ``BUFx16f``, SLVT
+     - ``BUFx4`` to ``BUFx8``, SLVT, nearly all ``BUFx6f``
      - by the tree builder
      - up to 64 pins each
 
@@ -821,23 +837,23 @@ port budget, and each partition's offset is its mean less the strip's.
      - about 125
      - about 90
    * - Near partition pins (``u_slice0``, 2, 4, 6)
-     - 142.0 to 145.0
-     - 101.1 to 104.2
+     - 141.6 to 146.2
+     - 100.8 to 105.1
    * - Far partition pins (``u_slice1``, 3, 5, 7)
-     - 135.1 to 137.5
-     - 100.2 to 102.8
+     - 134.1 to 139.2
+     - 99.4 to 104.4
    * - Partition registers' means
-     - 306.8 to 309.7
-     - 212.9 to 219.7
+     - 309.0 to 314.7
+     - 209.3 to 218.1
    * - Strip registers' mean (bound 400 ps at SS)
-     - 312.8
-     - 210.3
+     - 318.1
+     - 209.8
    * - Each partition's mean less the strip's (bound +/-20 ps)
-     - -6.0 to -3.1
-     - +2.6 to +9.4
+     - -9.1 to -3.4
+     - -0.5 to +8.3
 
-The figures are those of the flat timing of run r17, and the release run's
-are in the integration notes (Clocks). Arrivals are midway between the early
+The figures are those of the flat timing of the release run, r18, and the
+integration notes (Clocks) give them for each site. Arrivals are midway between the early
 and the late arrival. A partition whose mean comes out more than half a
 buffer's delay ahead of the strip after routing gets a delay buffer beside
 its pin in the top's ECO.
@@ -900,7 +916,7 @@ and late derates over the whole tree and no common path credited. The shard
 inputs' minimum input delay is 0 ps, because the requirements give only the
 450 ps maximum and the fabric gives no later hold guarantee. A hold check
 from a port to the strip therefore pays about a tenth of the strip's latency
-at FF, 21 ps at 214 ps against 25 ps at 251 ps in release 1.1, and more for
+at FF, 21 ps at 210 ps against 25 ps at 251 ps in release 1.1, and more for
 a capture register behind the strip's mean. Most of the top's hold buffers
 lie on the shard inputs for this reason. Clocking the input buffer's first
 stage from an early leaf would save most of them, and is not done in this

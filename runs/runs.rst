@@ -170,3 +170,13 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0, and one track on one edge at the top in r17l
      - 588 in r17k, 0 otherwise
      - hold buffers 561 and 2,592, placed cells 16,622 and 31,758
+   * - `r18 <r18_release_1_2.rst>`_
+     - both
+     - release run: make signoff, make handoff, release bars
+     - +203.3 and +124.9
+     - 0
+     - +5.8 and +5.6
+     - 0
+     - 0
+     - partition 2,677, top 5,233 of its own; hold buffers 653 and 2,223;
+       power 25.46 and 218.76 mW, over their goals
