@@ -899,9 +899,9 @@ reach.
    * - A near and a far partition pin of one column
      - within 10 ps
      - within 10 ps
-   * - An SRAM's clock ahead of its partition's registers' mean
-     - at least 20 ps
-     - at least 10 ps
+   * - An SRAM's clock against its partition's registers' mean
+     - no bound, hold repair covers a short lead
+     - no bound, hold repair covers a short lead
 
 The partition's clock routes on M4 to M6 and the top's on M4 to M7, and the
 flow estimates clock wires as M5. The tree builder gives the upper half of
