@@ -72,6 +72,12 @@ clock buffer beside the north edge, a copy of such a leaf, set the IR drop.
      - \-
      - \-
      - global routing overflowed by two tracks on two edges, not routed
+   * - The release layout with all 283 clock buffers swapped to RVT, a
+       probe after the run (same footprints, no new routing)
+     - 283, 1.45 mW
+     - 25.27 mW
+     - still over, with the mean insertion at 219.8 ps against the bound of
+       220 ps and the port registers 47.9 ps from the mean
    * - The same with an SLVT list, or an SLVT list up to ``BUFx8`` alone
      - \-
      - \-
