@@ -29,7 +29,7 @@ failed only their power goals (and the top's check of the partition's
 verdict), in 38 minutes. The partition takes 25.46 mW against its goal of
 25.23 mW, and the top 218.76 mW against 218.54 mW, because the planned
 tree's SLVT leaves take 0.28 mW more in each partition. Both goals were
-missed after four attempts and stand in ``signoff/pending``, so release 1.2
+missed after five attempts and stand in ``signoff/pending``, so release 1.2
 is not signed off. ``make handoff`` built the views, and ``signoff run
 --release`` at both levels in the working checkout failed on the same goals
 alone, 29 checks passing at the partition and 30 at the top, the lock and
