@@ -9,14 +9,20 @@ export SLICE_SDC_FILE := $(SDC_FILE)
 
 # TRUNK AND LEAVES
 # The trunk's cells are placed by the hook before the tree (specification,
-# Clocking), and the tree builder makes the leaves of SLVT buffers. The skew
+# Clocking), and the tree builder makes the leaves of LVT buffers. The skew
 # bound keeps the registers at the ports within sign-off's 30 ps of the mean
 # arrival.
 export TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export TRUNK_TAP_CELL  = BUFx16f_ASAP7_75t_SL
 CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-# The tree builder sizes its leaves up to BUFx12f for the slew aim whatever
-# the list says, which doubled the partition's clock power (run r18). The
-# larger buffers are barred while it builds.
-export CLOCK_LARGE_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*
-export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}
+# The tree builder takes its cells from every library whatever the list says.
+# Left free, it built SLVT leaves up to BUFx12f and sized every clock gate to
+# ICGx5p33DC or more, although each gate drives one buffer, and the partition
+# missed its power goal (run r18). While it builds, the SLVT cells, the
+# buffers above BUFx8 and the gates above ICGx1 are barred.
+export CLOCK_BARRED_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_* BUF*_ASAP7_75t_SL \
+  ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* ICG*_ASAP7_75t_SL
+# The builder's own slew aim at the registers is 38 ps at SS. At 55 ps a leaf
+# drives up to 32 registers in place of 23, the registers' clock pin power is
+# flat from 20 to 80 ps, and sign-off allows 60 ps at TT.
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 55 -buf_list {$(CLOCK_LEAF_CELLS)}

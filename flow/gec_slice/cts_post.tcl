@@ -1,4 +1,7 @@
-unset_dont_use $::env(CLOCK_LARGE_CELLS)
+# The platform bars every clock gate, and the barred list names some of them,
+# so the platform's list is set again.
+unset_dont_use $::env(CLOCK_BARRED_CELLS)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

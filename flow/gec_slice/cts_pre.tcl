@@ -77,7 +77,7 @@ detailed_placement
 # when the tap nets are built, and the ungated registers are delayed to meet
 # the gated ones. The flow's own call then builds the trunk net, on which each
 # tap carries its latency, and puts delay ahead of the early taps.
-set_dont_use $::env(CLOCK_LARGE_CELLS)
+set_dont_use $::env(CLOCK_BARRED_CELLS)
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [clock_gate_nets]
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tap_nets
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets [$trunk getName]"

@@ -27,7 +27,7 @@ CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # The tree builder sizes its leaves up to BUFx12f for the slew aim whatever
 # the list says, which doubled the partition's clock power (run r18). The
 # larger buffers are barred while it builds.
-export CLOCK_LARGE_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*
+export CLOCK_BARRED_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_LEAF_CELLS)}
 
 # REPAIR MARGINS

@@ -1,4 +1,4 @@
-unset_dont_use $::env(CLOCK_LARGE_CELLS)
+unset_dont_use $::env(CLOCK_BARRED_CELLS)
 # CONSTRAINTS AFTER THE TREE
 # The port delays now count from the mean arrival at the strip's registers.
 # The register that stands for the mean is chosen as they are read, so the

@@ -147,6 +147,6 @@ foreach net [concat [list $trunk] $branch_nets $column_nets] {
 # clock gates and the fabric clock, then the strip taps, on which each gate's
 # clock pin carries the latency of its leaves. The flow's own call builds the
 # strip taps.
-set_dont_use $::env(CLOCK_LARGE_CELLS)
+set_dont_use $::env(CLOCK_BARRED_CELLS)
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [concat [clock_gate_nets] [[[$block findBTerm hclk] getNet] getName]]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$strip_nets}"
