@@ -15,12 +15,13 @@ if [ ! -s "$log" ]; then
 fi
 
 # GLOBAL ROUTE
-# GRT-0752 starts a reroute of the nets that repair touched, and GRT-9010
-# counts the gcell edges that remain over their adjusted capacity. With no
-# GRT-9010 after the last reroute, the route ended without overflow.
+# GRT-0096 ends a whole route, GRT-0752 starts a reroute of the nets that
+# repair touched, and GRT-9010 counts the gcell edges that remain over their
+# adjusted capacity. With no GRT-9010 after the last of them, the route ended
+# without overflow. The first route's own count comes before its GRT-0096.
 if [ "$kind" = grt ]; then
-  last=$(grep -E 'GRT-(0752|9010)' "$log" | tail -1 || true)
-  first=$(grep -E 'GRT-9010' "$log" | head -1 || true)
+  last=$(grep -E 'GRT-(0096|0752|9010)' "$log" | tail -1 || true)
+  first=$(awk '/GRT-0096/ { exit } /GRT-9010/ { print; exit }' "$log")
   if [ -z "$last" ]; then
     echo "FAIL  no global route found in $log"
     exit 1
