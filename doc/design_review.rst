@@ -5,9 +5,10 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone, working concrete cases through it and recomputing its budgets.
 Each finding below has the case that failed, the fix now in the specification,
 and the test or run that covers it. Findings R1 to R10 come from the first
-review, C1 to C4 from a second one, and K1 to K8 from the review of the clock
-plan of release 1.2 (specification, Clocking). Where a run has not been made
-yet the last column says so.
+review, C1 to C4 from a second one, K1 to K8 from the review of the clock
+plan of release 1.2 (specification, Clocking), and P1 to P4 from the review
+of the partition's clock cells that release 1.2 changed for power (run r19).
+Where a run has not been made yet the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ yet the last column says so.
        and stays low until its last fold step has issued.
      - Bench run ``close_pair``, latency checked for every close. Sign-off
        plants the fault back (ready high on the accepting edge) and the run
-       fails (r13, r14, r16).
+       fails (r13, r14, r16, r19).
    * - R2
      - A register write raises its request and the core reset falls half a
        cycle later. The core never acknowledges, and after its reset it
@@ -40,7 +41,7 @@ yet the last column says so.
        lengths that cover both synchronizers.
      - Bench runs ``reset_core``, ``reset_fabric`` and ``reset_both``.
        Sign-off plants an access lost in a core reset and answered OKAY, and
-       ``reset_core`` fails (r13, r14, r16).
+       ``reset_core`` fails (r13, r14, r16, r19).
    * - R3
      - Partition budgets taken from the far outer site give the largest -min
        delays, so the frozen partition adds no hold delay and every near site
@@ -49,9 +50,9 @@ yet the last column says so.
      - -max from the far row's outer columns at SS, -min from the near row's
        inner columns at FF with min RC, less a skew margin.
      - Flat timing at SS and FF listing every partition port against its
-       budget in all eight sites (``make flat-gec_top``). Run r16 meets every
-       budget in both modes, with flat hold +3.2 ps at FF and setup +61.4 ps
-       at SS. Its first attempt failed one output budget by 5 ps, which the
+       budget in all eight sites (``make flat-gec_top``). Runs r16 and r19
+       meet every budget in both modes, r19 with flat hold +7.0 ps at FF and
+       setup +94.1 ps at SS. Its first attempt failed one output budget by 5 ps, which the
        top's ECO now repairs against a view of the budgets.
    * - R4
      - With ``scan_en`` held at 1, the timer passes no edge through a clock
@@ -63,7 +64,7 @@ yet the last column says so.
      - ``shift`` hold at SS and FF in sign-off, and the scan shift
        simulation through every chain of both routed netlists
        (``make scan-gec_slice``, ``scan-gec_top``), which passes on all 4
-       partition chains and all 40 top chains (runs r14 and r16).
+       partition chains and all 40 top chains (runs r14, r16 and r19).
    * - R5
      - With three MAC columns, bank 3 has no multiplier in the second cycle of
        a four-parity beat, so G3 is wrong.
@@ -87,7 +88,7 @@ yet the last column says so.
        each beat that the output buffer takes.
      - Every bench run checks the tag and last flag of every output beat.
        Sign-off plants a tag FIFO popped at the port, and the bench fails
-       (r13, r14, r16).
+       (r13, r14, r16, r19).
    * - R8
      - Slots 1 and 2 each repair a loss in group 0 with different coefficients
        from the same decode rows, so interleaved REPAIR beats use the wrong set.
@@ -95,7 +96,7 @@ yet the last column says so.
      - One repair open at a time. A REPAIR beat for another slot is dropped and
        flagged.
      - Bench run ``conflict``. Sign-off plants a second slot's REPAIR that
-       opens a repair, and ``conflict`` fails (r13, r14, r16).
+       opens a repair, and ``conflict`` fails (r13, r14, r16, r19).
    * - R9
      - Four bank pairs along one 110 um edge leave 10.8 um channels whose rows
        get no taps and would be 96% full.
@@ -155,7 +156,7 @@ yet the last column says so.
        top. Our own check fails the top's run if its total power is below the
        sum of the levels.
      - ``make power-sum-gec_top`` on the sign-off reports of both levels
-       (runs r14 and r16).
+       (runs r14, r16 and r19).
    * - K1
      - The port budgets' skew margin of 50 ps (30 ps for a port register off
        the mean, 20 ps between the means) holds no OCV term. At those bounds,
@@ -166,7 +167,7 @@ yet the last column says so.
        tap (13 ps for setup at SS, 7 ps for hold at FF) and takes the route
        term from the routed top, which leaves the budgets standing. Flat
        timing applies the derates to every port in all eight sites.
-     - ``make flat-gec_top`` in runs r17 and r18, every port within its
+     - ``make flat-gec_top`` in runs r17 to r19, every port within its
        budget at SS and FF, and ``make clock-figures-gec_top``.
    * - K2
      - The strip register's terms are taken at 20 ps clock slew and 1 fF. At
@@ -176,7 +177,7 @@ yet the last column says so.
      - medium
      - The derivation takes the register at the tree's slew and load, with
        the routed route terms as in K1. The budgets stand.
-     - ``make flat-gec_top`` (r17, r18).
+     - ``make flat-gec_top`` (r17 to r19).
    * - K3
      - The partition's insertion rows cannot give the tabulated mean, and a
        30 ps balance buffer ahead of two taps would put the south band's port
@@ -184,19 +185,20 @@ yet the last column says so.
      - medium
      - The plan gives the measured minimum, mean and maximum of each region
        at SS and FF, and of the port registers.
-     - Sign-off's clocks check (registers on port paths within 30 ps of the
-       mean) at both levels in run r18.
+     - Sign-off's clocks check (registers on port paths within 50 ps of the
+       mean, 31.7 ps in the partition) at both levels in run r19.
    * - K4
      - The clock gates are the RTL's RVT ``ICGx1``, not SLVT as the plan
        says. A gate slows by about 2x from FF to SS against 1.5x for the
        SLVT buffers, so gated and ungated registers drift 6 to 8 ps apart
        between the corners.
      - medium
-     - The plan names the gates as they are. The tree builder sizes the
-       partition's gates up to SLVT gates and leaves the top's RVT ones.
+     - The plan names the gates as they are. The tree builder leaves the
+       top's RVT gates and may give the partition's only ``ICGx1`` of LVT
+       or RVT, the threshold of the partition's leaves, and it takes LVT.
        The drift is measured at both corners and stays within the bounds.
      - Sign-off's clocks and hold checks at SS and FF, and
-       ``make clock-figures-gec_top`` at both corners (r18).
+       ``make clock-figures-gec_top`` at both corners (r19).
    * - K5
      - The plan states no minimum delay for the shard inputs. At 0 ps a
        capture register 30 ps after the strip's mean needs about 69 ps of
@@ -206,7 +208,7 @@ yet the last column says so.
      - The plan states the 0 ps minimum, which the fabric's timing gives us
        no reason to raise. Clocking the input buffer's first stage early
        would save most of those buffers, and is left as a known weakness.
-     - ``make hold-buffers-gec_top`` (bound 3,000) in run r18.
+     - ``make hold-buffers-gec_top`` (bound 3,000) in run r19.
    * - K6
      - The SRAM's 80 ps clock lead is stated at SS, but its hold binds at FF,
        where the lead shrinks to about 55 ps against the 63 to 70 ps that the
@@ -214,7 +216,7 @@ yet the last column says so.
      - low
      - The plan states the lead at both corners. Where it falls short, hold
        repair delays the SRAM's inputs.
-     - Sign-off hold at FF of the partition (r18).
+     - Sign-off hold at FF of the partition (r19).
    * - K7
      - The H-tree is 186.2 um of wire from the root to the west column taps
        and 194.8 um to the east ones, not 172 um, and the FF pin arrivals in
@@ -222,7 +224,7 @@ yet the last column says so.
      - low
      - The lengths and the arrival table are corrected from the flat run,
        and the east columns' few ps are stated.
-     - ``make flat-gec_top`` clock table (r18).
+     - ``make flat-gec_top`` clock table (r19).
    * - K8
      - ``scan_en`` is a constant in both sign-off modes, so its own net to
        the scan flops and clock gates is never timed with extracted
@@ -231,4 +233,47 @@ yet the last column says so.
      - None in this release. The flow's constraints time ``scan_en`` with
        its 5 ns budget at every stage, and the scan shift simulation runs
        every chain on the routed netlists. Listed as a known weakness.
-     - ``make scan-gec_slice`` and ``make scan-gec_top`` (r18).
+     - ``make scan-gec_slice`` and ``make scan-gec_top`` (r19).
+   * - P1
+     - An SRAM's clock buffer copies the driver of the nearest early net,
+       which with LVT leaves is a ``BUFx4`` to ``BUFx8`` of LVT. Behind a
+       ``BUFx6f_L`` the SRAM's two 25 fF clock pins see 69 to 73 ps at TT
+       and 105 to 111 ps at SS, over the 60 ps that sign-off allows a
+       register's clock pin at TT.
+     - medium
+     - None in this release. On the release layout the pins see 27 ps at TT
+       behind two copies of a tap, 56 ps behind five ``BUFx6f_L`` and 82 ps
+       behind one ``BUFx4_L``. The SRAM's view allows 227 ps and its arcs do
+       not depend on the clock's slew. A fixed ``BUFx16f_L``, ``BUFx12f_L``
+       or ``BUFx6f_L`` for every SRAM overflowed global routing by 13, 1 and
+       11 tracks at the pin column of ``u_bank0.u_sram_high``. Listed as a
+       known weakness.
+     - SRAM clock pin slews on the release layout at TT, SS and FF (r19).
+   * - P2
+     - The SRAM's 80 ps lead is set at SS. At FF it is 12.8 ps, so an SRAM
+       input driven straight from a register at the mean needs 4.6 to
+       18.5 ps more hold delay, and the lead spares none of the hold buffers
+       that the plan credits it with.
+     - low
+     - The plan states the lead at both corners and leaves the shortfall to
+       hold repair. On the release layout no hold buffer drives an SRAM
+       input, and sign-off's hold at FF passes.
+     - Sign-off hold at FF of the partition, and the hold buffers at SRAM
+       inputs counted on the release layout (r19).
+   * - P3
+     - The partition table gives leaves of up to 64 pins at a 55 ps aim. A
+       ``BUFx6f_L`` with 64 register clock pins and no wire reaches 61 ps at
+       SS.
+     - low
+     - The table gives the measured 32 registers at most. The aim, not the
+       tree builder's 64, sets the cluster.
+     - Sign-off's clock slew at TT, 31.1 ps at most, and the leaves' fanout
+       on the release layout (r19).
+   * - P4
+     - The east tap's registers span 151.8 to 212.7 ps at SS, over the 50 ps
+       that two nets at 25 ps of skew each allow.
+     - low
+     - The two early sinks were SRAM read clocks, which the table counted
+       with the registers. The table counts them apart, and the east tap's
+       registers span 178.7 to 212.7 ps.
+     - Partition clock arrival table (r19).
