@@ -126,8 +126,8 @@ Liberty. The route figures were set from the floorplan estimate.
      - 50 ps
 
 The skew margin covers two things. A strip register may be clocked up to
-30 ps from the top's mean arrival, which is the sign-off bound on registers at
-ports on ASAP7. The top's tree is balanced against the partitions' insertion
+30 ps from the top's mean arrival (sign-off allows registers at ports 5% of
+the period on ASAP7, 50 ps). The top's tree is balanced against the partitions' insertion
 delay, and we allow 20 ps between the two means. The budgets count from the
 partition's mean clock arrival, as sign-off measures them.
 
@@ -209,12 +209,12 @@ Measured on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives what the top takes of each budget, from the partition's mean
-clock arrival, in the flat timing of run r18 (``make flat-gec_top``). For
+clock arrival, in the flat timing of run r19 (``make flat-gec_top``). For
 inputs this is the latest or earliest arrival at the partition's first cells,
 and for outputs the time that the top needs from the partition's last cell
 onwards.
 
-.. list-table:: Top's share of the port budgets, run r18 (ps)
+.. list-table:: Top's share of the port budgets, run r19 (ps)
    :header-rows: 1
 
    * - Bus
@@ -223,43 +223,43 @@ onwards.
      - Earliest, near inner, FF
      - Earliest, any site and corner
    * - ``in_data``
-     - 309.6 (``u_slice7``)
-     - 356.4 (``u_slice5``)
-     - 31.6 (``u_slice2``)
-     - 17.7 (``u_slice6``, FF)
+     - 307.9 (``u_slice7``)
+     - 329.7 (``u_slice5``)
+     - 28.2 (``u_slice2``)
+     - 19.0 (``u_slice0``, FF)
    * - ``cmd_word``
-     - 360.2 (``u_slice1``)
-     - 372.1 (``u_slice5``)
-     - 36.9 (``u_slice2``)
-     - 33.5 (``u_slice0``, FF)
+     - 311.0 (``u_slice1``)
+     - 360.5 (``u_slice5``)
+     - 38.5 (``u_slice2``)
+     - 22.8 (``u_slice0``, FF)
    * - ``cmd_valid``
-     - 299.2 (``u_slice1``)
-     - 343.8 (``u_slice5``)
-     - 30.0 (``u_slice2``)
-     - 25.3 (``u_slice6``, FF)
+     - 274.0 (``u_slice1``)
+     - 354.7 (``u_slice5``)
+     - 31.4 (``u_slice2``)
+     - 31.4 (``u_slice2``, FF)
    * - ``out_ready``
-     - 298.0 (``u_slice1``)
-     - 318.6 (``u_slice3``)
-     - 31.1 (``u_slice2``)
-     - 19.6 (``u_slice6``, FF)
+     - 281.1 (``u_slice1``)
+     - 316.7 (``u_slice3``)
+     - 28.9 (``u_slice2``)
+     - 22.5 (``u_slice6``, FF)
    * - ``core_rst_n``
-     - 230.7 (``u_slice1``)
-     - 295.2 (``u_slice5``)
-     - 31.6 (``u_slice2``)
-     - 17.5 (``u_slice6``, FF)
+     - 204.2 (``u_slice1``)
+     - 261.5 (``u_slice5``)
+     - 31.0 (``u_slice2``)
+     - 21.7 (``u_slice6``, FF)
    * - ``out_data``
-     - 237.5 (``u_slice1``)
-     - 255.8 (``u_slice3``)
-     - -14.4 (``u_slice4``)
-     - -36.6 (``u_slice4``, SS)
+     - 260.6 (``u_slice7``)
+     - 285.3 (``u_slice3``)
+     - -13.3 (``u_slice4``)
+     - -20.7 (``u_slice4``, SS)
 
 Every timed partition port path of each run meets its budget in all eight
-sites. The worst margins are 77.9 ps against the maximum (``u_slice5``
-``cmd_word[19]`` at SS) and 13.4 ps against the minimum (``u_slice4``
-``out_data[39]`` at SS). The worst minimum margin at FF is 35.6 ps
-(``u_slice4`` ``out_data[5]``). The flat slack over both levels is +128.1 ps
-setup at SS and +6.7 ps hold at FF in ``func``, and +713.5 ps and +869.5 ps
-setup at SS and FF in ``shift`` (run r18).
+sites. The worst margins are 89.5 ps against the maximum (``u_slice5``
+``cmd_word[19]`` at SS) and 29.3 ps against the minimum (``u_slice4``
+``out_data[60]`` at SS). The worst minimum margin at FF is 36.7 ps
+(``u_slice4`` ``out_data[60]``). The flat slack over both levels is +94.1 ps
+setup at SS and +7.0 ps hold at FF in ``func``, and +701.7 ps and +863.7 ps
+setup at SS and FF in ``shift`` (run r19).
 
 The top's back end times the partition at SS by a copy of its view in which
 every output leaves its pin as late as its budget allows
@@ -272,7 +272,7 @@ timing falls below about 50 ps.
 
 Note that the routed top is tighter in other sites than the two that the
 budgets were derived from. The far row's inner columns (``u_slice3``,
-``u_slice5``) take the most of the maximum budget on five of the six buses,
+``u_slice5``) take the most of the maximum budget on all six buses,
 and the output minima come closest at SS in the near row. The budgets still
 hold with margin, so we keep them.
 
@@ -387,25 +387,25 @@ copies of the views whose clock tree paths both give the mean insertion
 delay of the partition's registers at the pin's clock slew. The table of
 that mean is written with the partition's views
 (``build/gec_top/views/routed/gec_slice_insertion.tsv``) and runs from
-167.8 ps at 10 ps slew to 189.1 ps at 160 ps at SS, and from 109.1 ps to
-121.9 ps at FF (run r18, against 249.7 to 293.0 ps and 139.4 to 162.6 ps in
+182.3 ps at 10 ps slew to 203.6 ps at 160 ps at SS, and from 110.5 ps to
+123.3 ps at FF (run r19, against 249.7 to 293.0 ps and 139.4 to 162.6 ps in
 release 1.1). The top's ECO estimates each partition's mean again as the
 pin's arrival plus the insertion delay at the pin's slew. A partition more
 than half a buffer's delay ahead of the strip at SS gets a delay buffer
 (``BUFx12``, about 33 ps on the long wire) beside its pin's driver, in up to
-three rounds. A partition behind the strip is left as it is. In run r18 the
-partitions were 3.6 to 9.3 ps ahead at SS by the ECO's estimate, under half
-a buffer's delay, and the ECO added no such buffer.
+three rounds. A partition behind the strip is left as it is. In run r19 the
+partitions were 10.4 to 12.9 ps behind the strip at SS by the ECO's
+estimate, and the ECO added no such buffer.
 
 The flat timing measures the result. Pin arrival is taken midway between the
 early and late arrival at the partition's clock root buffer, the first cell
 behind the pin. The partition mean is the same midpoint averaged over the
 partition's registers, as sign-off measures it, and the strip's mean is
-318.1 ps at SS and 209.8 ps at FF (458.5 ps and 250.8 ps in release 1.1).
+315.5 ps at SS and 208.8 ps at FF (458.5 ps and 250.8 ps in release 1.1).
 ``make clock-figures-gec_top`` holds these figures to the specification's
 bounds (Release 1.2).
 
-.. list-table:: Clock arrival at each partition, flat timing of run r18 (ps)
+.. list-table:: Clock arrival at each partition, flat timing of run r19 (ps)
    :header-rows: 1
 
    * - Partition
@@ -416,64 +416,67 @@ bounds (Release 1.2).
      - Offset, SS
      - Offset, FF
    * - ``u_slice0``
-     - 142.8
-     - 101.6
-     - 310.7
-     - 210.1
-     - -7.4
-     - +0.3
-   * - ``u_slice1``
-     - 137.3
-     - 102.4
-     - 313.7
-     - 216.7
-     - -4.4
-     - +6.9
-   * - ``u_slice2``
-     - 141.6
-     - 100.8
-     - 309.5
-     - 209.3
-     - -8.6
-     - -0.5
-   * - ``u_slice3``
-     - 134.1
-     - 99.4
-     - 309.0
-     - 212.8
-     - -9.1
-     - +3.0
-   * - ``u_slice4``
-     - 146.2
-     - 105.1
-     - 314.0
-     - 213.6
-     - -4.1
+     - 144.0
+     - 102.7
+     - 326.3
+     - 212.6
+     - +10.8
      - +3.8
-   * - ``u_slice5``
-     - 139.2
-     - 104.4
-     - 314.7
-     - 218.1
-     - -3.4
-     - +8.3
-   * - ``u_slice6``
-     - 143.8
-     - 102.9
-     - 311.6
-     - 211.4
-     - -6.5
-     - +1.6
-   * - ``u_slice7``
-     - 137.5
+   * - ``u_slice1``
+     - 137.4
+     - 102.5
+     - 327.9
+     - 217.9
+     - +12.4
+     - +9.1
+   * - ``u_slice2``
+     - 143.7
      - 102.8
-     - 312.5
-     - 216.2
-     - -5.6
-     - +6.4
+     - 326.1
+     - 212.7
+     - +10.6
+     - +3.9
+   * - ``u_slice3``
+     - 136.3
+     - 101.6
+     - 326.1
+     - 216.6
+     - +10.6
+     - +7.8
+   * - ``u_slice4``
+     - 146.0
+     - 104.9
+     - 328.3
+     - 214.8
+     - +12.8
+     - +6.0
+   * - ``u_slice5``
+     - 138.5
+     - 103.6
+     - 328.2
+     - 218.5
+     - +12.7
+     - +9.7
+   * - ``u_slice6``
+     - 145.2
+     - 104.1
+     - 327.4
+     - 213.9
+     - +11.9
+     - +5.1
+   * - ``u_slice7``
+     - 138.4
+     - 103.6
+     - 328.5
+     - 218.7
+     - +13.0
+     - +9.9
 
-Every partition lies within 9.1 ps of the strip at both corners, against
-the 20 ps that the budgets allow between the two means (Budgets). The near
+Every partition lies within 13.0 ps of the strip at both corners, against
+the 20 ps that the budgets allow between the two means (Budgets). Every
+partition is behind the strip, by 10.6 to 13.0 ps at SS and 3.8 to 9.9 ps
+at FF, because the partition's LVT leaves slow more towards SS than the
+strip's SLVT ones. The near
 pins come a few ps after the far ones at SS, because their driver slows
 with the corner and the far pins' wire does not, and the east columns a few
 ps after the west ones, because the clock pin sits 4.3 um west of the
@@ -642,10 +645,11 @@ Power grid and bumps
 The bumps and the top's supply feeds follow the specification, Floorplan,
 Bump plan, and ``make bump-list-gec_top`` writes the bump list. The static IR
 drop is shared as 1.0% of the supply inside the partition and 2.0% in the
-top's grid. The partition's drop is 0.89%, fed over its M6 supply straps
-(run r16). The top's figure assumes that the package builds the bump plan,
-with each bump joining its strap over 16 um, and on that model the top's
-drop is 1.86% (run r16). With one point feed at each bump centre the same
+top's grid. The partition's drop is 0.99%, fed over its M6 supply straps,
+and lies at the clock buffer of ``u_bank3.u_sram_high`` beside its north
+edge (run r19). The top's figure assumes that the package builds the bump
+plan, with each bump joining its strap over 16 um, and on that model the
+top's drop is 1.86% (run r19). With one point feed at each bump centre the same
 grid drops 2.46%, over the top's share (run r13), so a package that departs
 from the plan must be checked again.
 
@@ -655,15 +659,16 @@ Power
 Power is taken at TT in ``func`` over the testbench's workload, and sign-off
 counts each partition at the top with the power of its own run.
 
-.. list-table:: Power at the workload, run r16
+.. list-table:: Power at the workload, run r19
    :header-rows: 1
 
    * - Level
      - Power
    * - ``gec_slice``
-     - 25.16 mW, of which 16.14 mW is the eight SRAMs
+     - 25.15 mW, of which 16.15 mW is the eight SRAMs and 1.33 mW the clock
+       tree
    * - ``gec_top``
-     - 216.48 mW, of which 15.22 mW is its own logic and the rest eight
+     - 216.00 mW, of which 14.79 mW is its own logic and the rest eight
        partitions
 
 ``make power-sum-gec_top`` fails the top if its total falls below its own

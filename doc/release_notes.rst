@@ -4,9 +4,9 @@ Golconda-EC release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 2b074f0. It replaces the tree builder's clock trees at
+Release 1.2 is commit 4c5da57. It replaces the tree builder's clock trees at
 both levels by the planned structure of the specification's Clocking
-section (runs r17 and r18). The RTL, the testbench, the constraints, the
+section (runs r17 to r19). The RTL, the testbench, the constraints, the
 port budgets, the outline and the pins are those of release 1.1.
 
 - The partition's clock pin drives a root and three region taps, and the
@@ -14,6 +14,9 @@ port budgets, the outline and the pins are those of release 1.1.
   near partition pin and a four-stage delay line and strip tap for the
   strip. Both are placed by script, and the tree builder makes only the
   leaves, with buffers above ``BUFx8`` barred.
+- In the partition the tree builder is also barred from SLVT cells and from
+  clock gates above ``ICGx1``, and its leaves aim at 55 ps at the registers,
+  which holds the partition's power to its goal (run r19).
 - The top's clock gates move to their registers' centroid before the tree is
   built, and the built tree is kept from timing repair at both levels.
 - The top's back end times the partition by a view whose outputs use their
@@ -23,19 +26,16 @@ port budgets, the outline and the pins are those of release 1.1.
   ``make hold-gap-gec_top``): 6.5 ps in both ECOs.
 - ``make signoff`` holds the clock figures with ``clock-figures-gec_top``.
 
-The release run, r18, started from a clean checkout of 2b074f0 with an empty
-build folder. ``make signoff`` passed every line but the two sign-offs, which
-failed only their power goals (and the top's check of the partition's
-verdict), in 38 minutes. The partition takes 25.46 mW against its goal of
-25.23 mW, and the top 218.76 mW against 218.54 mW, because the planned
-tree's SLVT leaves take 0.28 mW more in each partition. Both goals were
-missed after five attempts and stand in ``signoff/pending``, so release 1.2
-is not signed off. ``make handoff`` built the views, and ``signoff run
---release`` at both levels in the working checkout failed on the same goals
-alone, 29 checks passing at the partition and 30 at the top, the lock and
-record checks among them.
+The release run, r19, started from a clean checkout of 4c5da57 with an empty
+build folder. ``make signoff`` gave SIGNOFF PASS at both levels and passed
+every line, and ``make handoff`` built the views. ``signoff run --release``
+at both levels in the working checkout met the release bars. The first
+release run, r18 at 2b074f0, met every bound but the power goals of release
+1.1 (25.46 mW against 25.23 mW in the partition, 218.76 mW against
+218.54 mW at the top), because the partition's SLVT leaves and oversized
+clock gates took 0.28 mW more than the RVT tree of release 1.1.
 
-.. list-table:: Figures of releases 1.1 (run r16) and 1.2 (run r18)
+.. list-table:: Figures of releases 1.1 (run r16) and 1.2 (run r19)
    :header-rows: 1
 
    * - Figure
@@ -45,63 +45,68 @@ record checks among them.
      - ``gec_top`` 1.2
    * - Mean insertion delay from the partition's pin at SS (bound 220 ps)
      - 250.4 to 262.7 ps (flat)
-     - 167.8 to 176.4 ps (flat)
+     - 182.2 to 190.5 ps (flat)
      - \-
      - \-
    * - Strip registers' mean clock arrival at SS (bound 400 ps)
      - \-
      - \-
      - 458.5 ps
-     - 318.1 ps
+     - 315.5 ps
    * - Partitions' means less the strip's at SS / FF (bound +/-20 ps)
      - \-
      - \-
      - -6.7 to +23.5 / -3.6 to +14.7 ps
-     - -9.1 to -3.4 / -0.5 to +8.3 ps
+     - +10.6 to +13.0 / +3.8 to +9.9 ps
    * - Hold buffers placed (bound)
      - 664 (700)
-     - 653 (700)
+     - 577 (700)
      - 3,114 (3,000, not met)
-     - 2,223 (3,000)
+     - 2,068 (3,000)
    * - Cell area (goal)
      - 2,664.8 um2 (2,700)
-     - 2,676.5 um2 (2,700)
+     - 2,655.9 um2 (2,700)
      - 5,280.1 um2 (5,400)
-     - 5,233.1 um2 (5,400)
+     - 5,194.3 um2 (5,400)
    * - Power at the workload (goal)
      - 25.16 mW (25.23)
-     - 25.46 mW (25.23, not met)
+     - 25.15 mW (25.23)
      - 216.48 mW (218.54)
-     - 218.76 mW (218.54, not met)
+     - 216.00 mW (218.54)
    * - Clock power, buffers and gates
      - 1.35 mW
-     - 1.63 mW
+     - 1.33 mW
      - 3.87 mW
-     - 3.93 mW
+     - 3.69 mW
    * - Placed cells
      - 16,731
-     - 16,744
+     - 16,621
      - 32,901
-     - 31,583
+     - 31,403
    * - Setup slack, worst of both modes and three corners
      - +191.0 ps
-     - +203.3 ps
+     - +188.3 ps
      - +66.5 ps
-     - +124.9 ps
+     - +103.2 ps
    * - Hold slack
      - +1.5 ps
-     - +5.8 ps
+     - +5.1 ps
      - +3.0 ps
-     - +5.6 ps
+     - +5.0 ps
    * - Flat timing, setup at SS and hold at FF
      - \-
      - \-
      - +61.4 and +3.2 ps
-     - +128.1 and +6.7 ps
+     - +94.1 and +7.0 ps
+   * - Static IR drop (share)
+     - 0.89% (1.0%)
+     - 0.99% (1.0%)
+     - 1.86% (2.0%)
+     - 1.86% (2.0%)
 
 Every other figure of the release 1.0 table below is unchanged: coverage,
-mutants, planted faults, cells at synthesis, the die, IR drop within its
-shares, and router and DRC violations (none).
+mutants, planted faults, cells at synthesis, the die, and router and DRC
+violations (none).
 
 Release 1.1 stays buildable from its commit: ``git checkout e34df95`` and
 ``make signoff`` in a clean checkout rebuild it, and ``make handoff
@@ -344,16 +349,22 @@ Known weaknesses
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's metal
   to the cells' pins, and its DRC runs the deck on a subset of windows
   (36 of the partition's 99 windows and 212 of the top's 1,058 in r16).
-- Release 1.2 misses the power goals of release 1.1 at both levels, by
-  0.23 mW in the partition (25.46 mW) and 0.22 mW at the top (218.76 mW).
-  The planned tree's SLVT leaves and the tree builder's SLVT gates take
-  0.28 mW more in each partition than the RVT tree of release 1.1 (r18).
+- The partition meets its power goal by 0.08 mW (25.15 mW against
+  25.23 mW) and its IR-drop share by 0.01 points (0.99% against 1.0%, at the
+  clock buffer of ``u_bank3.u_sram_high`` beside the north edge), so a small
+  change to the partition can miss either (r19).
+- An SRAM's clock buffer copies the driver of the nearest early net, so the
+  SRAMs' clock pins see 27 to 82 ps at TT (82 ps behind a ``BUFx4_L`` at
+  ``u_bank1.u_sram_low``), over the 60 ps to which sign-off holds the
+  registers' clock pins. The SRAM's view allows 227 ps and its arcs do not
+  depend on the clock's slew. Three fixed buffers overflowed global routing
+  at the pin column of ``u_bank0.u_sram_high`` (design review, P1, r19).
 - No crosstalk delay or noise analysis is run at either level, and the
-  router's crosstalk buffering is off since release 1.1. Coupling is 3.2% to
-  63.1% of the capacitance of the top's 20 longest signal nets (143 to
-  258 um, ten of them scan outputs) and 38.8% over all its signal nets, read
-  from the final parasitics (``make coupling-gec_top``, r18).
-- The partition's port registers lie up to 37.6 ps before its mean clock
+  router's crosstalk buffering is off since release 1.1. Coupling is 18.9%
+  to 73.3% of the capacitance of the top's 20 longest signal nets (153 to
+  257 um, eleven of them scan outputs) and 39.3% over all its signal nets,
+  read from the final parasitics (``make coupling-gec_top``, r19).
+- The partition's port registers lie up to 31.7 ps before its mean clock
   arrival, within sign-off's 5% of the period but over the 30 ps for which
   the port budgets were derived (integration notes, Budgets). Flat timing
   meets every budget in all eight sites, so the budgets stand.
@@ -366,12 +377,13 @@ Known weaknesses
   5 ns budget, and the scan shift simulation runs every chain (design review,
   K8).
 - The shard inputs' hold, with a minimum input delay of 0 ps, takes most of
-  the top's 2,223 hold buffers. Clocking the input buffer's first stage from
+  the top's 2,068 hold buffers. Clocking the input buffer's first stage from
   an early leaf would save most of them (design review, K5).
 - Hold margins of 6.5 ps in both ECOs rest on the gap measured on the layouts
-  of runs r17 and r18, at FF only, because no endpoint at SS lies within
+  of runs r17 to r19, at FF only, because no endpoint at SS lies within
   10 ps of its margin. A layout whose gap is larger can miss hold at
-  sign-off (+5.8 ps and +5.6 ps in r18).
+  sign-off (+5.1 ps and +5.0 ps in r19). At the top, 34 scan-enable pins
+  near the margin are not timed by sign-off at all (K8).
 - The top's H-tree is 8.6 um longer in its east half, because the clock pin
   sits 4.3 um west of the columns' centre, and the east columns' pins come a
   few ps later.
@@ -379,9 +391,6 @@ Known weaknesses
 Open items
 ----------
 
-``signoff/pending`` lists the power goal of each level, with its best figure
-and cause, and the top's check of the partition's verdict, which fails on
-the partition's power goal alone. No other check of sign-off fails at either level, and no limit is
-listed as misstated. The other weaknesses above are not failures and are
-not listed there.
-
+``signoff/pending`` is empty. No check of sign-off fails at either level, and
+no limit is listed as misstated. The weaknesses above are not failures and
+are not listed there.

@@ -315,7 +315,7 @@ The placed classes match each cell of the final DEF by name against the
 synthesized netlist. The placed total is the count that sign-off reports,
 every standard cell but fillers, decaps and taps.
 
-.. list-table:: Cells as placed, by class, releases 1.1 (run r16) and 1.2 (run r18)
+.. list-table:: Cells as placed, by class, releases 1.1 (run r16) and 1.2 (run r19)
    :header-rows: 1
 
    * - Class
@@ -325,9 +325,9 @@ every standard cell but fillers, decaps and taps.
      - ``gec_top`` 1.2
    * - Logic from synthesis, master unchanged
      - 10,056
-     - 9,985
+     - 10,037
      - 13,446
-     - 12,568
+     - 13,200
    * - Scan-swapped flops
      - 3,296
      - 3,296
@@ -335,31 +335,31 @@ every standard cell but fillers, decaps and taps.
      - 8,369
    * - Synthesized cells resized by timing repair
      - 517
-     - 577
+     - 533
      - 1,174
-     - 1,980
+     - 1,390
    * - Timing-repair buffers (``rebuffer``, ``split``, ``input``,
        ``output``, ``load_slew`` and similar)
      - 1,396
-     - 1,399
+     - 1,391
      - 5,949
-     - 5,402
+     - 5,429
    * - Logic remapped by timing repair (``remap``)
      - 22
-     - 35
+     - 28
      - 77
-     - 154
+     - 86
    * - Hold buffers (``hold``)
      - 664
-     - 653
+     - 577
      - 3,114
-     - 2,223
+     - 2,068
    * - Clock-tree buffers (``clock_trunk``, ``clkbuf``,
        ``clock_balance``, SRAM clock buffers)
      - 268
-     - 287
+     - 247
      - 748
-     - 863
+     - 837
    * - Tie cells, split per load
      - 512
      - 512
@@ -367,9 +367,9 @@ every standard cell but fillers, decaps and taps.
      - 24
    * - Placed total
      - 16,731
-     - 16,744
+     - 16,621
      - 32,901
-     - 31,583
+     - 31,403
    * - Taps and end caps, not counted
      - 1,544
      - 1,544
@@ -377,16 +377,16 @@ every standard cell but fillers, decaps and taps.
      - 1,349
    * - Fillers and decaps, not counted
      - 23,467
-     - 23,499
+     - 23,531
      - 60,998
-     - 61,038
+     - 61,246
    * - SRAMs or partitions, not counted
      - 8
      - 8
      - 8
      - 8
 
-.. list-table:: Both levels against the requirements' estimates (run r18)
+.. list-table:: Both levels against the requirements' estimates (run r19)
    :header-rows: 1
 
    * - Count
@@ -396,26 +396,26 @@ every standard cell but fillers, decaps and taps.
    * - Partition
      - 26,000
      - 13,942
-     - 16,744
+     - 16,621
    * - Top, its own cells
      - 14,000
      - 23,136
-     - 31,583
+     - 31,403
    * - Unique, partition plus top
      - 40,000
      - 37,078
-     - 48,327
+     - 48,024
    * - Both levels, 8 x partition plus top
      - 222,000
      - 134,672
-     - 165,535
+     - 164,371
 
-As placed, both levels hold 165,535 cells, 74.6% of the estimate of
+As placed, both levels hold 164,371 cells, 74.0% of the estimate of
 222,000. The partition is about two thirds of its estimate, because the MAC
 array forms each column's coefficient powers once for all 16 lanes. The top
-is 1.7 times its estimate at synthesis and 2.3 times as placed. The
+is 1.7 times its estimate at synthesis and 2.2 times as placed. The
 inverters behind the QN-only flops differ most from the plan (6,077 in the
-flat netlist), followed by the input skid and the 2,223 hold buffers that
+flat netlist), followed by the input skid and the 2,068 hold buffers that
 layout adds, most of them on its shard inputs. Release 1.0 placed 18,087
 and 40,650 cells (run r14).
 
@@ -445,12 +445,11 @@ count hold buffers, so ``make hold-buffers-gec_slice`` and
      - at most 218.54 mW
 
 Every target of release 1.0 still holds. The top's hold-buffer bound was not
-met in release 1.1 (3,114 in run r16) and is met in release 1.2 (2,223 in
-run r18). Most of the top's hold buffers lie on the shard inputs, whose hold
+met in release 1.1 (3,114 in run r16) and is met in release 1.2 (2,068 in
+run r19). Most of the top's hold buffers lie on the shard inputs, whose hold
 counts from the strip's mean clock arrival with the late and early derates
-over the whole tree. Release 1.2 misses both power bounds, by 0.23 mW in the
-partition (25.46 mW) and 0.22 mW at the top (218.76 mW), and they stand in
-``signoff/pending`` (run r18).
+over the whole tree. Release 1.2 meets both power bounds, with 25.15 mW in
+the partition and 216.00 mW at the top (run r19).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -637,25 +636,38 @@ checked again. The worst VDD drop lies in ``u_slice7`` in both runs.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge and reaches every
-register through a planned trunk at each level. The tree builder makes only
-the leaves below the trunk's taps and below the clock gates. ``hclk`` clocks
-about 100 registers of the AHB-Lite slave in the middle of the strip and gets
-an ordinary tree from the tree builder. The clock buffers at both levels are
-SLVT, but for a few LVT ones that the tree builder takes from its list,
-because the RVT trees of release 1.1 put the partition's registers 250 to
-293 ps behind its pin. The clock gates are the RTL's
-``ICGx1_ASAP7_75t_R``. The tree builder sizes the partition's gates, which
-drive 128 registers each, up to SLVT gates of the same function and more
-drive (``ICGx5p33DC`` to ``ICGx8DC``), and leaves the top's, which drive 8
-to 128, as they are. While the tree builder runs, buffers larger than
-``BUFx8`` are barred, because it otherwise sizes every leaf to ``BUFx12f``
-for its slew aim, which took the partition's clock buffers from 1.3 to
-2.2 mW. Once the tree is built, its buffers and gates are kept from timing
-repair, which would size them up again for slack that the tree already
-gives. The trunks are built by
+``core_clk`` enters at the middle of the south edge and reaches every register
+through a planned trunk at each level. The tree builder makes only the leaves
+below the trunk's taps and below the clock gates. ``hclk`` clocks about 100
+registers of the AHB-Lite slave in the middle of the strip and gets an
+ordinary tree from the tree builder. The trunks are built by
 ``flow/gec_slice/cts_pre.tcl`` and ``flow/gec_top/cts_pre.tcl``, which find
 every sink by query.
+
+The trunk buffers at both levels and the top's leaves are SLVT, because the
+RVT trees of release 1.1 put the partition's registers 250 to 293 ps behind
+its pin. The partition's leaves are LVT, which holds its clock power to its
+goal. The clock gates are the RTL's ``ICGx1_ASAP7_75t_R``. The tree builder
+sizes a gate by its load and takes its cells from every library, whatever
+its list says. While it runs, it is therefore barred from buffers larger than
+``BUFx8`` at both levels, and in the partition also from every SLVT cell and
+from gates larger than ``ICGx1``.
+
+- Without the first bar it sizes every leaf to ``BUFx12f`` for its slew aim,
+  and the partition's clock buffers took 2.2 mW against 1.3 mW in release
+  1.1 (run r18).
+- Without the others it builds the partition's leaves of SLVT ``BUFx6f`` and
+  sizes every partition gate to ``ICGx5p33DC`` or more, although a gate
+  drives only the buffer that starts its leaves. The gates' clock pins then
+  load the taps, and the clock takes 1.63 mW against 1.33 mW (run r19).
+
+The partition's leaves aim at a slew of 55 ps at the registers at SS, where
+the tree builder's own aim is 38 ps, so that a leaf drives up to 32
+registers. The registers' clock pin power is flat from 20 to 80 ps, and
+sign-off allows 60 ps at TT. The top's gates drive 8 to 128 registers and
+keep their size. Once the tree is built, its buffers and gates are kept from
+timing repair, which would size them up again for slack that the tree
+already gives.
 
 The structure is the same in ``func`` and ``shift``. In ``shift``,
 ``scan_en`` opens every clock gate through its test enable, so each register
@@ -688,13 +700,14 @@ stay where placement puts them, beside their enable logic.
        in the west channel and in the east channel
      - the gates and ungated registers of their region
    * - Clock gates
-     - ``ICGx1_ASAP7_75t_R`` from the RTL, sized up by the tree builder
+     - ``ICGx1_ASAP7_75t_R`` from the RTL, ``ICGx1_ASAP7_75t_L`` after the
+       tree builder
      - by placement
-     - 128 registers each
+     - the first buffer of their leaves, 128 registers each
    * - Leaves
-     - ``BUFx4`` to ``BUFx8``, SLVT, nearly all ``BUFx6f``
+     - ``BUFx4`` to ``BUFx8``, LVT, nearly all ``BUFx6f``
      - by the tree builder
-     - up to 64 pins each, at a 37.5 ps slew aim
+     - up to 32 registers each, at a 55 ps slew aim
    * - SRAM clock drivers
      - a copy of the driver of the nearest early net
      - beside the SRAM's clock pins
@@ -707,9 +720,10 @@ are delayed to meet the gated ones. Last it builds the trunk net, on which
 each tap carries its own latency, and puts a delay buffer ahead of the taps
 that would otherwise come early. An SRAM is clocked from the nearest ungated
 net that the clock reaches at least 80 ps before the registers' mean at SS in
-the tree step's estimate. Its lead spares the hold buffers that the SRAM's
-50 ps hold time would take, and costs nothing at the SRAM's inputs, which
-come straight from registers.
+the tree step's estimate. The lead is meant for the SRAM's 50 ps hold time,
+and costs nothing at the SRAM's inputs, which come from registers. It shrinks
+by about half from SS to FF, and hold repair delays an input where it falls
+short.
 
 .. list-table:: Partition clock arrival from the pin at 30 ps slew, routed (ps)
    :header-rows: 1
@@ -720,42 +734,47 @@ come straight from registers.
      - FF mean (min to max)
    * - Registers of the south tap
      - 1,259
-     - 164.8 (139.6 to 172.8)
-     - 106.4 (89.0 to 112.5)
+     - 184.3 (155.1 to 194.2)
+     - 110.7 (97.0 to 115.4)
    * - Registers of the west tap
-     - 1,739
-     - 175.7 (124.4 to 189.0)
-     - 116.0 (86.6 to 126.9)
+     - 1,735
+     - 186.7 (167.4 to 202.5)
+     - 114.4 (103.9 to 126.0)
    * - Registers of the east tap
      - 302
-     - 186.7 (159.3 to 200.7)
-     - 115.9 (98.3 to 124.3)
+     - 200.9 (178.7 to 212.7)
+     - 122.2 (109.2 to 130.7)
    * - All registers (bound 220 ps at SS for the mean)
-     - 3,304
-     - 172.6 (124.4 to 200.7)
-     - 112.3 (86.6 to 126.9)
+     - 3,296
+     - 187.1 (155.1 to 212.7)
+     - 113.7 (97.0 to 130.7)
    * - Registers on port paths
      - 323
-     - 144.3 (134.9 to 162.0)
-     - 92.9 (89.0 to 100.9)
+     - 169.5 (155.1 to 180.4)
+     - 104.9 (97.0 to 110.8)
    * - SRAM clock pins
      - 16
-     - 162.2 (123.8 to 200.5)
-     - 100.7 (86.0 to 115.0)
+     - 162.6 (151.2 to 170.8)
+     - 100.9 (95.5 to 105.4)
 
 A register is counted with the tap that its clock gate or its own clock pin
-hangs on, and most gates sit in the west channel. Four registers hang on
-neither. The port registers lie in
-the south band, 11 to 38 ps before the mean at SS. Sign-off allows them 5%
-of the period (50 ps) and measures 37.6 ps, but the port budgets were derived
-for 30 ps, so flat timing is what shows that they hold (integration notes,
-Budgets). The SRAMs' clock buffers and wires take back most of the 80 ps lead
-that their nets had at the tree step, so an SRAM is clocked about 10 ps
-before the registers' mean at SS and FF, and some of them later. Five hold
-buffers drive SRAM inputs. The mean is tabulated against the pin's slew
-with the partition's views (167.8 ps at 10 ps to 189.1 ps at 160 ps, SS),
+hangs on, and most gates sit in the west channel. The SRAMs' clock pins are
+counted apart (release 1.2's first run, r18, counted the eight read clocks
+with the registers). The port registers lie in the south band, 7 to 32 ps
+before the mean at SS. Sign-off allows them 5% of the period (50 ps) and measures
+31.7 ps, against the 30 ps for which the port budgets were derived, so flat
+timing is what shows that they hold (integration notes, Budgets). The SRAMs'
+clock buffers and wires take back most of the 80 ps lead that their nets had
+at the tree step, so an SRAM is clocked about 25 ps before the registers'
+mean at SS and 13 ps at FF. No hold buffer drives an SRAM input. An SRAM
+clock buffer's size follows the net that it copies, so its two pins (50 fF)
+see 27 ps at TT behind a copy of a tap (two SRAMs), 56 ps behind a
+``BUFx6f_L`` (five) and 82 ps behind a ``BUFx4_L`` (one). Sign-off holds
+only the registers' clock pins to 60 ps at TT, and the SRAM's view allows
+227 ps and gives arcs that do not depend on the clock's slew. The mean is tabulated against the pin's slew
+with the partition's views (182.3 ps at 10 ps to 203.6 ps at 160 ps, SS),
 and the top is balanced against that table. The figures are those of the
-release run, r18.
+release run, r19.
 
 Top
 ~~~
@@ -822,7 +841,7 @@ gates and on ``hclk``, then on the four strip tap nets.
 A far partition's pin is 116 um of wire above its column tap and a near one
 17 um, so the near pin's driver stands in for the longer wire. A partition's
 registers are reached at its pin's arrival plus its insertion delay at that
-pin's slew, about 168 ps at SS and 114 ps at FF. The strip's path is made to
+pin's slew, about 187 ps at SS and 114 ps at FF. The strip's path is made to
 match that sum. Its delay line takes about 60 ps at SS, and the strip tap,
 gate and leaves the rest. The strip's mean is the reference of every top
 port budget, and each partition's offset is its mean less the strip's.
@@ -837,22 +856,22 @@ port budget, and each partition's offset is its mean less the strip's.
      - about 125
      - about 90
    * - Near partition pins (``u_slice0``, 2, 4, 6)
-     - 141.6 to 146.2
-     - 100.8 to 105.1
+     - 143.7 to 146.0
+     - 102.7 to 104.9
    * - Far partition pins (``u_slice1``, 3, 5, 7)
-     - 134.1 to 139.2
-     - 99.4 to 104.4
+     - 136.3 to 138.5
+     - 101.6 to 103.6
    * - Partition registers' means
-     - 309.0 to 314.7
-     - 209.3 to 218.1
+     - 326.1 to 328.5
+     - 212.6 to 218.7
    * - Strip registers' mean (bound 400 ps at SS)
-     - 318.1
-     - 209.8
+     - 315.5
+     - 208.8
    * - Each partition's mean less the strip's (bound +/-20 ps)
-     - -9.1 to -3.4
-     - -0.5 to +8.3
+     - +10.6 to +13.0
+     - +3.8 to +9.9
 
-The figures are those of the flat timing of the release run, r18, and the
+The figures are those of the flat timing of the release run, r19, and the
 integration notes (Clocks) give them for each site. Arrivals are midway between the early
 and the late arrival. A partition whose mean comes out more than half a
 buffer's delay ahead of the strip after routing gets a delay buffer beside
@@ -860,10 +879,12 @@ its pin in the top's ECO.
 
 The far pins' 116 um of wire does not scale with the corner, while the near
 pins' driver and the strip's delay line do. The near pins therefore come
-7 ps after the far ones at SS and level with them at FF, and every partition
-falls about 10 ps further behind the strip at FF than at SS. The delay line
-is sized to leave the SS offsets a little below zero, so that both corners
-stay well inside the bound.
+7 ps after the far ones at SS and 1 ps after them at FF. The partition's LVT
+leaves slow more from FF to SS than the strip's SLVT ones, so every
+partition lies 11 to 13 ps behind the strip at SS and 4 to 10 ps at FF. The
+delay line's four stages were sized on the SLVT leaves of run r18, whose
+offsets were -9.1 to -3.4 ps at SS and -0.5 to +8.3 ps at FF, and both
+corners stay inside the bound with either tree.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -887,7 +908,8 @@ reach.
    * - Each partition's mean less the strip's
      - +/-20 ps
      - +/-20 ps
-   * - Registers on port paths from their level's mean (sign-off)
+   * - Registers on port paths from their level's mean (the port budgets'
+       derivation, against sign-off's 50 ps)
      - 30 ps
      - 30 ps
    * - Skew on one net that the tree builder builds (``-max_skew``)

@@ -310,3 +310,7 @@ all eight sites.
 
 What was not run: sign-off's check against the locked limits (``lock``),
 which needs the limits' source folder, as in every clean checkout.
+
+Run r19 found the partition's extra clock power in its SLVT leaves and its
+oversized clock gates, met both power goals, and is release 1.2's release
+run.

@@ -180,3 +180,16 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - partition 2,677, top 5,233 of its own; hold buffers 653 and 2,223;
        power 25.46 and 218.76 mW, over their goals
+   * - `r19 <r19_release_1_2.rst>`_
+     - both
+     - partition tree variants r19a to r19l to GDS, sign-off's slack, clocks,
+       power and electrical checks on r19l; release run: make signoff, make
+       handoff, release bars
+     - +188.3 and +103.2
+     - 0
+     - +5.1 and +5.0
+     - 0 in the release; 1 to 13 tracks in r19b, r19c and three SRAM clock
+       buffer trials
+     - 0
+     - partition 2,656, top 5,194 of its own; hold buffers 577 and 2,068;
+       power 25.15 and 216.00 mW
