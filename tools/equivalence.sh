@@ -56,6 +56,7 @@ for pair in ${EQ_CONSTANTS:-}; do constants+="${constants:+, }${pair%%=*}: ${pai
   echo "clock: $(quote_list $EQ_CLOCKS)"
   echo "hints: ['in/stages']"
   [ -n "$constants" ] && echo "constants: {$constants}"
+  [ -n "${EQ_CONTROL_RULE:-}" ] && echo "control_rule: $EQ_CONTROL_RULE"
   echo "threads: ${EQ_THREADS:-1}"
   echo "budget_wall_s: ${EQ_WALL_S:-1800}"
   echo "report_json: 'report.json'"
