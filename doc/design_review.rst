@@ -6,9 +6,12 @@ plan alone, working concrete cases through it and recomputing its budgets.
 Each finding below has the case that failed, the fix now in the specification,
 and the test or run that covers it. Findings R1 to R10 come from the first
 review, C1 to C4 from a second one, K1 to K8 from the review of the clock
-plan of release 1.2 (specification, Clocking), and P1 to P4 from the review
-of the partition's clock cells that release 1.2 changed for power (run r19).
-Where a run has not been made yet the last column says so.
+plan of release 1.2 (specification, Clocking), P1 to P4 from the review
+of the partition's clock cells that release 1.2 changed for power (run r19),
+and D1 to D13 from the review of the ECO that adds ``DROP_INFO`` in release
+1.3 (specification, ECO 1), which had the requirement, the interface note and
+the ECO plan to work from. Where a run has not been made yet the last column
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +280,128 @@ Where a run has not been made yet the last column says so.
        with the registers. The table counts them apart, and the east tap's
        registers span 178.7 to 212.7 ps.
      - Partition clock arrival table (r19).
+   * - D1
+     - With ``VALID`` at 1, a halfword write of 0x8000 to 0x01A writes byte
+       lane 3 with bit 31 set. The requirement clears the register, while the
+       note said that no halfword write to 0x018 to 0x01A changes anything.
+     - high
+     - The note states the clear as a write of byte lane 3 with bit 31 set:
+       a word write, a halfword write at 0x01A or a byte write at 0x01B. The
+       RTL's clear takes byte mask bit 3 and bit 31.
+     - Bench test of every size at every aligned offset of 0x018 to 0x01B,
+       with bit 31 set and clear (r20).
+   * - D2
+     - Drop A is held and read. Beat B is dropped before firmware clears
+       ``DROP_INFO``, and then firmware clears ``STATUS`` as the note said:
+       B is held nowhere, against the note's claim that a later drop loads
+       the register anew and stays in ``STATUS``.
+     - medium
+     - The note says so and gives an order that finds such a drop: clear the
+       drop bits of ``STATUS``, read and clear ``DROP_INFO``, then read both
+       again. No register bit is added, as bits [30:18] must read zero.
+     - Interface note, Dropped beats. Bench test of a drop between the read
+       and the clearing write (r20).
+   * - D3
+     - The plan took the TAG from the head beat's TUSER without saying that
+       the front end raises its events in the cycle in which that beat is
+       the head. If it decided a stage later, a malformed beat just ahead of
+       an UPDATE or a CLOSE would read with the next beat's tag.
+     - medium
+     - The plan states that the front end decides on the head beat in the
+       cycle in which it pops it, and raises the events in that cycle.
+     - Bench check of ``DROP_INFO`` against the model in the randomized and
+       sustained runs, with drops beside other beats, CLOSEs, split beats
+       and held REPAIR beats (r20).
+   * - D4
+     - The note did not give the edge at which the register loads against the
+       edge that accepts the beat, nor the core edge that serves an access,
+       so the same-cycle race of a clear and a drop could not be aimed from
+       outside.
+     - medium
+     - The note gives the load edge (the first after acceptance with the
+       buffer empty, later behind other beats) and the serving edge (the
+       third after the synchronized request is seen), and what a read sees at
+       each.
+     - Interface note, Dropped beats and Order where requests meet. Bench
+       sweep of a clearing write against a drop in one-cycle steps, which
+       counts the same-cycle cases that it hits (r20).
+   * - D5
+     - The plan did not say what the new select flop samples. A select one
+       cycle late, or one that samples the fabric-side address, would merge
+       ``DROP_INFO`` into the next access or be a new crossing.
+     - medium
+     - The plan states that the select is one more bit of the registered
+       decode of the core side's copy of the address, loaded on every core
+       edge like the other six.
+     - Bench runs of back-to-back accesses to 0x018 and other registers.
+       Sign-off ``crossings`` on the ECO'd top (r20).
+   * - D6
+     - A leaf takes a new flop while its flops keep 4 ps of hold slack in the
+       ECO's view, below the 6.5 ps repair margin, and those flops may not be
+       repaired. A flop at 5 ps could fail at sign-off.
+     - medium
+     - The floor of 4 ps is derived from the largest gap between the ECO's
+       view and sign-off at the top's FF corner (3.5 ps, r19), and the rule
+       for a flop that no leaf can take is stated. Sign-off times every mode
+       and corner on the ECO'd top and flat.
+     - Sign-off ``slack`` of ``gec_top_eco1``, flat timing in both modes at
+       SS and FF, and the clock figures (r20).
+   * - D7
+     - The netlist update removes three cells of the repair plan's overflow
+       count, whose function did not change, and the frozen list that allows
+       their removal is written by the ECO stage itself.
+     - medium
+     - The plan names the three cells and why they go. The list is committed
+       and reviewed, and sign-off's ``rebuilt`` fails when the ECO removes any
+       other cell. Equivalence proves the rebuilt count.
+     - Sign-off ``rebuilt``, ``frozen``, ``equiv`` and ``rtl`` of
+       ``gec_top_eco1`` (r20).
+   * - D8
+     - The plan listed no equivalence check of the ECO's netlist. A leftover
+       constant term of release 1.2's revision under bit 0 would read ``ID``
+       as 0x4745_4303, and no timing or layout check would see it.
+     - medium
+     - The plan lists sign-off's ``equiv`` and ``rtl`` and the equivalence
+       checker's proof of the ECO's netlist against the patched RTL.
+     - ``make equivalence-gec_top_eco1``, sign-off ``equiv`` and ``rtl``
+       (r20).
+   * - D9
+     - The only sign of placement room was a share of fillers, which could be
+       gaps too narrow for a scan flop, so the legalizer could push the new
+       flops away from the register core.
+     - medium
+     - The ECO's log reports each new cell's move from the place that the
+       update gave it, and the spread of each unit's cells.
+     - ECO log lines and the picture of the ECO area (r20).
+   * - D10
+     - After ``DROP_INFO`` is cleared while ``STATUS.MALFORMED`` is still 1,
+       a second malformed beat does not change ``STATUS``, and "sets
+       ``STATUS.MALFORMED``" could be read as a change from 0 to 1.
+     - low
+     - The note says that every dropped beat sets its bit, whether or not it
+       is already set, and loads the register if ``VALID`` is 0.
+     - Bench test that clears only ``DROP_INFO`` and sends a second drop of
+       the same cause (r20).
+   * - D11
+     - With ``VALID`` at 1, a clearing write that the core has taken completes
+       while the fabric is in reset, so the register reads 0 after the fabric
+       reset, against "reads the same value".
+     - low
+     - The note makes that exception.
+     - Interface note, Dropped beats. Bench fabric reset during a clearing
+       write (r20).
+   * - D12
+     - A malformed CLOSE with nonzero shard and column: the plan did not show
+       that the TAG keeps fields that a CLOSE ignores.
+     - low
+     - The plan states that ``head_info`` keeps slot, shard and column as
+       received for every op.
+     - Bench test of a malformed CLOSE with every field nonzero (r20).
+   * - D13
+     - The plan claimed that every bound of release 1.2 holds without giving
+       release 1.2's figures or margins, and took the update's difference for
+       the synthesized one without saying so.
+     - low
+     - Planned size, Release 1.3, gives each bound with release 1.2's figure,
+       and the ECO's targets say which difference they use and why.
+     - Before-and-after table of run r20.

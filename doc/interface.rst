@@ -419,8 +419,9 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4745_4301
-     - Identification.
+     - 0x4745_4302
+     - Identification. The low byte is the revision, 0x02 from release 1.3
+       on, when ``DROP_INFO`` was added. Earlier releases read 0x01.
    * - 0x004
      - ``CONFIG``
      - RW
@@ -448,6 +449,13 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
      - RW
      - 0
      - [22:0], one bit per shard.
+   * - 0x018
+     - ``DROP_INFO``
+     - RO, RW1C [31]
+     - 0
+     - [14:0] ``TAG``, TUSER[14:0] of the first dropped beat; [16:15]
+       ``CAUSE``, 1 ``MALFORMED``, 2 ``CONFLICT``, 3 ``FAILED_DROP``; [17]
+       ``TAG_RESERVED``, set when any of TUSER[31:15] was set; [31] ``VALID``.
    * - 0x100 to 0x13F
      - ``ENCODE``
      - RW
@@ -472,6 +480,49 @@ until then, so ``CONFIG`` writes are refused during a close. ``REPAIR_SLOT``
 reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
 ERROR. ``STATUS`` bits [4:0] are sticky and are cleared by writing 1.
 
+Dropped beats
+-------------
+
+``DROP_INFO`` tells firmware which beat was dropped first, so that it can find
+the stripe without replaying the stream. Every dropped beat sets
+``STATUS.MALFORMED``, ``STATUS.CONFLICT`` or ``STATUS.FAILED_DROP`` at the
+core edge at which the front end takes it from the input buffer, whether or
+not that bit is already set. If ``VALID`` is 0 before that edge, the register
+loads the beat at the same edge and ``VALID`` rises. With the input buffer
+empty and no close running, that is the first core edge after the edge that
+accepts the beat on ``s_axis``. Behind other beats it comes one edge later for
+each beat ahead, two for a split beat (``MAC_COLUMNS`` = 3 and P = 4), and a
+REPAIR beat that waits for the repair outputs after a mask write comes that
+many edges later. ``TAG`` holds TUSER[14:0] of that beat exactly as it was
+received, for every op, also for a malformed beat, whose fields need not make
+sense. ``CAUSE`` gives the one
+``STATUS`` bit that the beat set, since a beat sets at most one of the three.
+``TAG_RESERVED`` is 1 when the beat had any bit of TUSER[31:15] set, which
+alone makes a beat malformed.
+
+- While ``VALID`` is 1 the register holds the first drop. Later drops set their
+  ``STATUS`` bits but leave ``DROP_INFO`` unchanged, whatever ``STATUS`` holds
+  and whether or not firmware has cleared ``STATUS``.
+- ``NULL_CLOSE`` and ``OVERFLOW`` never load it. A malformed CLOSE is a drop
+  (``CAUSE`` 1, op 2 in ``TAG``).
+- A write that writes byte lane 3 with bit 31 set clears the whole register to
+  zero: a word write, a halfword write at 0x01A or a byte write at 0x01B. A
+  byte write at 0x018 to 0x01A, a halfword write at 0x018, and any write with
+  bit 31 at 0, change nothing. The other bits are read-only and ignore writes.
+  Bits [30:18] read as zero.
+- ``STATUS`` and ``DROP_INFO`` are independent. Clearing ``STATUS.MALFORMED``
+  leaves ``DROP_INFO`` as it is, and clearing ``DROP_INFO`` leaves ``STATUS``.
+- A drop that falls between firmware's read of ``DROP_INFO`` and its clearing
+  write is held nowhere once the write and a later ``STATUS`` clear have
+  acted. Firmware that must not miss one clears the three drop bits of
+  ``STATUS`` first, then reads ``DROP_INFO``, clears it, and reads ``STATUS``
+  and ``DROP_INFO`` again. A drop bit set in ``STATUS`` with ``VALID`` at 0
+  then tells of a drop that neither register holds.
+- A core reset clears the register. A fabric reset alone leaves it, and
+  firmware reads the same value once the slave is out of reset, unless a
+  clearing write that the core had already taken when the fabric reset began
+  completes meanwhile (Clocks and resets).
+
 Order where requests meet
 -------------------------
 
@@ -492,6 +543,17 @@ Order where requests meet
   edge that serves the read. The order against a beat in flight is free.
 - A write to ``STATUS`` clears the written bits in the same core cycle in which
   a new event could set them. The new event wins.
+- A write that clears ``DROP_INFO`` in the core cycle in which a beat is
+  dropped. The new drop wins: the register holds that beat with ``VALID`` = 1.
+  A drop that falls between firmware's read and its clearing write loads the
+  register if ``VALID`` was 0, and the write then clears it. It stays visible
+  in ``STATUS``.
+- A read of ``DROP_INFO`` or ``STATUS`` gives the value held in the cycle
+  before the core edge that serves the access, and a write acts at that edge.
+  That edge is the third after the core side first sees the synchronized
+  request, the fifth or sixth core edge after the bridge raises it. A drop that
+  loads at the serving edge is not seen by the read, and one that loads at
+  the edge before it is.
 - Resets against transfers are given under Clocks and resets.
 
 Scan

@@ -477,6 +477,43 @@ fails beyond a bound. Every bound of releases 1.0 and 1.1 still holds.
    * - Cell area and power at each level
      - the goals of release 1.1
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ``DROP_INFO`` as a functional ECO on release 1.2's routed
+top (ECO 1, below). The partition is unchanged, and every bound of releases
+1.0 to 1.2 holds on the ECO'd top and flat, beside the ECO's own targets. The
+ECO adds about 180 cells of some 0.1 um2 each, so the top's figures move
+little against their margins.
+
+.. list-table:: Release 1.3 bounds on the ECO'd top, against release 1.2 (run r19)
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.2
+   * - Cell area
+     - at most 5,400 um2
+     - 5,194.3 um2
+   * - Power at the workload
+     - at most 218.54 mW
+     - 216.00 mW
+   * - Hold buffers placed
+     - at most 3,000
+     - 2,068
+   * - Strip registers' mean clock arrival at SS
+     - at most 400 ps
+     - 315.5 ps
+   * - Partition clock offsets at SS and FF
+     - within +/-20 ps
+     - +3.8 to +13.0 ps
+   * - SLVT share of the top's cells, by our own count
+     - at most 35%
+     - 2.83% (889 of 31,403 placed cells)
+   * - ``cells_added``, ``cells_removed``, ``nets_rerouted``
+     - 366, 100 and 986 (ECO 1, Targets)
+     - none
+
 Floorplan
 ---------
 
@@ -972,3 +1009,195 @@ Budgets
   half rate, and the target then holds for up to three parity rows. The
   workload run prints ``FIGURE update_beats_per_kcycle``,
   ``FIGURE close_beats_per_kcycle`` and ``FIGURE close_latency_cycles``.
+
+ECO 1: DROP_INFO
+----------------
+
+Release 1.3 adds the read register ``DROP_INFO`` (interface note, Dropped
+beats), which holds the tag and cause of the first dropped beat. Release 1.2
+is signed off and its partitions are in place, so the change is made as a
+functional ECO on release 1.2's routed top. The partition is unchanged in all
+eight sites, and release 1.2's RTL, flow, scripts and constraints stay as they
+are, so that ``make`` rebuilds its databases before the ECO.
+
+The RTL change is the patch ``eco/drop_info_rtl.patch``, which ``make``
+applies to a copy of the frozen RTL under ``build/gec_top_eco1/src``. The
+testbench and its model change by patches in the same folder.
+
+Logic
+~~~~~
+
+.. list-table:: Units touched
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``gec_ahb_slave``
+     - Word 6 of the register block (0x018) is mapped, so that it no longer
+       gets ERROR. Offsets 0x01C to 0x0FF still do.
+   * - ``gec_in_skid``
+     - Each of the two entries keeps op, group and the reserved flag of its
+       beat's TUSER as received (6 flops each), because the decoded fields in
+       ``head_info`` lose op[0] of an UPDATE or DELTA, op of a malformed beat
+       and the group of a REPAIR beat.
+   * - ``gec_regs``
+     - A select flop for word 6, ``drop_valid`` and 18 field flops, the load
+       and clear logic, and the new word in the read multiplexer. ``ID``'s
+       revision steps to 0x02. The select flop is one more bit of the
+       registered decode of ``access_address``, the core side's copy of the
+       bus, loaded on every core edge like the other six, so it adds no
+       crossing.
+   * - ``gec_top``
+     - Wiring only: the head beat's TUSER[14:0] and reserved flag, from
+       ``head_info`` and the new entry fields, to ``gec_regs``.
+
+The command front end is unchanged. It decides on the head beat of the input
+buffer in the cycle in which it pops it, and its ``status_events`` come from
+that decision in the same cycle, so the head's TUSER fields and the events
+always belong to one beat. The events are one-hot in MALFORMED, CONFLICT and
+FAILED_DROP, because each comes from the head beat under exclusive
+conditions, so the cause is their binary code. ``head_info`` keeps slot,
+shard and column as received for every op and loses only the group of a
+REPAIR beat, op[0] of an UPDATE or DELTA and the op of a malformed beat, which
+the new entry fields keep. The
+register loads on ``drop_event && (!drop_valid || drop_clear)``, which makes
+the new drop win over a clear in the same cycle. The clear is a write to word
+6 with byte lane 3 in its mask and bit 31 set. The field flops have no
+reset and load only with that condition. They are read through
+``drop_valid``, so a core reset or a clear reads as zero without clearing
+them. The register is on ``core_clk`` like every other, so a fabric reset
+alone leaves it.
+
+The read multiplexer of release 1.2's words is kept whole as
+``table_rdata`` (a ``keep`` in synthesis), and ``DROP_INFO`` is ORed behind
+it. ``table_rdata`` is zero at word 6, because none of its selects is set
+then. Synthesized in one piece, the new multiplexer came out different in
+every one of its 19 changed bits, and the netlist update had to bring 372
+gates and remove 253. With the old multiplexer kept, only the bits that
+change in function get new gates: the last gate of each of bits 0 to 17 and
+31, and the cone of bit 1, which gains ``ID``'s revision bit.
+
+.. list-table:: Synthesis of the patched RTL against release 1.2's
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area
+   * - Release 1.2 top (``build/gec_top/synth``)
+     - 23,144
+     - 8,369
+     - 41,903 um2
+   * - Patched top (``build/gec_top_eco1/synth``)
+     - 23,681
+     - 8,401
+     - 41,941 um2
+
+The flat synthesis builds every cone anew, so the cell count differs by 537
+cells while only 32 registers are new. The difference that the layout must
+take over is what the router's netlist update finds when it pairs the
+patched netlist with the routed top: 32 new flops and 151 new gates come, 58
+gates go, and 493 nets get other pins. Of the 58, 37 are the cone of
+``bridge_rdata[1]``, 17 are the last gates of read bits 0 and 2 to 17 (two
+of them given another function under their old names), one is the AHB
+slave's decode of the register block, and two full adders and an inverter
+belong to the repair plan's overflow count, which the update rebuilt from
+the new netlist's gates although its function is unchanged. Bit 31 needs no
+gate removed.
+
+Layout
+~~~~~~
+
+The ECO is the stage ``make eco-gec_top_eco1`` (``flow/gec_top_eco1``) on
+release 1.2's final database, in this order. The targets below are fixed from
+the difference that the netlist update takes over, which is known before any
+layout step.
+
+1. The patched netlist gets release 1.2's scan flops, scan enables and chain
+   hops (``scan_netlist.py``), so that the netlist update changes only what
+   the RTL changed.
+2. The fillers go. The netlist update adds and connects the new cells by
+   name and leaves them beside their fan-in. A start cell that it gives
+   another function is counted as removed, and a copy under a new name takes
+   its place. A new gate that the update joins straight to a port moves
+   behind that port's input buffer.
+3. The 32 new flops become scan flops, and the new cells are legalized into
+   free sites with every start cell locked. They lie by the register core
+   (``u_regs``) and by the input buffer's TUSER decode (``u_in_skid``) in
+   the middle of the strip, where release 1.2's routed top holds 38.6% of
+   cells and 53.8% of fillers (x 140 to 240 um, y 0 to 12 um).
+4. Each new flop hangs on a leaf of the strip's tree that drives ungated
+   ``core_clk`` flops. Each added sink delays its leaf at the flops already
+   on it, whose hold paths the ECO may not repair, so a leaf takes a new flop
+   only while its flops keep 4 ps of hold slack in the ECO's view after the
+   estimated delay (the leaf buffer's resistance by its drive, times the new
+   pins and wire, doubled for the rerouted leaf). A flop goes to the nearest
+   leaf that qualifies, and where none does, to the leaf with the most slack
+   left. The floor of 4 ps lies above the largest gap between the ECO's view
+   and sign-off at the top's fast corner, 3.5 ps in run r19, so these flops
+   keep positive hold at sign-off, which times every mode and corner. The
+   repair margin of 6.5 ps applies to the paths that the ECO may repair.
+5. The new flops of each unit join the ``core_clk`` chain hop nearest them,
+   between two ungated flops, in nearest-neighbour order. Both units join
+   chain 35, which grows from 1,181 to 1,213 flops. The chain table of the
+   top is written anew for the scan shift check.
+6. The changed nets are routed incrementally. Setup and hold are repaired on
+   the touched nets only, with every other net and cell under
+   ``dont_touch`` meanwhile, at the margins of release 1.2's own ECO stage
+   (5 ps setup, 6.5 ps hold). Fillers go back, and the final step extracts,
+   writes the netlist and DEF, and the GDS follows.
+
+Nothing adds a timing exception or changes the constraints. The new cells
+other than those of ``u_regs`` and ``u_in_skid`` are the gates of the read
+multiplexer by the register core, the AHB slave's decode gate by the AHB
+pins in the middle of the strip, and the three repair-plan cells, which the
+legalizer keeps where the update put them.
+
+Sign-off's ``equiv`` proves the ECO's netlist against the patched netlist of
+synthesis, and its ``rtl`` check against the patched RTL, with scan held off.
+``make equivalence-gec_top_eco1`` proves the same netlist against the patched
+RTL with the equivalence checker.
+
+Targets
+~~~~~~~
+
+The ECO's own targets are sign-off's figures of the frozen check, at most
+twice the difference that the netlist update takes over, within the bounds
+of release 1.3. We take that difference, and not the cell count of the two
+flat syntheses, because the flat count (537 cells) measures how differently
+synthesis built cones whose function did not change, which the update keeps. The cells added count the update's 183 and the repair
+buffers. The nets rerouted count the 493 nets with other pins and the
+neighbours that the detailed router moves.
+
+.. list-table:: ECO targets (``gec_top_eco1`` goals)
+   :header-rows: 1
+
+   * - Figure
+     - Difference taken over
+     - Target
+     - Bound of release 1.3
+   * - ``cells_added``
+     - 183
+     - at most 366
+     - 400
+   * - ``cells_removed``
+     - 58
+     - at most 100
+     - 100
+   * - ``nets_rerouted``
+     - 493
+     - at most 986
+     - 1,000
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - 0
+     - none
+
+Every target of release 1.2 holds on the ECO'd top and flat (Planned size,
+Release 1.3). The sign-off configuration ``signoff/gec_top_eco1.toml``
+includes the top's locked limits and bump file and carries the top's goals
+of release 1.1. Its ``[frozen]`` table starts from release 1.2's routed top
+and keeps ports, pins, pin order, outline, placement and clock tree, except
+for the listed cells that the patch removes and the new flops as new sinks
+of the tree. The ECO stage writes that list with the registers that each
+removed cell fed (``signoff/gec_top_eco1.frozen.toml``).
