@@ -1131,9 +1131,10 @@ layout step.
    on it, whose hold paths the ECO may not repair, so a leaf takes a new flop
    only while its flops keep 4 ps of hold slack in the ECO's view after the
    estimated delay (the leaf buffer's resistance by its drive, times the new
-   pins and wire, doubled for the rerouted leaf). A flop goes to the nearest
-   leaf that qualifies, and where none does, to the leaf with the most slack
-   left. The floor of 4 ps lies above the largest gap between the ECO's view
+   pins and wire, doubled for the rerouted leaf). Only leaves whose buffer
+   lies within 20 um take a flop, because a long wire on a leaf slows its
+   edge at every sink. A flop goes to the nearest leaf that qualifies, and
+   where none in reach does, to the one in reach with the most slack left. The floor of 4 ps lies above the largest gap between the ECO's view
    and sign-off at the top's fast corner, 3.5 ps in run r19, so these flops
    keep positive hold at sign-off, which times every mode and corner. The
    repair margin of 6.5 ps applies to the paths that the ECO may repair.
