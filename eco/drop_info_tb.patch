@@ -1,5 +1,5 @@
---- a/tb/gec_top_tb.sv	2026-12-26 15:04:09.003108924 +0000
-+++ b/tb/gec_top_tb.sv	2026-12-26 16:15:18.267814032 +0000
+--- a/tb/gec_top_tb.sv	2026-12-26 16:35:55.762509311 +0000
++++ b/tb/gec_top_tb.sv	2026-12-26 16:52:40.021329432 +0000
 @@ -19,17 +19,22 @@
    localparam int RESP_ERROR = 1;
    localparam int RESP_ABORT = 2;
@@ -122,16 +122,49 @@
        A_LOST_MASK, A_REPAIR_MASK: begin
          merged = (word == A_LOST_MASK) ? 32'(m_lost_mask) : 32'(m_repair_mask);
          for (int b = 0; b < 4; b++)
-@@ -962,6 +991,8 @@
+@@ -591,6 +620,8 @@
+   int  fabric_low_edges;
+   int  fabric_high_edges;
+   int  fabric_last_low;
++  longint hcyc;                         // hclk rising edges so far
++  longint fabric_act_edge;              // hclk edge at which the last fabric reset acted
+   bit  core_reset_seen;
+   bit  core_reset_acted;                // the power-up reset has reached the core registers
+ 
+@@ -608,10 +639,13 @@
+   end
+ 
+   always @(posedge hclk) begin
++    hcyc = hcyc + 1;
+     if (hresetn === 1'b0) begin
+       fabric_low_edges = fabric_low_edges + 1;
+       fabric_high_edges = 0;
+       fabric_last_low = fabric_low_edges;
++      if (fabric_low_edges == 3)
++        fabric_act_edge = hcyc;
+     end else begin
+       fabric_low_edges = 0;
+       fabric_high_edges = fabric_high_edges + 1;
+@@ -962,6 +996,10 @@
    bit          ahb_error_first;
    int          ahb_waits;
    bit          ahb_force;                // present a transfer while hresetn is low
++  bit          ahb_start_sync;           // start a transfer until the master's own reset acts
++  longint      ahb_addr_edge;            // hclk edge that took the last address phase
 +  logic [31:0] drop_bits_high;           // DROP_INFO bits read as 1, and as 0
 +  logic [31:0] drop_bits_low;
  
    always @(negedge hclk) begin
      bit readyout;
-@@ -1000,6 +1031,10 @@
+@@ -981,6 +1019,7 @@
+     // Phase that ended at the last edge
+     if (ahb_state == AS_ADDR && ahb_ready_drv) begin
+       ahb_state = AS_DATA;
++      ahb_addr_edge = hcyc;
+       ahb_waits = 0;
+       ahb_error_first = 1'b0;
+     end else if (ahb_state == AS_DATA && ahb_ready_drv) begin
+@@ -1000,6 +1039,10 @@
          if (ahb_res_rdata !== expected)
            fail($sformatf("%s read %h, expected %h", ahb_req_name, ahb_res_rdata, expected));
        end
@@ -142,7 +175,17 @@
        ahb_state = AS_IDLE;
        ahb_req_pending = 1'b0;
        ahb_req_done = 1'b1;
-@@ -1407,10 +1442,14 @@
+@@ -1031,7 +1074,8 @@
+     resp = (ahb_hresp === 1'b1);
+ 
+     // Drive the next phase
+-    if (ahb_state == AS_IDLE && ahb_req_pending && !ahb_req_done && (hresetn === 1'b1 || ahb_force)) begin
++    if (ahb_state == AS_IDLE && ahb_req_pending && !ahb_req_done &&
++        (hresetn === 1'b1 || ahb_force || (ahb_start_sync && fabric_low_edges < 2))) begin
+       ahb_hsel = 1'b1;
+       ahb_htrans = ahb_req_trans;
+       ahb_haddr = ahb_req_addr;
+@@ -1407,10 +1451,14 @@
          STEP_STATUS: begin
            reg_check(A_STATUS, {"STATUS ", step_name});
            reg_check(A_SLOT_STATE, {"SLOT_STATE ", step_name});
@@ -157,7 +200,7 @@
          end
          STEP_SETUP_ENCODE: begin
            for (int offset = 0; offset < 64; offset += 4)
-@@ -1509,6 +1548,7 @@
+@@ -1509,6 +1557,7 @@
        fail($sformatf("close throughput %0d beats per 1000 cycles, target 1000", close_rate_worst));
      if (latency_count == 0 || latency_worst > LATENCY_BOUND)
        fail($sformatf("close latency %0d cycles, bound %0d", latency_worst, LATENCY_BOUND));
@@ -165,7 +208,7 @@
    endtask
  
    // DELTA
-@@ -1786,12 +1826,18 @@
+@@ -1786,12 +1835,18 @@
      m_ready_mode = 1;
      for (int round = 0; round < 10; round++) begin
        random_updates(48, 8'b0000_0111 << (round % 6));
@@ -185,7 +228,7 @@
  
      // P = 2 closes, short and back to back
      set_parities(2);
-@@ -1894,6 +1940,7 @@
+@@ -1894,6 +1949,7 @@
      end
      wait_idle();
      check_status("after interleaved REPAIR");
@@ -193,7 +236,7 @@
      send_close(5);
      send_repair(4, 4);
      wait_idle();
-@@ -1909,6 +1956,14 @@
+@@ -1909,6 +1965,14 @@
      random_updates(5, 8'b0100_0000);
      wait_idle();
      check_status("after REPAIR into an open slot");
@@ -208,7 +251,7 @@
      send_close(6);
      wait_idle();
      check_status("after closing it");
-@@ -1921,6 +1976,7 @@
+@@ -1921,6 +1985,7 @@
      send_repair(0, 2);
      wait_idle();
      check_status("after UPDATE into a repair slot");
@@ -216,7 +259,7 @@
      send_close(7);
      send_close(0);
      send_repair(1, 12);
-@@ -1935,6 +1991,7 @@
+@@ -1935,6 +2000,7 @@
      send_repair(2, 3);
      wait_idle();
      check_status("after REPAIR with an empty mask");
@@ -224,7 +267,7 @@
      send_close(2);
      wait_idle();
      clear_status();
-@@ -1944,6 +2001,7 @@
+@@ -1944,6 +2010,7 @@
      send_repair(3, 30);
      wait_idle();
      check_status("after REPAIR with five outputs");
@@ -232,7 +275,7 @@
      send_close(3);
      wait_idle();
      check_status("after the overflow repair");
-@@ -1963,21 +2021,294 @@
+@@ -1963,47 +2030,386 @@
      clear_status();
    endtask
  
@@ -297,6 +340,7 @@
 +  task automatic drop_info_order();
 +    logic [31:0] first;
 +    logic [31:0] later;
++    logic [31:0] value;
 +
 +    // Later drops of other causes leave it, also once STATUS is cleared
 +    clear_status();
@@ -324,6 +368,70 @@
 +    check_drop_info(drop_word(later, CAUSE_FAILED_DROP), "after clearing STATUS alone");
 +    send_close(1);
 +    send_close(2);
++    wait_idle();
++    clear_status();
++
++    // Cleared alone, MALFORMED still set
++    first = make_user(0, 1, 5, 1, 3'd6);
++    send_random_user(first);
++    wait_idle();
++    reg_write(A_DROP_INFO, 32'h8000_0000);
++    reg_read(A_STATUS, value);
++    if (value[2:0] !== 3'b001)
++      fail($sformatf("STATUS %h after clearing DROP_INFO alone, expected MALFORMED", value));
++    check_drop_info(32'h0, "cleared with MALFORMED set");
++    later = make_user(0, 2, 14, 3, OP_UPDATE);
++    send_random_user(later);
++    wait_idle();
++    check_drop_info(drop_word(later, CAUSE_MALFORMED), "loaded with MALFORMED already set");
++
++    // Drop between read and clear
++    check_drop_info(drop_word(later, CAUSE_MALFORMED), "read before a clear");
++    send_random(0, 6, 2);
++    wait_idle();
++    reg_write(A_DROP_INFO, 32'h8000_0000);
++    check_drop_info(32'h0, "cleared over a drop it did not hold");
++    reg_read(A_STATUS, value);
++    if (value[2:0] !== 3'b101)
++      fail($sformatf("STATUS %h after a drop between read and clear, expected MALFORMED and FAILED_DROP", value));
++    reg_write(A_STATUS, 32'h0000_0007);
++    check_status("after a drop between read and clear");
++    check_drop_info(32'h0, "after a drop between read and clear");
++
++    // Safe order, VALID 1 read
++    first = make_user(0, 3, 12, 0, 3'd7);
++    send_random_user(first);
++    wait_idle();
++    reg_write(A_STATUS, 32'h0000_0007);
++    check_drop_info(drop_word(first, CAUSE_MALFORMED), "read in the safe order");
++    later = make_user(0, 0, 1, 1, 3'd4);
++    send_random_user(later);
++    wait_idle();
++    reg_write(A_DROP_INFO, 32'h8000_0000);
++    reg_read(A_STATUS, value);
++    if (value[2:0] !== 3'b001)
++      fail($sformatf("STATUS %h in the safe order after a drop it held, expected MALFORMED", value));
++    reg_read(A_DROP_INFO, value);
++    if (value !== 32'h0)
++      fail($sformatf("DROP_INFO %h in the safe order after a drop it held, expected 0", value));
++    check_status("after the safe order with VALID 1");
++
++    // Safe order, VALID 0 read
++    reg_write(A_STATUS, 32'h0000_0007);
++    check_drop_info(32'h0, "read empty in the safe order");
++    later = make_user(0, 2, 8, 2, 3'd5);
++    send_random_user(later);
++    wait_idle();
++    check_drop_info(drop_word(later, CAUSE_MALFORMED), "loaded between read and clear");
++    reg_write(A_DROP_INFO, 32'h8000_0000);
++    reg_read(A_STATUS, value);
++    if (value[2:0] !== 3'b001)
++      fail($sformatf("STATUS %h in the safe order after a drop it loaded, expected MALFORMED", value));
++    reg_read(A_DROP_INFO, value);
++    if (value !== 32'h0)
++      fail($sformatf("DROP_INFO %h in the safe order after a drop it loaded, expected 0", value));
++    check_status("after the safe order with VALID 0");
++    send_close(0);
 +    wait_idle();
 +    clear_status();
 +
@@ -527,8 +635,10 @@
 +
    task automatic test_malformed();
      logic [31:0] user;
++    logic [31:0] value;
      setup_encode(4);
-@@ -1986,24 +2317,24 @@
+     load_random_decode();
+     reg_write(A_LOST_MASK, 32'h0000_0011);
      reg_write(A_REPAIR_MASK, 32'h0000_0011);
  
      for (int op = 4; op < 8; op++)
@@ -560,7 +670,7 @@
      malformed_case("REPAIR global parity group mismatch", make_user(2, 2, 21, 1, OP_REPAIR));
  
      // Legal REPAIR tags at the edges of the ranges
-@@ -2024,12 +2355,24 @@
+@@ -2024,12 +2430,40 @@
      random_updates(12, 8'b0010_0000);
      wait_idle();
      check_status("after a malformed CLOSE");
@@ -582,10 +692,26 @@
 +    wait_idle();
 +    clear_status();
 +
++    // Malformed CLOSE, every field nonzero
++    random_updates(12, 8'b0100_0000);
++    user = make_user(6, 2, 21, 1, OP_CLOSE);
++    user[15] = 1'b1;
++    send_random_user(user);
++    wait_idle();
++    reg_read(A_DROP_INFO, value);
++    if (value[14:0] !== user[14:0] || value[16:15] !== 2'd1 || value[17] !== 1'b1 || value[31] !== 1'b1)
++      fail($sformatf("DROP_INFO %h after a malformed CLOSE of %s, expected TAG %h CAUSE 1", value,
++                     user_text(user), user[14:0]));
++    check_drop_info(drop_word(user, CAUSE_MALFORMED), "after a malformed CLOSE with every field set");
++    send_close(6);
++    wait_idle();
++    check_status("after closing the slot of a malformed CLOSE");
++    clear_status();
++
      // Malformed beat into the open repair slot
      send_random(6, 4, 0, OP_REPAIR);
      send_random_user(make_user(6, 1, 4, 0, 3'd7));
-@@ -2037,11 +2380,20 @@
+@@ -2037,11 +2471,20 @@
      send_random(2, 4, 1, OP_REPAIR);
      wait_idle();
      check_status("after a malformed beat in the repair slot");
@@ -606,7 +732,7 @@
    endtask
  
    // RESETS
-@@ -2068,18 +2420,71 @@
+@@ -2068,18 +2511,71 @@
    endtask
  
    // Access in the first cycles after a core reset: ERROR is allowed, then a normal one
@@ -685,7 +811,7 @@
    endtask
  
    task automatic test_reset_core();
-@@ -2103,7 +2508,13 @@
+@@ -2103,7 +2599,13 @@
      send_close(7);
      random_updates(80, 8'b0000_1111);
      random_updates(200, 8'b0000_1111);
@@ -700,7 +826,7 @@
      #(0.25 * period_ns);
      fork
        core_reset_pulse();
-@@ -2201,6 +2612,8 @@
+@@ -2201,6 +2703,8 @@
        end
      end
  
@@ -709,7 +835,7 @@
      // Traffic after the resets
      setup_encode(4);
      random_updates(100, 8'hFF);
-@@ -2228,7 +2641,47 @@
+@@ -2228,7 +2732,140 @@
  
    localparam logic [11:0] PROBE = 12'h364;   // CROSS[3][4..7], no traffic uses it
  
@@ -752,12 +878,105 @@
 +    check_status("after the DROP_INFO fabric resets");
 +  endtask
 +
++  // DROP_INFO clears across fabric resets
++  task automatic drop_info_clear_resets(input int access_cycles);
++    logic [31:0] user;
++    logic [31:0] held;
++    logic [31:0] value;
++    logic [31:0] result;
++    int resp;
++    int result_resp;
++    longint taken_at;
++    longint acted_at;
++    int point;                                  // 0 not taken, 1 either, 2 taken
++    int seen [3][2];                            // point, cleared
++    int dropped;
++    string pattern;
++    user = make_user(4, 2, 4, 3, 3'd5);
++    held = drop_word(user, CAUSE_MALFORMED);
++    dropped = 0;
++    for (int p = 0; p < 3; p++) begin
++      seen[p][0] = 0;
++      seen[p][1] = 0;
++    end
++    for (int phase = 0; phase < 5; phase++) begin
++      shift_hclk_phase(0.2);
++      pattern = "";
++      for (int step = 0; step < access_cycles + 4; step++) begin
++        if (!m_drop_info[31]) begin
++          send_random_user(user);
++          wait_idle();
++        end
++        check_drop_info(held, "before a clear across a fabric reset");
++        @(negedge hclk);
++        #(0.1 * period_ns);
++        ahb_addr_edge = -1;
++        ahb_start_sync = 1'b1;
++        fork
++          begin
++            #(4.0 * period_ns);
++            ahb_xfer(1'b1, A_DROP_INFO, 3'd2, 32'h8000_0000, result, result_resp);
++          end
++          begin
++            #((2 * step + 1.0) * period_ns);
++            fabric_reset_pulse();
++          end
++        join
++        ahb_start_sync = 1'b0;
++        taken_at = ahb_addr_edge;
++        acted_at = fabric_act_edge;
++        ahb_xfer(1'b0, A_DROP_INFO, 3'd2, 32'h0, value, resp);
++        if (resp != RESP_OKAY)
++          fail($sformatf("DROP_INFO read after a fabric reset at step %0d answered %0d", step, resp));
++        if (result_resp == RESP_ERROR)
++          fail($sformatf("DROP_INFO clear across a fabric reset at step %0d answered ERROR", step));
++
++        // Slave reset against the data phase edge
++        if (taken_at < 0 || (taken_at <= acted_at && acted_at <= taken_at + 1))
++          point = 0;
++        else if (acted_at == taken_at + 2)
++          point = 1;
++        else
++          point = 2;
++        if (value !== held && value !== 32'h0)
++          fail($sformatf("DROP_INFO %h after a clear across a fabric reset at step %0d, expected %h or 0",
++                         value, step, held));
++        else if (point == 0 && value !== held)
++          fail($sformatf("DROP_INFO cleared by a write that the core cannot have taken, step %0d phase %0d",
++                         step, phase));
++        else if (point == 2 && value !== 32'h0)
++          fail($sformatf("DROP_INFO %h after a clear that the core had taken, step %0d phase %0d",
++                         value, step, phase));
++        else begin
++          seen[point][value[31] ? 0 : 1]++;
++          if (point == 2 && result_resp == RESP_ABORT)
++            dropped++;
++          m_drop_info = value;
++        end
++        pattern = {pattern, (value === 32'h0) ? "0" : "1", (point == 1) ? "?" : ""};
++      end
++      $display("%0.1f ns: DROP_INFO held by step across a fabric reset, phase %0d: %s", $realtime, phase, pattern);
++    end
++    $display("%0.1f ns: DROP_INFO clear across a fabric reset: %0d held before the core took it, %0d cleared after",
++             $realtime, seen[0][0], seen[2][1]);
++    $display("%0.1f ns: %0d with the response dropped, and %0d held and %0d cleared one edge between", $realtime,
++             dropped, seen[1][0], seen[1][1]);
++    if (seen[0][0] + seen[1][0] == 0 || seen[1][1] + seen[2][1] == 0)
++      fail("DROP_INFO clear across a fabric reset not seen both held and cleared");
++    if (seen[0][0] == 0 || dropped == 0)
++      fail("DROP_INFO clear sweep missed a reset before the core took the write or after it with the response dropped");
++    send_close(4);
++    wait_idle();
++    check_status("after DROP_INFO clears across fabric resets");
++    clear_status();
++  endtask
++
    task automatic test_reset_fabric();
 +    logic [31:0] held;
      int access_cycles;
      logic [31:0] value;
      logic [31:0] old_value;
-@@ -2239,6 +2692,12 @@
+@@ -2239,6 +2876,12 @@
  
      setup_encode(4);
      measure_access(access_cycles);
@@ -770,7 +989,7 @@
      background_stop = 1'b0;
      fork
        background_traffic();
-@@ -2262,6 +2721,7 @@
+@@ -2262,6 +2905,7 @@
                    fail($sformatf("word %h after fabric reset at step %0d, old %h new %h",
                                   value, step, old_value, new_value));
                  model_write(PROBE, 3'd2, value);
@@ -778,11 +997,12 @@
                end
              join
              if (!write[0] && result_resp == RESP_OKAY && result !== old_value)
-@@ -2292,9 +2752,12 @@
+@@ -2292,9 +2936,13 @@
      join
      wait_idle();
      check_status("after fabric resets");
 +    drop_info_fabric_reset(held);
++    drop_info_clear_resets(access_cycles);
    endtask
  
    task automatic test_reset_both();
@@ -791,7 +1011,7 @@
      logic [31:0] value;
      logic [31:0] result;
      int resp;
-@@ -2309,10 +2772,19 @@
+@@ -2309,10 +2957,19 @@
        shift_hclk_phase(phases[round]);
        setup_encode(4);
        reg_write(A_LOST_MASK, 32'h0000_0F0F);
@@ -812,7 +1032,7 @@
        #(0.4 * period_ns);
        fork
          ahb_xfer(1'b1, A_LOST_MASK, 3'd2, 32'h0000_1111, result, result_resp);
-@@ -2333,9 +2805,13 @@
+@@ -2333,9 +2990,13 @@
            join
          end
        join
@@ -829,7 +1049,7 @@
        wait_idle();
        check_status("after both resets");
        setup_encode(4);
-@@ -2358,8 +2834,8 @@
+@@ -2358,8 +3019,8 @@
    // Every mapped word, control registers first
    task automatic check_all_registers(input string where);
      int addr;
@@ -840,7 +1060,7 @@
        if ((addr >= 'h140 && addr < 'h200) || (addr >= 'h280 && addr < 'h300))
          continue;
        reg_check(addr[11:0], $sformatf("register %h %s", addr, where));
-@@ -2374,6 +2850,67 @@
+@@ -2374,6 +3035,68 @@
      endcase
    endfunction
  
@@ -887,7 +1107,7 @@
 +    end
 +
 +    // Byte, halfword and word writes that carry bit 31 in lane 3
-+    for (int n = 0; n < 3; n++) begin
++    for (int n = 0; n < 4; n++) begin
 +      if (n > 0) begin
 +        user = make_user(7, 3 - n, 7 * n + 3, n + 1, 3'(4 + n));
 +        user[20 + n] = n[1];
@@ -895,9 +1115,10 @@
 +        wait_idle();
 +        check_drop_info(drop_word(user, CAUSE_MALFORMED), "reloaded for a clear");
 +      end
-+      addr = A_DROP_INFO + 12'((n == 0) ? 3 : (n == 1) ? 2 : 0);
-+      size = 3'(n);
-+      reg_write(addr, rand32() | 32'h8000_0000, size);
++      addr = A_DROP_INFO + 12'((n == 0 || n == 3) ? 3 : (n == 1) ? 2 : 0);
++      size = (n == 3) ? 3'd0 : 3'(n);
++      data = (n == 3) ? 32'h8000_0000 : rand32() | 32'h8000_0000;
++      reg_write(addr, data, size);
 +      check_drop_info(32'h0, $sformatf("after a clear of size %0d at %h", size, addr));
 +    end
 +    send_close(7);
@@ -908,7 +1129,7 @@
    task automatic test_ahb();
      logic [31:0] value;
      logic [31:0] expected;
-@@ -2392,6 +2929,7 @@
+@@ -2392,6 +3115,7 @@
      reg_write(A_ID, 32'h0);
      reg_write(A_SLOT_STATE, 32'hFFFF_FFFF);
      reg_write(A_STATUS, 32'hFFFF_FFFF);
@@ -916,7 +1137,7 @@
      for (int a = 'h100; a < 'h140; a += 4)
        reg_write(a[11:0], rand32());
      for (int a = 'h200; a < 'h280; a += 4)
-@@ -2410,6 +2948,17 @@
+@@ -2410,6 +3134,17 @@
          reg_write(addr, rand32(), 3'd1);
        end
      end
@@ -934,7 +1155,7 @@
      reg_write(A_LOST_MASK + 12'd2, 32'h0012_0000, 3'd0);
      reg_write(A_REPAIR_MASK + 12'd1, 32'h0000_3400, 3'd0);
      reg_write(A_LOST_MASK, 32'h0000_BEEF, 3'd1);
-@@ -2419,7 +2968,7 @@
+@@ -2419,7 +3154,7 @@
  
      // Byte and halfword reads
      for (int n = 0; n < 30; n++) begin
@@ -943,7 +1164,7 @@
        if (n % 2 == 1)
          addr[0] = 1'b0;
        reg_read(addr, value, (n % 2 == 1) ? 3'd1 : 3'd0);
-@@ -2432,7 +2981,7 @@
+@@ -2432,7 +3167,7 @@
      end
  
      // ERROR responses change nothing
@@ -952,7 +1173,7 @@
      unmapped[1] = 12'h01C;
      unmapped[2] = 12'h0FC;
      unmapped[3] = 12'h140;
-@@ -2462,7 +3011,7 @@
+@@ -2462,7 +3197,7 @@
      // IDLE, BUSY and SEQ transfers
      ahb_xfer(1'b1, A_LOST_MASK, 3'd2, 32'h0000_1234, value, resp, 2'b00);
      ahb_xfer(1'b1, A_LOST_MASK, 3'd2, 32'h0000_1234, value, resp, 2'b01);
@@ -961,7 +1182,7 @@
      if (resp != RESP_OKAY)
        fail("IDLE transfer to an unmapped address not answered OKAY");
      ahb_xfer(1'b1, A_REPAIR_MASK, 3'd2, 32'h0000_0777, value, resp, 2'b11, 1'b1);
-@@ -2483,6 +3032,8 @@
+@@ -2483,6 +3218,8 @@
      check_status("after writing read-only bits");
      reg_write(A_STATUS, 32'h0000_0008, 3'd0);
      check_status("after clearing NULL_CLOSE");
@@ -970,10 +1191,21 @@
  
      // CONFIG holds while a slot is not IDLE
      send_random(2, 3, 0);
-@@ -2680,6 +3231,8 @@
+@@ -2621,6 +3358,8 @@
+     fabric_low_edges = 0;
+     fabric_high_edges = 0;
+     fabric_last_low = 0;
++    hcyc = 0;
++    fabric_act_edge = -1;
+     core_reset_seen = 1'b0;
+     core_reset_acted = 1'b0;
+     s_valid_drv = 1'b0;
+@@ -2680,6 +3419,10 @@
      ahb_error_first = 1'b0;
      ahb_waits = 0;
      ahb_force = 1'b0;
++    ahb_start_sync = 1'b0;
++    ahb_addr_edge = -1;
 +    drop_bits_high = 32'h0;
 +    drop_bits_low = 32'h0;
      background_stop = 1'b0;
