@@ -509,7 +509,7 @@ little against their margins.
      - +3.8 to +13.0 ps
    * - SLVT share of the top's cells, by our own count
      - at most 35%
-     - 2.83% (889 of 31,403 placed cells)
+     - 2.83% (889 of the 31,403 cells of the final DEF)
    * - ``cells_added``, ``cells_removed``, ``nets_rerouted``
      - 366, 100 and 986 (ECO 1, Targets)
      - none
@@ -1132,9 +1132,10 @@ layout step.
    only while its flops keep 4 ps of hold slack in the ECO's view after the
    estimated delay (the leaf buffer's resistance by its drive, times the new
    pins and wire, doubled for the rerouted leaf). Only leaves whose buffer
-   lies within 20 um take a flop, because a long wire on a leaf slows its
-   edge at every sink. A flop goes to the nearest leaf that qualifies, and
-   where none in reach does, to the one in reach with the most slack left. The floor of 4 ps lies above the largest gap between the ECO's view
+   lies within 30 um take a flop, because a long wire on a leaf slows its
+   edge at every sink. A flop goes to the leaf in reach that keeps the most
+   hold slack, among those that qualify, and where none in reach does, to
+   the one in reach with the most slack left. The floor of 4 ps lies above the largest gap between the ECO's view
    and sign-off at the top's fast corner, 3.5 ps in run r19, so these flops
    keep positive hold at sign-off, which times every mode and corner. The
    repair margin of 6.5 ps applies to the paths that the ECO may repair.

@@ -230,19 +230,20 @@ puts [format "ECO placement: %d new cells legalized, largest move %.1f um, mean 
 
 # CLOCK LEAVES
 # Each new flop hangs on a leaf of the strip's tree that drives ungated
-# core_clk flops, the nearest one that can take it. Every sink more makes the
-# leaf's clock later at the flops that it drove before, whose hold paths the
-# ECO may not repair. That delay is taken as the leaf buffer's output
-# resistance, from its drive, times the new pins and wire, doubled for the
-# rerouted leaf, and a leaf takes a flop only while its flops keep leaf_floor
-# of hold slack in this view, which lies within the hold gap of sign-off. The
-# estimate came within 10% of the slack lost on the leaves of the first ECO
-# runs. Only leaves whose buffer lies within leaf_reach take a flop, since a
-# longer wire on a leaf slows its edge at every sink: a flop 131 um from its
-# leaf read 107 ps of clock slew at TT, over the limit of 60. The tree's
-# cells and wires are not touched otherwise.
+# core_clk flops. Every sink more makes the leaf's clock later at the flops
+# that it drove before, whose hold paths the ECO may not repair. That delay is
+# taken as the leaf buffer's output resistance, from its drive, times the new
+# pins and wire, doubled for the rerouted leaf, which came within 10% of the
+# slack lost on the leaves of the first ECO runs. A leaf takes a flop only
+# while its flops keep leaf_floor of hold slack in this view, more than the
+# largest gap between this view and sign-off at FF. Only leaves whose buffer
+# lies within leaf_reach take a flop, since a long wire on a leaf slows its
+# edge at every sink: a flop 131 um from its leaf read 107 ps of clock slew at
+# TT, over the limit of 60. Of the leaves in reach a flop takes the one that
+# keeps the most hold slack. The tree's cells and wires are not touched
+# otherwise.
 set leaf_floor 4.0
-set leaf_reach 20.0
+set leaf_reach 30.0
 set wire_cap 0.25
 set pin_cap 0.6
 set delay_factor 2.0
@@ -286,7 +287,8 @@ foreach flop $new_flops {
     }
     set cap [expr {([dict exists $leaf_cap $leaf] ? [dict get $leaf_cap $leaf] : 0) + $pin_cap + $wire_cap * $distance}]
     set spare [expr {[dict get $leaf_hold $leaf] - $leaf_floor - [leaf_delay $drive $cap]}]
-    if {$spare >= 0 && ($best eq "" || $distance < $best_distance)} {
+    if {$spare >= 0 && ($best eq "" || $spare > $best_spare)} {
+      set best_spare $spare
       set best $leaf
       set best_distance $distance
       set best_cap $cap
