@@ -62,6 +62,29 @@ and parasitics, each partition copy with its own, at SS and FF in both
 modes. It lists the slack of each partition port against its budget in each
 site, and fails if any port misses.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the register ``DROP_INFO`` at offset 0x018 (interface note,
+Dropped beats) by a functional ECO on release 1.2's routed top
+(specification, ECO 1). For the integrator:
+
+- Firmware tells the two releases apart by ``ID``'s low byte: 0x02 from
+  release 1.3 on, 0x01 before. Offset 0x018 got ERROR in release 1.2 and is
+  now mapped. Every other offset behaves as before.
+- No port, pin, pin order, outline or placed cell of release 1.2 changed, and
+  sign-off's frozen check holds the ECO'd top to that. The partition's
+  database, GDS and views are byte for byte those of release 1.2's build,
+  GDS dates aside (``make partition-release-gec_slice``).
+- The top's views in ``build/handoff/gec_top/`` and the flat timing in
+  ``build/handoff/flat/`` are now made from the ECO'd top
+  (``build/gec_top_eco1``): database, GDS, netlist, parasitics, Liberty
+  and constraints. The LEF abstract has the same pins and outline. The
+  partition's views in ``build/handoff/gec_slice/`` are unchanged.
+- The top's chain 35 now holds 1,213 flops, 32 more than the other
+  ``core_clk`` chains of the top (Scan).
+- Release 1.2 stays buildable from its commit (release notes).
+
 Sites and budgets
 -----------------
 
@@ -588,7 +611,7 @@ so the RTL ties the scan outputs low. The top brings each
 partition's four chains out on separate scan ports, so no partition chain is
 joined to one of the top's.
 
-.. list-table:: Scan chains, placed chain reports of run r13
+.. list-table:: Scan chains, placed chain reports of run r13 and the ECO's chain table of run r20
    :header-rows: 1
 
    * - Level
@@ -608,7 +631,7 @@ joined to one of the top's.
      - ``[4k+3:4k]`` for ``u_slice(k)``
    * - ``gec_top``, own
      - 7
-     - 1,181, 1,182
+     - 1,181, 1,213 (chain 35 since release 1.3)
      - ``core_clk``
      - ``[38:32]``
    * - ``gec_top``, own
@@ -624,7 +647,9 @@ it inverted. The scan shift check (``make scan-gec_slice``,
 ``make scan-gec_top``) shifts random data through every chain of the routed
 netlists and passes on all 4 partition chains and all 40 top chains (run
 r16). It reports the partition's chains and the top's chain 38 as true, and
-the other top chains as inverted.
+the other top chains as inverted. On the ECO'd top, ``make
+scan-gec_top_eco1`` shifts through all 40 chains with chain 35 at its new
+length, which is odd, so it still returns inverted (run r20).
 
 ``scan_en`` goes to every scan flop and to the test enable of every clock gate
 at both levels. It has no flop of its own, and the top buffers it to all eight

@@ -1,6 +1,97 @@
 Golconda-EC release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 927d704. It adds the read register ``DROP_INFO``
+at 0x018, which holds the tag and cause of the first dropped beat, and steps
+``ID``'s revision to 0x02 (interface note, Dropped beats). The change is a
+functional ECO on release 1.2's routed top (specification, ECO 1, run r20).
+The partition is release 1.2's in all eight sites, byte for byte, and so are
+release 1.2's RTL, testbench, flow, scripts and constraints: the RTL,
+testbench and model changes are patches in ``eco/`` that ``make`` applies to
+copies under ``build/``.
+
+- The router's own netlist update takes the routed top over to the patched
+  netlist. It adds 183 cells and removes 58, and the ECO stage then legalizes
+  the new cells with every start cell locked, hangs the 32 new flops on
+  leaves of the strip's tree that keep hold room, stitches them into chain 35
+  and repairs only the touched nets.
+- Sign-off's frozen check holds ports, pins, pin order, outline, placement
+  and clock tree to release 1.2's routed top, except for the listed removed
+  cells and the new flops as new sinks of the tree.
+- ``make signoff`` builds and signs off release 1.2's top and the ECO'd top
+  (``gec_top_eco1``), runs every own check on both, and checks that the
+  partition's database, GDS and views are those of release 1.2's build.
+- ``make handoff`` makes the top's views from the ECO'd top.
+
+The release run, r20, started from a clean checkout of 927d704 with an
+empty build folder. ``make signoff`` gave SIGNOFF PASS for
+``gec_slice``, release 1.2's ``gec_top`` and ``gec_top_eco1`` and passed all
+27 lines, and it rebuilt release 1.2's top database byte for byte as in run
+r19. ``make handoff`` built and checked all 36 views. ``signoff run
+--release`` on ``gec_slice`` and ``gec_top_eco1`` in the working checkout met
+the release bars.
+
+.. list-table:: Figures of the top in releases 1.2 (run r19) and 1.3 (run r20)
+   :header-rows: 1
+
+   * - Figure
+     - ``gec_top`` 1.2
+     - ``gec_top_eco1`` 1.3
+   * - Cells added, removed and nets rerouted by the ECO (targets 366, 100, 986)
+     - \-
+     - 192, 58 and 856
+   * - Start cells moved or resized
+     - \-
+     - none
+   * - Placed cells, the top's own
+     - 31,403
+     - 31,537
+   * - Setup slack, worst of both modes and three corners
+     - +103.2 ps
+     - +81.6 ps
+   * - Hold slack
+     - +5.0 ps
+     - +2.2 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +94.1 and +7.0 ps
+     - +65.4 and +4.9 ps
+   * - Power at the workload (goal 218.54 mW)
+     - 216.00 mW
+     - 216.04 mW
+   * - Cell area (goal 5,400 um2)
+     - 5,194.3 um2
+     - 5,214.3 um2
+   * - Hold buffers placed (bound 3,000)
+     - 2,068
+     - 2,072
+   * - Static IR drop (share 2.0%)
+     - 1.86%
+     - 1.86%
+   * - Strip registers' mean clock arrival at SS (bound 400 ps)
+     - 315.5 ps
+     - 316.2 ps
+   * - Partitions' means less the strip's at SS / FF (bound +/-20 ps)
+     - +10.6 to +13.0 / +3.8 to +9.9 ps
+     - +10.6 to +12.5 / +3.8 to +9.5 ps
+   * - Longest core_clk scan chain of the top
+     - 1,182
+     - 1,213 (chain 35)
+   * - Mutants caught
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The partition's figures are those of release 1.2 above. Every other figure of
+the release 1.0 table below is unchanged: coverage, planted faults, the die,
+and router and DRC violations (none).
+
+Release 1.2 stays buildable from its commit: ``git checkout 4c5da57`` and
+``make signoff`` in a clean checkout rebuild it, and ``make handoff
+HANDOFF_RUN=r19`` its views. Release 1.3's ``make signoff`` also rebuilds
+release 1.2's databases from the frozen sources before the ECO.
+
 Release 1.2
 -----------
 
@@ -293,6 +384,12 @@ Runs behind the release
    * - r16
      - Release 1.1: ``make signoff``, ``make handoff`` and ``signoff run
        --release`` at both levels.
+   * - r17 to r19
+     - Release 1.2's planned clock structure, the partition's clock power,
+       and release 1.2's release runs.
+   * - r20
+     - Release 1.3: the netlist update's trials, the rule for the new flops'
+       clock leaves, and the release run of the ECO'd top.
 
 Hand-off contents
 -----------------
@@ -311,7 +408,7 @@ notes say how each is used.
        netlist, SPEF for each corner, the SDC of ``func`` and ``shift`` with
        the port budgets of all eight sites, and the pin order
    * - ``gec_top/``
-     - Final database, GDS with the eight partitions merged (read back:
+     - From release 1.3 on, of the ECO'd top: final database, GDS with the eight partitions merged (read back:
        eight ``gec_slice``, eight SRAMs in each, no other cell empty or
        undefined), LEF abstract
        (outline, south-edge pins, blockages), Liberty at SS, TT and FF, final
@@ -387,6 +484,19 @@ Known weaknesses
 - The top's H-tree is 8.6 um longer in its east half, because the clock pin
   sits 4.3 um west of the columns' centre, and the east columns' pins come a
   few ps later.
+
+- The ECO'd top keeps 2.2 ps of hold slack at FF at sign-off, against
+  5.0 ps in release 1.2. Its worst endpoints are input buffer flops on
+  leaves that took new flops: the ECO may not repair their paths, and 12 of
+  the 32 new flops found no leaf within 30 um that kept 4 ps for its flops
+  in the flow's view (r20).
+- The ECO's netlist update rebuilt three cells of the repair plan's overflow
+  count from the patched netlist's gates although their function did not
+  change. Equivalence proves them, and the frozen list names them.
+- The top's reference for the equivalence checker holds x in two
+  multiplexers written from case statements, and the check takes x as don't
+  care there. Sign-off's ``rtl`` check compares the same netlist with the
+  RTL.
 
 Open items
 ----------

@@ -492,27 +492,35 @@ little against their margins.
    * - Figure
      - Bound
      - Release 1.2
+     - Release 1.3 (run r20)
    * - Cell area
      - at most 5,400 um2
      - 5,194.3 um2
+     - 5,214.3 um2
    * - Power at the workload
      - at most 218.54 mW
      - 216.00 mW
+     - 216.04 mW
    * - Hold buffers placed
      - at most 3,000
      - 2,068
+     - 2,072
    * - Strip registers' mean clock arrival at SS
      - at most 400 ps
      - 315.5 ps
+     - 316.2 ps
    * - Partition clock offsets at SS and FF
      - within +/-20 ps
      - +3.8 to +13.0 ps
+     - +3.8 to +12.5 ps
    * - SLVT share of the top's cells, by our own count
      - at most 35%
      - 2.83% (889 of the 31,403 cells of the final DEF)
+     - 2.85% (899 of 31,537)
    * - ``cells_added``, ``cells_removed``, ``nets_rerouted``
      - 366, 100 and 986 (ECO 1, Targets)
      - none
+     - 192, 58 and 856
 
 Floorplan
 ---------
@@ -1138,7 +1146,10 @@ layout step.
    the one in reach with the most slack left. The floor of 4 ps lies above the largest gap between the ECO's view
    and sign-off at the top's fast corner, 3.5 ps in run r19, so these flops
    keep positive hold at sign-off, which times every mode and corner. The
-   repair margin of 6.5 ps applies to the paths that the ECO may repair.
+   repair margin of 6.5 ps applies to the paths that the ECO may repair. In
+   run r20, 12 of the 32 flops found no leaf in reach that qualified, and
+   the worst hold ended at 2.7 ps in the ECO's view and +2.2 ps at
+   sign-off.
 5. The new flops of each unit join the ``core_clk`` chain hop nearest them,
    between two ungated flops, in nearest-neighbour order. Both units join
    chain 35, which grows from 1,181 to 1,213 flops. The chain table of the
@@ -1178,22 +1189,27 @@ neighbours that the detailed router moves.
      - Difference taken over
      - Target
      - Bound of release 1.3
+     - Run r20
    * - ``cells_added``
      - 183
      - at most 366
      - 400
+     - 192
    * - ``cells_removed``
      - 58
      - at most 100
      - 100
+     - 58
    * - ``nets_rerouted``
      - 493
      - at most 986
      - 1,000
+     - 856
    * - ``cells_moved``, ``cells_resized``
      - 0
      - 0
      - none
+     - 0
 
 Every target of release 1.2 holds on the ECO'd top and flat (Planned size,
 Release 1.3). The sign-off configuration ``signoff/gec_top_eco1.toml``

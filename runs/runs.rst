@@ -193,3 +193,15 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - partition 2,656, top 5,194 of its own; hold buffers 577 and 2,068;
        power 25.15 and 216.00 mW
+   * - `r20 <r20_release_1_3.rst>`_
+     - gec_top_eco1
+     - netlist update trials r20a to r20c, clock leaf rules r20d to r20j,
+       sign-off's slack and clock checks on r20h to r20j; release run: make
+       signoff, make handoff, release bars
+     - +81.6 (ECO'd top)
+     - 0
+     - +2.2 (ECO'd top)
+     - \- (incremental global route)
+     - 0
+     - ECO'd top 5,214; 192 cells added, 58 removed, 856 nets rerouted;
+       power 216.04 mW
