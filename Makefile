@@ -304,8 +304,6 @@ routed-image-gec_slice: $(SLICE)/6_final.def
 test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_slice
 
 -include flow/gec_top/top.mk
--include flow/gec_top_eco1/sources.mk
--include flow/gec_top_eco1/eco.mk
 
 # FOUR-STATE SIMULATION
 # Every bench run in the four-state simulator, and the same runs on a build
@@ -321,13 +319,12 @@ sim-mac3:
 	$(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS))
 
 # LAYOUT PICTURES
-# Small copies of the routed partition's and the routed ECO'd top's pictures,
-# and the ECO's area, for the README, the specification and the run records.
+# Small copies of the routed pictures of both levels, for the README, the
+# specification and the run records.
 .PHONY: picture
-picture: routed-image-gec_slice picture-gec_top_eco1
+picture: routed-image-gec_slice picture-gec_top
 	convert $(SLICE)/gec_slice_routed.png -resize 600x -colors 64 doc/images/gec_slice_routed.png
-	convert $(ECO1)/gec_top_eco1_routed.png -resize 1000x -colors 64 doc/images/gec_top_routed.png
-	convert $(ECO1)/gec_top_eco1_area.png -colors 16 doc/images/gec_top_eco1_area.png
+	convert $(TOP)/gec_top_routed.png -resize 1000x -colors 64 doc/images/gec_top_routed.png
 
 # REFERENCE MODEL
 .PHONY: model-test cases-check
@@ -381,18 +378,11 @@ power-sum-gec_top:
 	$(PYTHON) scripts/power_sum.py --top build/signoff/gec_top/report.json \
 	  --partition build/signoff/gec_slice/report.json --copies $(SLICE_COPIES)
 
-# OWN CHECKS OF THE ECO'D TOP
--include flow/gec_top_eco1/checks.mk
-
-# Every level from a clean checkout to GDS, release 1.2's top and the ECO'd
-# top of release 1.3 included, then sign-off and the project's own checks of
-# the routed design, one line each.
-SIGNOFF_TARGETS = gds-gec_slice gds-gec_top gds-gec_top_eco1 signoff-gec_slice signoff-gec_top power-sum-gec_top \
+# Every level from a clean checkout to GDS, then sign-off and the project's
+# own checks of the routed design, one line each.
+SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top power-sum-gec_top \
   check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
-  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top \
-  partition-release-gec_slice signoff-gec_top_eco1 power-sum-gec_top_eco1 check-gec_top_eco1 \
-  equivalence-gec_top_eco1 flat-gec_top_eco1 scan-gec_top_eco1 xcheck-gec_top_eco1 hold-buffers-gec_top_eco1 \
-  clock-figures-gec_top_eco1
+  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)
@@ -401,7 +391,7 @@ signoff:
 # The test command of the README and of continuous integration.
 # The top is placed there from the placed partition's views, so that the test
 # does not route the partition.
-TESTS = model-test model-test-gec_top_eco1 cases-check bench-gec_slice bench-gec_top bench-gec_top_eco1 sim-gec_top sim-mac3 place-gec_slice \
+TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 place-gec_slice \
         check-gec_slice equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
 
 .PHONY: test

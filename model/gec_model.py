@@ -33,14 +33,25 @@ REPAIR_OPEN = 1 << 9
 REPAIR_SLOT_SHIFT = 10
 STICKY_BITS = 0x1F
 
+# DROP_INFO fields and causes
+DROP_TAG_MASK = 0x7FFF
+DROP_CAUSE_SHIFT = 15
+DROP_TAG_RESERVED = 1 << 17
+DROP_VALID = 1 << 31
+CAUSE_MALFORMED = 1
+CAUSE_CONFLICT = 2
+CAUSE_FAILED_DROP = 3
+
 # Register offsets
-ID_VALUE = 0x4745_4301
+ID_VALUE = 0x4745_4302
 REG_ID = 0x000
 REG_CONFIG = 0x004
 REG_STATUS = 0x008
 REG_SLOT_STATE = 0x00C
 REG_LOST_MASK = 0x010
 REG_REPAIR_MASK = 0x014
+REG_DROP_INFO = 0x018
+CONTROL_END = 0x01C
 ENCODE_BASE = 0x100
 LOCAL_BASE = 0x200
 CROSS_BASE = 0x300
@@ -361,6 +372,7 @@ class GecEngine:
     def reset(self):
         self.npar_field = 3
         self.sticky = 0
+        self.drop_info = 0
         self.lost_mask = 0
         self.repair_mask = 0
         self.encode = [[0] * DATA_SHARDS for _ in range(PARITY_ROWS)]
@@ -407,6 +419,7 @@ class GecEngine:
             REG_SLOT_STATE: self.slot_state_word(),
             REG_LOST_MASK: self.lost_mask,
             REG_REPAIR_MASK: self.repair_mask,
+            REG_DROP_INFO: self.drop_info,
         }
         if word_address in words:
             return words[word_address] >> 8 * (address & 3) & 0xFF
@@ -416,7 +429,7 @@ class GecEngine:
     def _check_access(self, address, size):
         if size not in (1, 2, 4) or address % size:
             raise BusError(f"access of {size} bytes at 0x{address:03x}")
-        mapped = address < 0x018 or self._table_location(address) is not None
+        mapped = address < CONTROL_END or self._table_location(address) is not None
         if not mapped or address >= 0x1000:
             raise BusError(f"unmapped address 0x{address:03x}")
 
@@ -429,7 +442,7 @@ class GecEngine:
         """Write a register. The value is right-aligned, not placed on its byte lanes."""
         self._check_access(address, size)
         word_address = address & ~3
-        if word_address < 0x018:
+        if word_address < CONTROL_END:
             shift = 8 * (address & 3)
             lanes = ((1 << 8 * size) - 1) << shift
             data = value << shift & lanes
@@ -450,6 +463,9 @@ class GecEngine:
             self.lost_mask = (self.lost_mask & ~lanes | data) & SHARD_MASK
         elif address == REG_REPAIR_MASK:
             self.repair_mask = (self.repair_mask & ~lanes | data) & SHARD_MASK
+        elif address == REG_DROP_INFO:
+            if data & lanes & DROP_VALID:
+                self.drop_info = 0
 
     def load_encode(self, encode=ENCODE_TABLE):
         for p in range(PARITY_ROWS):
@@ -480,7 +496,7 @@ class GecEngine:
         state = self.slot_state[slot]
 
         if self.is_malformed(beat):
-            self.sticky |= MALFORMED
+            self._drop(beat, CAUSE_MALFORMED)
             self.slot_state[slot] = STATE_FAILED
             return []
 
@@ -488,12 +504,12 @@ class GecEngine:
             return self._close(slot)
 
         if state == STATE_FAILED:
-            self.sticky |= FAILED_DROP
+            self._drop(beat, CAUSE_FAILED_DROP)
             return []
 
         if beat.op in (UPDATE, DELTA):
             if state == STATE_REPAIR:
-                self._conflict(slot)
+                self._conflict(beat)
                 return []
             self.slot_state[slot] = STATE_OPEN
             coefficients = [self.encode[p][beat.shard] for p in range(self.npar)]
@@ -501,11 +517,11 @@ class GecEngine:
             return []
 
         if state == STATE_OPEN:
-            self._conflict(slot)
+            self._conflict(beat)
             return []
         if state == STATE_IDLE:
             if self.repair_slot is not None or self.repair_mask == 0:
-                self._conflict(slot)
+                self._conflict(beat)
                 return []
             self._open_repair(slot)
         coefficients = []
@@ -518,9 +534,16 @@ class GecEngine:
     def close(self, slot):
         return self.push(Beat(bytes(BEAT_BYTES), slot=slot, op=CLOSE))
 
-    def _conflict(self, slot):
-        self.sticky |= CONFLICT
-        self.slot_state[slot] = STATE_FAILED
+    def _conflict(self, beat):
+        self._drop(beat, CAUSE_CONFLICT)
+        self.slot_state[beat.slot] = STATE_FAILED
+
+    def _drop(self, beat, cause):
+        self.sticky |= 1 << (cause - 1)
+        if not self.drop_info & DROP_VALID:
+            tag = beat.tuser & DROP_TAG_MASK
+            reserved = DROP_TAG_RESERVED if beat.reserved else 0
+            self.drop_info = DROP_VALID | reserved | cause << DROP_CAUSE_SHIFT | tag
 
     def _open_repair(self, slot):
         lost_mask = self.lost_mask

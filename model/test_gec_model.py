@@ -502,10 +502,11 @@ def test_repair_conflicts():
 
 def test_register_map():
     engine = GecEngine()
-    assert engine.read(model.REG_ID) == 0x4745_4301
+    assert engine.read(model.REG_ID) == 0x4745_4302
     assert engine.read(model.REG_ID + 2, 2) == 0x4745
     assert engine.read(model.REG_CONFIG) == 3
-    for address, size in [(0x018, 4), (0x0FC, 4), (0x140, 1), (0x280, 1), (0x380, 4), (0x002, 4),
+    assert engine.read(model.REG_DROP_INFO) == 0
+    for address, size in [(0x01C, 4), (0x01E, 2), (0x020, 4), (0x0FC, 4), (0x140, 1), (0x280, 1), (0x380, 4), (0x002, 4),
                           (0x101, 2), (0x000, 8), (0xFFC, 4)]:
         with pytest.raises(BusError):
             engine.read(address, size)
@@ -513,7 +514,7 @@ def test_register_map():
             engine.write(address, 0, size)
 
     engine.write(model.REG_ID, 0)
-    assert engine.read(model.REG_ID) == 0x4745_4301
+    assert engine.read(model.REG_ID) == 0x4745_4302
     engine.write(model.REG_LOST_MASK, 0xFFFF_FFFF)
     assert engine.read(model.REG_LOST_MASK) == 0x7F_FFFF
     engine.write(model.REG_LOST_MASK + 1, 0, 1)
@@ -538,6 +539,122 @@ def test_status_bits_clear_on_write_one():
     assert engine.read(model.REG_STATUS) == model.MALFORMED
     engine.write(model.REG_STATUS, 0xFFFF_FF00)
     assert engine.read(model.REG_STATUS) == model.MALFORMED
+
+
+# DROPPED BEATS
+
+def drop_word(beat, cause):
+    reserved = model.DROP_TAG_RESERVED if beat.reserved else 0
+    return model.DROP_VALID | reserved | cause << 15 | beat.tuser & 0x7FFF
+
+
+def blank(slot=0, group=0, shard=0, column=0, op=model.UPDATE, reserved=0):
+    return Beat(bytes(model.BEAT_BYTES), slot, group, shard, column, op, reserved)
+
+
+@pytest.mark.parametrize("fields", MALFORMED_BEATS + [dict(op=7, slot=7, group=3, shard=31, column=3,
+                                                           reserved=0x1FFFF)])
+def test_drop_info_takes_a_malformed_beat(fields):
+    engine = engine_with_tables()
+    beat = blank(**({"slot": 3} | fields))
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_MALFORMED)
+    assert engine.read(model.REG_DROP_INFO) & 0x7FFC_0000 == 0
+
+
+def test_drop_info_of_every_conflict_and_of_a_failed_drop():
+    engine = engine_with_tables()
+    engine.write(model.REG_LOST_MASK, 1 << 5)
+    engine.write(model.REG_REPAIR_MASK, 1 << 5)
+    clear = 0xFFFF_FFFF
+
+    engine.push(blank(1, 1, 6, 2))
+    beat = blank(1, 0, 20, 1, model.REPAIR)
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_CONFLICT)
+    engine.write(model.REG_DROP_INFO, clear)
+    beat = blank(1, 2, 9, 3, model.DELTA)
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_FAILED_DROP)
+    engine.write(model.REG_DROP_INFO, clear)
+
+    engine.push(blank(2, 0, 1, 0, model.REPAIR))
+    beat = blank(2, 3, 14, 2, model.UPDATE)
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_CONFLICT)
+    engine.write(model.REG_DROP_INFO, clear)
+    beat = blank(4, 1, 17, 1, model.REPAIR)
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_CONFLICT)
+    engine.write(model.REG_DROP_INFO, clear)
+
+    for slot in (1, 2, 4):
+        engine.close(slot)
+    engine.write(model.REG_REPAIR_MASK, 0)
+    beat = blank(5, 0, 22, 3, model.REPAIR)
+    engine.push(beat)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(beat, model.CAUSE_CONFLICT)
+    assert engine.read(model.REG_STATUS) == model.CONFLICT | model.FAILED_DROP | model.NULL_CLOSE
+
+
+def test_drop_info_holds_the_first_drop():
+    engine = engine_with_tables()
+    first = blank(6, 1, 5, 2, op=6)
+    engine.push(first)
+    engine.write(model.REG_STATUS, 0x1F)
+    engine.push(blank(6, 0, 0, 0))
+    engine.push(blank(0, 0, 0, 0))
+    engine.push(blank(0, 0, 0, 0, model.REPAIR))
+    assert engine.read(model.REG_STATUS) == model.FAILED_DROP | model.CONFLICT
+    assert engine.read(model.REG_DROP_INFO) == drop_word(first, model.CAUSE_MALFORMED)
+
+    engine.write(model.REG_DROP_INFO, model.DROP_VALID)
+    assert engine.read(model.REG_DROP_INFO) == 0
+    assert engine.read(model.REG_STATUS) == model.FAILED_DROP | model.CONFLICT
+    later = blank(0, 1, 4, 1)
+    engine.push(later)
+    assert engine.read(model.REG_DROP_INFO) == drop_word(later, model.CAUSE_FAILED_DROP)
+
+
+def test_drop_info_ignores_null_close_and_overflow():
+    engine = engine_with_tables()
+    engine.close(3)
+    engine.write(model.REG_LOST_MASK, 0x1F)
+    engine.write(model.REG_REPAIR_MASK, 0x1F)
+    engine.push(blank(2, 1, 6, 0, model.REPAIR))
+    assert engine.read(model.REG_STATUS) & (model.NULL_CLOSE | model.OVERFLOW) == model.NULL_CLOSE | model.OVERFLOW
+    assert engine.read(model.REG_DROP_INFO) == 0
+    engine.push(Beat(bytes(model.BEAT_BYTES), slot=2, op=model.CLOSE, reserved=1 << 5))
+    assert engine.read(model.REG_DROP_INFO) == model.DROP_VALID | model.DROP_TAG_RESERVED | 1 << 15 | 0x2002
+
+
+@pytest.mark.parametrize("address, size, value, clears", [
+    (0x018, 1, 0xFF, False),
+    (0x019, 1, 0xFF, False),
+    (0x01A, 1, 0xFF, False),
+    (0x01B, 1, 0x7F, False),
+    (0x01B, 1, 0x80, True),
+    (0x018, 2, 0xFFFF, False),
+    (0x01A, 2, 0x7FFF, False),
+    (0x01A, 2, 0x8000, True),
+    (0x018, 4, 0x7FFF_FFFF, False),
+    (0x018, 4, 0x8000_0000, True),
+])
+def test_drop_info_clears_only_on_bit_31(address, size, value, clears):
+    engine = engine_with_tables()
+    beat = blank(5, 2, 9, 1, reserved=1 << 16)
+    engine.push(beat)
+    engine.write(address, value, size)
+    assert engine.read(model.REG_DROP_INFO) == (0 if clears else drop_word(beat, model.CAUSE_MALFORMED))
+    assert engine.read(model.REG_STATUS) == model.MALFORMED
+
+
+def test_drop_info_is_cleared_by_reset():
+    engine = engine_with_tables()
+    engine.push(blank(1, op=4))
+    assert engine.read(model.REG_DROP_INFO) & model.DROP_VALID
+    engine.reset()
+    assert engine.read(model.REG_DROP_INFO) == 0
 
 
 # CASE FILES

@@ -88,22 +88,19 @@ $(HANDOFF_SLICE)/gec_slice_pins.tsv: $(HANDOFF_STAMPS)/slice_pins.sha $(HANDOFF_
 	@grep '^HANDOFF' $(HANDOFF_LOGS)/gec_slice_pins.log
 
 # TOP-LEVEL VIEWS
-# From release 1.3 on the top's views are those of the ECO'd top, which
-# carries release 1.2's partitions unchanged.
-HANDOFF_TOP_FINAL = $(ECO1)
-HANDOFF_TOP_DB = $(ECO1_RESULTS)/6_final.odb
-HANDOFF_TOP_SPEF = $(ECO1_RESULTS)/6_final.spef
+HANDOFF_TOP_DB = $(BACKEND_RESULTS)/6_final.odb
+HANDOFF_TOP_SPEF = $(BACKEND_RESULTS)/6_final.spef
 HANDOFF_TOP_LIBS_slow = $(SLOW_LIBS) $(ROUTED_VIEWS)/gec_slice_slow.lib
 HANDOFF_TOP_LIBS_typical = $(TYPICAL_LIBS) $(ROUTED_VIEWS)/gec_slice_typical.lib
 HANDOFF_TOP_LIBS_fast = $(FAST_LIBS) $(ROUTED_VIEWS)/gec_slice_fast.lib
 
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.odb,$(HANDOFF_TOP_DB)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.v,$(HANDOFF_TOP_FINAL)/6_final.v,$(HANDOFF_TOP_FINAL)/6_final.def))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.v,$(TOP)/6_final.v,$(TOP)/6_final.def))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top_$(corner).spef,\
-  $(HANDOFF_TOP_SPEF),$(HANDOFF_TOP_FINAL)/6_final.def)))
+  $(HANDOFF_TOP_SPEF),$(TOP)/6_final.def)))
 
 # TOP-LEVEL LAYOUT VIEWS
-$(HANDOFF_TOP)/gec_top.gds: $(HANDOFF_TOP_FINAL)/6_final.gds flow/handoff/check_gds_tree.py $(HANDOFF_STAMPS)/run.sha
+$(HANDOFF_TOP)/gec_top.gds: $(TOP)/6_final.gds flow/handoff/check_gds_tree.py $(HANDOFF_STAMPS)/run.sha
 	@mkdir -p $(@D)
 	cp $< $@
 	$(PYTHON) flow/handoff/check_gds_tree.py --gds $@ --top gec_top --partition gec_slice --instance u_slice \
@@ -148,7 +145,7 @@ $(HANDOFF_TOP)/gec_top_%.lib: $(HANDOFF_STAMPS)/top_lib.sha $(HANDOFF_TOP)/gec_t
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/top_sdc.sha,$(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(TOP_SDC) \
   $(addprefix $(ROUTED_VIEWS)/gec_slice_,slow.lib typical.lib fast.lib) flow/handoff/write_sdc.tcl \
   flow/handoff/check_view.tcl,$(SLOW_LIBS) $(TOOL_VERSIONS)))
-$(HANDOFF_STAMPS)/top_sdc.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_FINAL)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
+$(HANDOFF_STAMPS)/top_sdc.sha: $(HANDOFF_TOP_DB) $(TOP)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
 
 $(HANDOFF_TOP)/gec_top_%.sdc: $(HANDOFF_STAMPS)/top_sdc.sha $(HANDOFF_STAMPS)/run.sha
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -166,17 +163,17 @@ $(HANDOFF_TOP)/gec_top_%.sdc: $(HANDOFF_STAMPS)/top_sdc.sha $(HANDOFF_STAMPS)/ru
 # that does not pass stops the hand-off.
 HANDOFF_FLAT_FILES = flat_timing.rpt $(foreach run,func_slow func_fast shift_slow shift_fast,$(run).tsv $(run).txt)
 
-$(eval $(call content_stamp,$(HANDOFF_STAMPS)/flat.sha,$(ECO1_FLAT_INPUTS) $(TOP_SDC) $(SLICE_SDC) \
+$(eval $(call content_stamp,$(HANDOFF_STAMPS)/flat.sha,$(FLAT_INPUTS) $(TOP_SDC) $(SLICE_SDC) \
   flow/gec_top/flat_timing.tcl flow/gec_top/flat_report.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(TOOL_VERSIONS)))
-$(HANDOFF_STAMPS)/flat.sha: $(HANDOFF_TOP_FINAL)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
+$(HANDOFF_STAMPS)/flat.sha: $(TOP)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
 
 $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_STAMPS)/flat.sha $(HANDOFF_STAMPS)/run.sha
-	if [ ! $(ECO1_FLAT)/flat_timing.rpt -nt $< ]; then $(MAKE) --no-print-directory flat-gec_top_eco1; fi
-	@tail -1 $(ECO1_FLAT)/flat_timing.rpt | grep -q '^PASS ' || { tail -20 $(ECO1_FLAT)/flat_timing.rpt; \
+	if [ ! $(FLAT)/flat_timing.rpt -nt $< ]; then $(MAKE) --no-print-directory flat-gec_top; fi
+	@tail -1 $(FLAT)/flat_timing.rpt | grep -q '^PASS ' || { tail -20 $(FLAT)/flat_timing.rpt; \
 	  echo "FAIL  the flat timing report does not pass"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(addprefix $(ECO1_FLAT)/,$(HANDOFF_FLAT_FILES)) $(@D)/
+	cp $(addprefix $(FLAT)/,$(HANDOFF_FLAT_FILES)) $(@D)/
 
 # HAND-OFF
 # The bump list comes from its own target. Every view must be there and not
