@@ -8,9 +8,11 @@ and the test or run that covers it. Findings R1 to R10 come from the first
 review, C1 to C4 from a second one, K1 to K8 from the review of the clock
 plan of release 1.2 (specification, Clocking), P1 to P4 from the review
 of the partition's clock cells that release 1.2 changed for power (run r19),
-and D1 to D13 from the review of the ECO that adds ``DROP_INFO`` in release
+D1 to D13 from the review of the ECO that adds ``DROP_INFO`` in release
 1.3 (specification, ECO 1), which had the requirement, the interface note and
-the ECO plan to work from. Where a run has not been made yet the last column
+the ECO plan to work from, and V1 to V16 from the review of the release 2.0
+plan (specification, Release 2.0), which had the requirements and the
+specification. Where a run has not been made yet the last column
 says so.
 
 .. list-table::
@@ -405,3 +407,122 @@ says so.
      - Planned size, Release 1.3, gives each bound with release 1.2's figure,
        and the ECO's targets say which difference they use and why.
      - Before-and-after table of run r20.
+   * - V1
+     - One cluster in each occupied square of a 20 um grid gives 22 to 26
+       clusters in the partition, 31 to 37 um2, which leaves under 10 um2 of the
+       2,700 um2 goal for the fixed SRAM buffers, the leaf delays and the spread
+       of repair. The first script's own trial placed 20 clusters and left 13
+       cells 27.1 um from a full cluster.
+     - high
+     - Clusters are placed as a greedy cover with a 22 um reach, 3 um inside the
+       rule, and a 0.6% floor for the share.
+     - ``make spares-gec_slice`` and the area goal in sign-off (RUNREF).
+   * - V2
+     - A spare flop on ``core_clk`` while the tree is built is a lone ungated
+       sink in a channel, and the tree builder gives it a delayed branch of its
+       own, about 5 uW a buffer against 0.08 mW of room in the partition's
+       power.
+     - medium
+     - The spare flops leave the clock net before the tree is built and hang on
+       the nearest leaf after it, as the SRAM clock pins do.
+     - Sign-off power of the partition (RUNREF).
+   * - V3
+     - The top's spare flops are on ``core_clk``, so a fix in the AHB slave
+       would need an ``hclk`` flop.
+     - medium
+     - A spare flop hangs on the nearest leaf of either clock, and its clock pin
+       is a metal connection, so a fix may move it to a leaf of the other clock.
+     - The run record lists the leaf of each spare flop (RUNREF).
+   * - V4
+     - A fix that takes one input off a 26-pin tie net could leave other inputs
+       open where the route passes through the freed pin.
+     - low
+     - A metal-only fix destroys and reroutes the wires of every net whose pins
+       change, the tie net included, as the ECO stages do.
+     - By reasoning; no metal fix is made in this release.
+   * - V5
+     - A 1.5 um placement blockage outside the SRAM adds no track to the
+       overflowed gcell column over the macro's edge, where only M5 and M6 are
+       free.
+     - high
+     - The cause is the core grid's M5 strap pair in that column. The strap
+       offset is chosen to keep every pair at least 0.93 um from every SRAM pin
+       edge, and the blockage is dropped.
+     - Global-route overflow of the partition with fixed SRAM buffers (RUNREF).
+   * - V6
+     - Moving one buffer from two rows to four below the north edge does not
+       change its current, and the plan named one SRAM.
+     - medium
+     - All eight buffers sit under the M5 strap nearest their clock pins, at
+       least four rows below the north edge.
+     - Sign-off IR drop of the partition against the 0.95% goal (RUNREF).
+   * - V7
+     - The first stage's fanout needs a hold buffer once the lead exceeds its
+       worst slack less the margin, 4.4 ps, not 15 ps, and the plan left the
+       front end, tag FIFO and ``DROP_INFO`` registers out of that fanout.
+     - medium
+     - The plan counts the buffers that the lead costs on the fanout, whatever
+       the capture register.
+     - Hold buffers by class at the top (RUNREF).
+   * - V8
+     - ``s_axis_tready`` on the early leaf launches about 30 ps before the mean
+       at SS, past the 30 ps for which the output budgets were derived, and
+       paths into the first stage lose the lead in setup.
+     - medium
+     - Registers that drive an output port stay on the strip's leaves. Setup
+       into the first stage is read from the flat timing.
+     - Flat timing and sign-off's clocks check of the top (RUNREF).
+   * - V9
+     - With the mean's shift the partitions' offsets reach about +18 ps at SS
+       against +/-20 ps, and the plan had no correction.
+     - medium
+     - A partition over +18 ps gets one more stage on the strip's delay line in
+       the next run.
+     - ``make clock-figures-gec_top`` (RUNREF).
+   * - V10
+     - The port-register hook acts at 25 ps on the tree step's estimate without
+       a bound on the gap to the routed layout, and its buffer's cell and its
+       protection from repair were not stated.
+     - medium
+     - The buffer is the leaf driver's cell on a clock net and is kept from
+       repair with the tree. The final layout's check bounds the gap.
+     - ``make port-offsets-gec_slice`` on the final layout (RUNREF).
+   * - V11
+     - Chains stitched by location hop between the early leaf and the strip's
+       leaves, and each hop pays the lead in shift hold.
+     - medium
+     - The hops are counted in the top's hold buffers, whose bound is 1,036.
+     - ``make hold-buffers-gec_top`` and sign-off's shift hold (RUNREF).
+   * - V12
+     - Continuous integration stops before the spares exist, so its spare rule
+       would see none, and an unstitched spare flop trips the chain rule.
+     - low
+     - The flow's placement step ends with detailed placement, where the spares
+       go, so the CI's placed design holds them. The chain rule leaves spare
+       flops out by name.
+     - ``make check-gec_slice`` and ``check-gec_top`` in continuous integration.
+   * - V13
+     - A fix over many datapath lanes (16 XOR gates) or a 4-bit parity with
+       enable and reset takes more than one cluster.
+     - low
+     - The plan states its scope as one-bit control fixes of a flop and about
+       ten gates.
+     - Specification, Release 2.0, Spare cells.
+   * - V14
+     - The ``BUFx12f`` reaches 50 to 60 ps at SS, and the check bounds TT alone.
+     - low
+     - The bar is sign-off's, at TT. The check lists all three corners.
+     - ``make sram-clock-gec_slice`` (RUNREF).
+   * - V15
+     - Listing the first stage under sign-off's offsets is not needed while it
+       lies within 50 ps, and hides a later regression.
+     - low
+     - The first stage is clocked apart by design, so the list names it. The flat clock figures and the hold buffers show a
+       regression.
+     - Sign-off's clocks check of the top (RUNREF).
+   * - V16
+     - The plan did not say how the equivalence and structure checks treat the
+       spare cells.
+     - low
+     - The plan says so, and the first netlist with spares runs through them.
+     - Sign-off's equiv, rtl and structure checks at both levels (RUNREF).

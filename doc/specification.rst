@@ -1219,3 +1219,299 @@ and keeps ports, pins, pin order, outline, placement and clock tree, except
 for the listed cells that the patch removes and the new flops as new sinks
 of the tree. The ECO stage writes that list with the registers that each
 removed cell fed (``signoff/gec_top_eco1.frozen.toml``).
+
+Release 2.0
+-----------
+
+Release 2.0 is the next full spin of both levels from the RTL. It carries
+``DROP_INFO`` in the RTL itself, adds spare cells at both levels so that a
+later fix can be made in metal only, and removes the weaknesses that
+releases 1.2 and 1.3 list for the partition's SRAM clocks, port registers,
+power and IR drop and for the top's hold buffers. The partition keeps its
+outline, pins and pin order, and the port budgets stay as released.
+
+Fold
+~~~~
+
+``rtl/`` is release 1.2's RTL with ``DROP_INFO`` written in as a base design
+has it. The register map's word 6 is a seventh register word of the one read
+multiplexer, and release 1.3's kept multiplexer, which served only to keep
+the ECO small, is gone. The input buffer keeps {reserved, op, group} of each
+entry beside its row fields, as in release 1.3. The testbench and the model
+are release 1.3's. ``make fold-equivalence`` proves the folded RTL equal to
+release 1.3's patched RTL (release 1.2's RTL with the ``DROP_INFO`` patch,
+both taken from release 1.3's commit) with the equivalence checker, for
+both clocks, and ``FOLD_FAULT=1`` runs the same proof against release 1.2's
+RTL, which must fail. The RTL is frozen again at the fold's commit.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix of a flop and about ten gates must be possible in metal only anywhere
+in either level. Each spare cluster holds one cell of each kind below, in
+RVT like the design's flops, and one tie cell.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.117
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.073
+   * - Two-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - Two-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - AND-OR (``AO21``)
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 0.087
+   * - OR-AND (``OA21``)
+     - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - 0.102
+   * - Exclusive OR, for the GF(2^8) datapath
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 0.160
+   * - Two-way select (``AO22``)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+   * - Cluster
+     -
+     - 13
+     - 1.428
+
+One cluster gives a one-bit control fix its flop and eleven gates, and any
+cell has a second cluster within about one reach more. A fix repeated over
+many lanes of the datapath, such as one XOR in each of 16 byte lanes, needs
+the clusters of a whole region and is beyond this plan (design review, V13).
+
+- Clusters are placed after detailed placement by
+  ``flow/common/spares.tcl`` as a greedy cover. Of the free places on a 2 um
+  grid, the one that reaches the most standard cells not yet covered takes
+  the next cluster, until every cell lies within the reach. The reach is
+  22 um in the partition and 36 um at the top, 3 to 4 um inside the 25 um
+  and 40 um of the rule, for where the cells really land and for later
+  legalization. If the spares then fall short of 0.6% of the level's
+  standard-cell area, more clusters go to the places farthest from any
+  cluster. The script finds free sites from the rows, the placed cells, the
+  blockages and the SRAM halos, and places each cluster on free sites of one
+  row or of adjacent rows.
+- Every spare input is tied low through its cluster's tie cell (26 inputs,
+  which the tie cell's view does not limit). Outputs stay open. The spares,
+  the tie cells and the tie nets are ``dont_touch``, so that neither timing
+  repair nor the tree builder uses them. A fix that takes an input off the
+  tie net destroys and reroutes the tie net's wires with its own, as any
+  metal-only ECO does for a net whose pins change, so no other input is
+  left open.
+- The spare flop's clock pin is on ``core_clk`` at placement, so that the
+  flow's constraint check sees no unclocked register. The tree's hook takes
+  it off the clock net before the tree is built, as it does the SRAMs' clock
+  pins, and hangs it on the nearest leaf net once the tree is built (a
+  ``core_clk`` or an ``hclk`` leaf at the top). A spare flop thus costs one
+  register clock pin on an existing leaf and no branch of its own, and a fix
+  can move it to another leaf in metal. The flop is made ``dont_touch`` only
+  then, because the tree builder stops on a ``dont_touch`` sink. Its D, SI
+  and SE are tied low, so it launches and captures no path, and it is on no
+  scan chain, so that the chains keep their lengths. A fix that uses it
+  stitches it into the nearest chain or states why it need not. The cell
+  has no reset pin, so a fix builds a synchronous reset from a spare gate at
+  D, as the RTL does everywhere.
+- The spares join the netlist after synthesis and drive nothing. Sign-off's
+  structure and equivalence checks and our own equivalence check compare
+  the netlists with them in, and the chain check leaves the spare flops out
+  by name.
+- Spare area is counted inside each level's cell-area goal and must lie
+  between 0.5% and 2% of the level's standard-cell area. The floorplan and
+  scan rules scripts hold the placed design to that and to the distance
+  rule, and ``make spares-gec_slice`` and ``spares-gec_top`` hold the final
+  layouts to them in ``make signoff``.
+
+The partition's core holds standard cells in the south band and in the two
+channels, so we expect about 15 clusters (21 um2, 0.8% of 2,680 um2), which
+leaves the partition some 20 um2 under its 2,700 um2 goal. At the top the
+0.6% floor sets the count, about 22 clusters in the strip (31 um2). The integration notes list the
+spares by kind and count, and the hand-off carries their names and places.
+
+Partition clock and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SRAM clock pins. Each SRAM gets a fixed ``BUFx12f_ASAP7_75t_L``, fed from
+  the nearest early net as before and placed in the channel beside its
+  clock pins. Its two pins and 4 um of wire load it with about 55 fF, for an
+  estimated 33 ps at TT and 50 to 60 ps at SS, against 56 to 82 ps at TT
+  behind the copies of release 1.2. Release 1.2's trial of fixed buffers
+  overflowed global routing in the gcell column just inside the pin edge of
+  ``u_bank0.u_sram_high`` and ``u_bank2.u_sram_high`` (x = 44.46 to
+  45.03 um). Over the macro's edge only M5 and M6 are free, and the M5 strap
+  pair of the core grid (x = 44.58 to 44.89 um, at 0.3 um plus multiples of
+  5.4 um from the core's west edge) lay in that very column, so the pin
+  wires had few vertical tracks there. The floorplan's grid now takes the
+  strap offset that keeps every pair as far from every SRAM pin edge as the
+  5.4 um pitch allows, 0.93 um at an offset of 1.19 um, so no pair lies in
+  the column next to a pin edge. ``make sram-clock-gec_slice`` lists every
+  SRAM clock pin's slew at SS, TT and FF on the final layout and fails above
+  60 ps at TT, the bar to which sign-off holds the registers' clock pins.
+- Port registers. The budgets were derived for port registers within 30 ps
+  of the partition's mean clock arrival (Clock budgets), and release 1.2
+  measured 31.7 ps at SS on the output buffer's registers, which hang on the
+  south tap's early leaves. After the tree is built, the hook delays by one
+  buffer every leaf net that drives a port register more than 25 ps before
+  the mean at SS, before timing repair. The buffer is of the leaf driver's
+  own cell, and it drives a clock net, so it is kept from timing repair
+  with the rest of the tree. The 5 ps between the hook's 25 ps and the 30 ps
+  bound cover the gap from the tree step's estimate to the routed layout,
+  which ``make port-offsets-gec_slice`` measures on the final layout: it
+  fails a port register more than 30 ps from the mean at SS or at FF.
+- IR drop. Release 1.2's worst VDD drop, 0.99%, lay at the clock buffer of
+  ``u_bank3.u_sram_high``, a ``BUFx16f`` two rows from the north edge,
+  between two M5 straps. Every SRAM clock buffer is now placed with its
+  centre under the M5 strap nearest its SRAM's clock pins on the channel
+  side, and at least four rows below the core's north edge, so that its
+  current reaches the grid over the shortest rail. The target is 0.95%,
+  which leaves room inside the partition's 1.0% share.
+- Power. The spares add about 0.01 mW (15 flop clock pins on existing
+  leaves and their leakage), and the fixed SRAM buffers about as much,
+  against the 0.08 mW of room that release 1.2 left under 25.23 mW. If the first layout
+  misses, the clock gates' leaves and the SRAM buffers are the parts to
+  trim, since the SRAMs' 16 mW is fixed.
+
+The partition's outline, pins and pin order are release 1.3's. ``make
+partition-pins-gec_slice`` compares the final abstract's outline, pin
+shapes and pin order with a list written from release 1.3's abstract,
+committed with its generator.
+
+Early leaf at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The shard inputs have a minimum input delay of 0 ps, so each input's hold
+check pays the place of its capture register in the tree (Hold across the
+levels), and most of release 1.2's 2,068 hold buffers sit on these inputs.
+The input buffer's first stage, the registers that capture ``s_axis_t*``
+(both entries' data, row fields and user fields, the valid bits and the
+close hold, 2,131 registers of ``u_in_skid``), is clocked from an early
+leaf of its own. ``s_axis_tready`` also drives an output port, whose budget
+counts from the mean, so it stays on the strip's leaves.
+
+Release 1.2's routed top gives the window at FF, the corner where hold
+binds. The strip's mean is 208.8 ps. The first-stage registers lie 14.1 ps
+before to 9.4 ps after it (3.4 ps before on average), and their D pins keep
+a median hold slack of 12.7 ps, nearly all with one hold buffer of 8 to
+10 ps. Their outputs feed the broadcast registers and the head entry, whose
+hold slack from the first stage is 21.5 ps at the median and 8.4 ps at the
+worst. Moving the first stage earlier by L therefore frees the inputs of
+their buffer once L is about 10 ps, and costs the broadcast registers
+buffers once L passes about 15 ps at the tail and 20 ps at the median. We
+take L as one stage of the strip's delay line, about 10 ps at FF and 15 ps
+at SS.
+
+- Each column's delay line gets a second strip tap, the early tap, fed from
+  the line's third stage instead of its fourth and placed at the centroid
+  of that column's first-stage registers. The tree builder builds its
+  leaves with the other strip taps. No other register moves.
+- The first stage is a quarter of the top's 8,369 registers, so the strip's
+  mean moves about 2.5 ps earlier at FF and 4 ps at SS, and every
+  partition's offset from the strip grows by as much, to about +17 ps at SS
+  against the +/-20 ps bound. The flat timing's clock figures check it. If
+  a partition comes out over +18 ps, the strip's delay line gains one stage
+  in the next run, which moves the strip about 15 ps later at SS and 10 ps
+  at FF.
+- Paths from the front end into the first stage (pop, close release)
+  capture 15 ps earlier at SS and lose as much setup, against the top's
+  80 ps of slack in release 1.3. A path from the first stage to the
+  broadcast registers or the head entry needs a hold buffer where its slack
+  (8.4 ps at worst in release 1.2) falls under the lead plus the repair
+  margin. The hold buffers are counted by class in the run record.
+- Scan chains run by clock branch and location, so a chain may hop between
+  the early leaf and the strip's leaves. Each such shift hop pays the lead
+  in hold, and its buffers count in the 1,036.
+- The first-stage registers then lie about 11 ps before the mean at FF and
+  about 15 ps at SS, within sign-off's 50 ps for port registers. They are a
+  designed exception all the same, so sign-off's offset list names them,
+  with this reason.
+- The 450 ps input budget at SS loses the lead. A first-stage path is the
+  input buffer and the entry's select, about 50 ps at SS, so setup keeps
+  over 400 ps.
+- The target is at most 1,036 hold buffers, half of release 1.3's 2,072.
+
+The top's tree settings name the leaf cells that the tree builder uses.
+Release 1.2's list named LVT buffers, while its leaves came out mostly as
+SLVT ``BUFx6f``, so the list names the SLVT ``BUFx4``, ``BUFx6f`` and
+``BUFx8``.
+
+Hold margins
+~~~~~~~~~~~~
+
+The flow's hold margins (3 ps partition, 4 ps top in the stages, 6.5 ps in
+both ECOs) rest on the gaps measured in runs r17 to r19. ``make
+hold-gap-gec_slice`` and ``hold-gap-gec_top`` measure the gap between the
+flow's view and sign-off's on the first release 2.0 layouts, and the margins
+are set from it before the release run.
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 2.0 targets
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``gec_slice`` and ``gec_top``
+     - SIGNOFF PASS, and ``--release`` PASS
+     - the requirements
+   * - Folded RTL
+     - equal to release 1.3's patched RTL, seen to fail on release 1.2's
+     - Fold
+   * - Spare area, each level
+     - 0.5% to 2% of its standard-cell area
+     - Spare cells
+   * - Distance from any standard cell to a full cluster
+     - at most 25 um (partition), 40 um (top)
+     - Spare cells
+   * - SRAM clock pins' slew at TT
+     - at most 60 ps, listed at SS, TT and FF
+     - sign-off's bar for register clock pins
+   * - Partition port registers from the mean at SS and FF
+     - within 30 ps
+     - Clock budgets
+   * - Partition static IR drop
+     - at most 0.95%
+     - room inside the 1.0% share
+   * - Partition power
+     - at most 25.23 mW
+     - release 1.1's goal
+   * - Top hold buffers
+     - at most 1,036
+     - half of release 1.3's 2,072
+   * - Partition outline, pins and pin order
+     - release 1.3's
+     - the top's assembly
+   * - Every target of release 1.3
+     - as stated in Planned size
+     - releases 1.0 to 1.3
+
+A target missed after three different, well-founded attempts stays in
+``signoff/pending`` with its best figure and cause, and the release goes on.
