@@ -38,11 +38,13 @@ SLICE_CONFIG = flow/gec_slice/config.mk
 SLICE_RESULTS = $(SLICE)/flow/results/asap7/gec_slice/base
 SLICE_REPORTS = $(SLICE)/flow/reports/asap7/gec_slice/base
 SLICE_LOGS = $(SLICE)/flow/logs/asap7/gec_slice/base
-SLICE_CTS_FILES = $(wildcard flow/gec_slice/cts*) flow/common/hold_trim.tcl flow/common/clock_trunk.tcl
+SLICE_CTS_FILES = $(wildcard flow/gec_slice/cts*) flow/common/hold_trim.tcl flow/common/clock_trunk.tcl flow/common/spare_flops.tcl \
+                  flow/common/spare_flops_off.tcl
 SLICE_ROUTE_FILES = $(wildcard flow/gec_slice/route.mk flow/gec_slice/grt_*) flow/common/hold_trim.tcl
 SLICE_ECO_FILES = flow/gec_slice/eco.tcl
 SLICE_FLOW_FILES = $(filter-out $(SLICE_CTS_FILES) $(SLICE_ROUTE_FILES) $(SLICE_ECO_FILES),$(wildcard flow/gec_slice/*)) \
                    flow/common/orfs.mk flow/common/scan.tcl flow/common/place_outputs.tcl flow/common/write_def.tcl \
+                   flow/common/spares.tcl \
                    tools/place_report.tcl tools/tools.mk
 
 .PHONY: synth-gec_slice place-gec_slice equivalence-gec_slice early-gec_slice check-gec_slice \
@@ -287,7 +289,8 @@ abstract-gec_slice: $(SLICE)/abstract/gec_slice.lef
 check-gec_slice: $(SLICE)/placed/gec_slice.def
 	@$(PYTHON) flow/common/check_layout.py --config $(SLICE_CONFIG) \
 	  --floorplan $(SLICE)/placed/floorplan.def --placed $< --lefs $(CELL_LEFS) \
-	  --utilization 0.53 --channel 20 --chains 4 --top-layer M6 --reserve M6:0.333 --slvt 0.35
+	  --utilization 0.53 --channel 20 --chains 4 --top-layer M6 --reserve M6:0.333 --slvt 0.35 \
+	  --spare-distance $(SPARE_DISTANCE_gec_slice) --spare-share $(SPARE_SHARE)
 
 # LAYOUT PICTURE
 image-gec_slice: $(SLICE)/placed/gec_slice.def
@@ -382,7 +385,9 @@ power-sum-gec_top:
 # own checks of the routed design, one line each.
 SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top power-sum-gec_top \
   check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
-  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top
+  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top \
+  spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice partition-pins-gec_slice \
+  fold-equivalence
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)

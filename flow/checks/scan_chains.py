@@ -88,7 +88,8 @@ def check_flops(chains, scan_flops, path):
             if flop in listed:
                 raise ReportError(f"{flop} is listed in chains {listed[flop]} and {number}")
             listed[flop] = number
-    unchained = scan_flops - set(listed)
+    # Spare flops are on no chain by design (specification, Release 2.0).
+    unchained = {flop for flop in scan_flops - set(listed) if not flop.startswith("spare_")}
     if unchained:
         raise ReportError(f"{len(unchained)} scan flops of {path} are in no chain, "
                           f"such as {sorted(unchained)[0]}")

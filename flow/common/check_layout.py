@@ -4,7 +4,7 @@ import fnmatch
 import re
 import sys
 
-from layout_files import Netlist, Report, bbox, overlap, read_config, read_def, read_lef, slvt_count
+from layout_files import PHYSICAL_ONLY, Netlist, Report, bbox, overlap, read_config, read_def, read_lef, slvt_count
 
 
 # GEOMETRY
@@ -190,7 +190,9 @@ def check_chains(report, design, macros, count, sync_pattern):
     components = design["components"]
     netlist = Netlist(design, macros)
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flops are on no chain.
+    scan_flops = {name for name, c in components.items()
+                  if c["master"].startswith("SDF") and not SPARE_CELL.match(name)}
     plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
     pin_net = {name: pin["net"] for name, pin in design["pins"].items()}
 
@@ -234,6 +236,122 @@ def check_chains(report, design, macros, count, sync_pattern):
     report.item("chains", not problems, detail)
 
 
+# SPARE CELLS
+# Cluster n holds spare_<n>_<kind>_<k> for each kind of SPARE_CLUSTER and
+# the tie cell spare_<n>_tie. A cluster serves the cells around it only with
+# every kind in its planned count and its tie cell.
+SPARE_CELL = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie$")
+
+
+def spare_plan(setting):
+    if setting is None:
+        raise ValueError("no SPARE_CLUSTER in the configuration")
+    plan = {}
+    for word in setting.split():
+        parts = word.split(":")
+        if len(parts) != 3 or not all(parts) or not parts[2].isdigit() or int(parts[2]) < 1:
+            raise ValueError(f"SPARE_CLUSTER word '{word}' is not kind:master:count")
+        if parts[0] in plan:
+            raise ValueError(f"SPARE_CLUSTER names the kind {parts[0]} twice")
+        plan[parts[0]] = (parts[1], int(parts[2]))
+    if not plan:
+        raise ValueError("SPARE_CLUSTER is empty")
+    return plan
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def survey_spares(design, macros, plan):
+    missing = sorted(master for master, _ in plan.values() if master not in macros)
+    if missing:
+        raise ValueError(f"SPARE_CLUSTER masters without LEF: {' '.join(missing)}")
+    clusters, problems = {}, []
+    cells, cell_area = [], 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if "BLOCK" in macros[master]["class"] or master.startswith(PHYSICAL_ONLY):
+            continue
+        box = bbox(component, macros)
+        cell_area += area(component, macros)
+        tie, spare = SPARE_TIE.match(name), SPARE_CELL.match(name)
+        if not tie and not spare:
+            cells.append((name, centre(box)))
+            continue
+        number = int((tie or spare).group(1))
+        cluster = clusters.setdefault(number, {"kinds": {}, "tie": 0, "centres": [], "area": 0.0})
+        cluster["centres"].append(centre(box))
+        cluster["area"] += area(component, macros)
+        if tie:
+            cluster["tie"] += 1
+            if not master.startswith("TIE"):
+                problems.append(f"{name} is a {master}, no tie cell")
+            continue
+        kind = spare.group(2)
+        cluster["kinds"][kind] = cluster["kinds"].get(kind, 0) + 1
+        if kind not in plan:
+            problems.append(f"{name} is of no planned kind")
+        elif master != plan[kind][0]:
+            problems.append(f"{name} is a {master}, not a {plan[kind][0]}")
+    for cluster in clusters.values():
+        planned = {kind: count for kind, (_, count) in plan.items()}
+        cluster["full"] = cluster["tie"] == 1 and cluster["kinds"] == planned
+        points = cluster["centres"]
+        cluster["centroid"] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return {"clusters": clusters, "problems": problems, "cells": cells, "cell_area": cell_area}
+
+
+def spare_reach(survey):
+    centroids = [cluster["centroid"] for cluster in survey["clusters"].values() if cluster["full"]]
+    if not centroids:
+        return None
+    worst = (0.0, None)
+    for name, (x, y) in survey["cells"]:
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centroids)
+        if distance > worst[0]:
+            worst = (distance, name)
+    return worst
+
+
+def check_spares(report, design, macros, setting, distance, share):
+    try:
+        plan = spare_plan(setting)
+        survey = survey_spares(design, macros, plan)
+    except ValueError as error:
+        report.item("spares", False, str(error))
+        return None
+    clusters = survey["clusters"]
+    partial = sorted(number for number, cluster in clusters.items() if not cluster["full"])
+    problems = list(survey["problems"])
+    if not clusters:
+        problems.append("no spare cell")
+    if partial:
+        problems.append(f"{len(partial)} of {len(clusters)} clusters without exactly the planned set and one tie "
+                        f"cell, such as cluster {partial[0]:03d}")
+    planned = " ".join(f"{kind} {count}" for kind, (_, count) in plan.items())
+    detail = "; ".join(problems[:6]) or f"{len(clusters)} full clusters of {planned} and a tie cell"
+    report.item("spares", not problems, detail)
+
+    spare_area = sum(cluster["area"] for cluster in clusters.values())
+    fraction = spare_area / survey["cell_area"] if survey["cell_area"] else 0.0
+    report.item("spare share", share[0] <= fraction <= share[1],
+                f"{spare_area:.1f} of {survey['cell_area']:.1f} um2, {fraction:.2%} (spares and ties over all "
+                f"standard cells but taps, fill and decap; {share[0]:.1%} to {share[1]:.1%})")
+
+    reach = spare_reach(survey)
+    if not survey["cells"]:
+        report.item("spare reach", False, "no standard cell besides the spares")
+    elif reach is None:
+        report.item("spare reach", False, f"no full cluster for the {len(survey['cells'])} standard cells")
+    else:
+        report.item("spare reach", reach[0] <= distance,
+                    f"{len(survey['cells'])} standard cells within {reach[0]:.1f} um of a full cluster's centroid, "
+                    f"worst {reach[1]} (limit {distance:g} um, Manhattan, centre to centre)")
+    return plan, survey, reach
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
@@ -249,6 +367,8 @@ def main():
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--reserve", required=True)
     parser.add_argument("--slvt", type=float, required=True)
+    parser.add_argument("--spare-distance", type=float, required=True)
+    parser.add_argument("--spare-share", type=float, nargs=2, required=True)
     args = parser.parse_args()
 
     layers, macros = read_lef(args.lefs)
@@ -273,6 +393,7 @@ def main():
     check_reserve(report, placed, reserve_layer, float(reserve_share))
     check_threshold(report, placed, macros, args.slvt)
     check_chains(report, placed, macros, args.chains, args.sync_pattern)
+    check_spares(report, placed, macros, settings.get("SPARE_CLUSTER"), args.spare_distance, args.spare_share)
 
     if report.failed:
         print(f"FAILED: {' '.join(report.failed)}")

@@ -4,6 +4,7 @@ import fnmatch
 import re
 import sys
 
+from check_layout import SPARE_CELL, check_spares
 from layout_files import Netlist, Report, bbox, read_config, read_def, read_lef, slvt_count
 
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
@@ -334,7 +335,9 @@ def check_chains(report, design, macros, report_path, settings, sync_pattern):
     listed = read_chain_report(report_path)
     components = design["components"]
     netlist = Netlist(design, macros)
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flops are on no chain.
+    scan_flops = {name for name, c in components.items()
+                  if c["master"].startswith("SDF") and not SPARE_CELL.match(name)}
     plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
 
     problems, figures, stitched, ends = [], [], set(), []
@@ -425,6 +428,8 @@ def main():
     parser.add_argument("--chains", nargs="+", required=True)
     parser.add_argument("--sync-pattern", required=True)
     parser.add_argument("--slvt", type=float, required=True)
+    parser.add_argument("--spare-distance", type=float, required=True)
+    parser.add_argument("--spare-share", type=float, nargs=2, required=True)
     args = parser.parse_args()
 
     report = Report()
@@ -460,6 +465,8 @@ def main():
     guarded(report, "slvt", check_threshold, placed, macros, args.slvt)
     guarded(report, "chains", check_chains, placed, macros, args.chain_report,
             args.chains, args.sync_pattern)
+    guarded(report, "spares", check_spares, placed, macros, settings.get("SPARE_CLUSTER"),
+            args.spare_distance, args.spare_share)
 
     if report.failed:
         print(f"FAILED: {' '.join(report.failed)}")

@@ -1,3 +1,6 @@
+# SPARE CELLS
+source $::env(FLOW_COMMON)/spares.tcl
+
 # FLOW CHECKS
 # An unconstrained endpoint, a missing delay or an open supply net stops the
 # flow here rather than at sign-off.

@@ -43,6 +43,12 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_outputs.tcl
 
+# SPARE CELLS
+# The clusters aim 3 um inside the 25 um limit, for where their cells land and
+# for later legalization.
+export SPARE_REACH     = 22
+export SPARE_MIN_SHARE = 0.6
+
 # REPAIR MARGINS
 # They hold for every repair from the floorplan on. The hold margin is that
 # of release 1.1, the ECO's 2 ps then and 1 ps for the gap by which the routed

@@ -71,6 +71,12 @@ export TOP_BROADCAST_BAND            = 4.32
 # capacity.
 export PLACE_DENSITY                 = 0.40
 
+# SPARE CELLS
+# The clusters aim 4 um inside the 40 um limit, for where their cells land and
+# for later legalization.
+export SPARE_REACH     = 36
+export SPARE_MIN_SHARE = 0.6
+
 # DESIGN RULE MARGINS
 # As in the partition, a fifth of each slew and load limit is kept in hand for
 # routed wires that come out longer than their estimates. Without a margin of

@@ -341,7 +341,8 @@ check-gec_top: $(TOP)/placed/gec_top.def
 	  --floorplan $(TOP)/placed/floorplan.def --placed $< --chain-report $(TOP)/placed/scan_chains.txt \
 	  --lefs $(CELL_LEFS) $(PLACED_VIEWS)/gec_slice.lef --partition gec_slice --instance u_slice --columns 4 \
 	  --aspect 2 --channel 12 --top-layer M7 --supply-layers M8 M9 \
-	  --chains core_clk:32-38 hclk:39 --sync-pattern '*u_*sync*.meta*' --slvt 0.35
+	  --chains core_clk:32-38 hclk:39 --sync-pattern '*u_*sync*.meta*' --slvt 0.35 \
+	  --spare-distance $(SPARE_DISTANCE_gec_top) --spare-share $(SPARE_SHARE)
 
 # LAYOUT PICTURES
 image-gec_top: $(TOP)/placed/gec_top.def

@@ -87,6 +87,20 @@ $(HANDOFF_SLICE)/gec_slice_pins.tsv: $(HANDOFF_STAMPS)/slice_pins.sha $(HANDOFF_
 	  HANDOFF_PLACED_PINS=$(SLICE)/placed/pins.tsv HANDOFF_OUT=$@,flow/handoff/pin_order.tcl)
 	@grep '^HANDOFF' $(HANDOFF_LOGS)/gec_slice_pins.log
 
+# SPARE CELLS
+# Each level's spares with their masters and places, for a later metal-only
+# fix, written by the final layout's spare check.
+$(HANDOFF_SLICE)/gec_slice_spares.tsv: $(SLICE)/6_final.def flow/checks/spares.py $(HANDOFF_STAMPS)/run.sha
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/spares.py --level gec_slice --config $(SLICE_CONFIG) --def $< --lefs $(CELL_LEFS) \
+	  --distance $(SPARE_DISTANCE_gec_slice) --share $(SPARE_SHARE) --list $@ | tail -1
+
+$(HANDOFF_TOP)/gec_top_spares.tsv: $(TOP)/6_final.def flow/checks/spares.py $(HANDOFF_STAMPS)/run.sha
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/spares.py --level gec_top --config $(TOP_CONFIG) --def $< \
+	  --lefs $(CELL_LEFS) $(ROUTED_VIEWS)/gec_slice.lef --distance $(SPARE_DISTANCE_gec_top) --share $(SPARE_SHARE) \
+	  --list $@ | tail -1
+
 # TOP-LEVEL VIEWS
 HANDOFF_TOP_DB = $(BACKEND_RESULTS)/6_final.odb
 HANDOFF_TOP_SPEF = $(BACKEND_RESULTS)/6_final.spef
@@ -178,9 +192,9 @@ $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_STAMPS)/flat.sha $(HANDOFF_STAMPS)/ru
 # HAND-OFF
 # The bump list comes from its own target. Every view must be there and not
 # empty before the manifest is written.
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_SLICE)/gec_slice,.odb .gds .lef .v _pins.tsv \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_SLICE)/gec_slice,.odb .gds .lef .v _pins.tsv _spares.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
-  $(addprefix $(HANDOFF_TOP)/gec_top,.odb .gds .lef .v \
+  $(addprefix $(HANDOFF_TOP)/gec_top,.odb .gds .lef .v _spares.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
   $(HANDOFF_FLAT)/flat_timing.rpt
 HANDOFF_EXPECTED = $(HANDOFF_VIEWS) $(HANDOFF_TOP)/bumps.csv $(addprefix $(HANDOFF_FLAT)/,$(HANDOFF_FLAT_FILES))
