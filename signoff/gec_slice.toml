@@ -92,6 +92,13 @@ max = 2700
 figure = "power_mw"
 max = 25.23
 
+# RELEASE 2.0 GOAL
+# The partition keeps room inside its 1.0% share of the IR drop
+# (specification, Release 2.0).
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.95
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,3 +26,13 @@ export CLOCK_BARRED_CELLS = BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_* BUF*_
 # drives up to 32 registers in place of 23, the registers' clock pin power is
 # flat from 20 to 80 ps, and sign-off allows 60 ps at TT.
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -max_slew 55 -buf_list {$(CLOCK_LEAF_CELLS)}
+
+# SRAM CLOCKS AND PORT REGISTERS
+# One fixed buffer for each SRAM's two clock pins, about 35 ps at TT against
+# sign-off's 60 ps for register clock pins (specification, Release 2.0). A
+# port register more than 20 ps before the mean at the tree step gets a
+# small buffer ahead of its leaf. At 25 ps the output buffer's registers
+# still came out 31.5 ps early on the routed layout, 6 ps past the estimate.
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export PORT_REGISTER_LEAD = 20
+export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -73,8 +73,34 @@ puts [format "Registers' mean clock arrival %.1f ps, %d of %d ungated nets 80 ps
   [llength $ungated]]
 
 # SRAM CLOCK BUFFERS
-# Each SRAM gets a copy of the driver of the nearest early net, fed from that
-# net and placed in the channel beside its clock pins.
+# Each SRAM gets a buffer of one fixed size, fed from the nearest early net
+# and placed in the channel beside its clock pins. The buffer's centre sits
+# under the M5 strap nearest the pins on the channel side, and at least four
+# rows below the core's north edge, so that its current reaches the grid over
+# a short rail (the worst IR drop of release 1.2 lay at such a buffer at the
+# north edge).
+set db [ord::get_db]
+set core [$block getCoreArea]
+set m5 [[ord::get_db_tech] findLayer M5]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m5 && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  error "No M5 strap found."
+}
+set buffer_master [$db findMaster $::env(SRAM_CLOCK_CELL)]
+set row_height [$buffer_master getHeight]
+set highest [expr {[$core yMax] - 4 * $row_height}]
 set srams {}
 foreach iterm $::sram_clock_pins {
   dict lappend srams [$iterm getInst] $iterm
@@ -94,24 +120,97 @@ dict for {sram pins} $srams {
   }
   lassign $best distance driver parent
 
+  set column ""
+  foreach strap $straps {
+    set reach [expr {$side * ($strap - $pin_x)}]
+    if {$reach >= round(2.0 * $dbu) && ($column eq "" || $reach < $side * ($column - $pin_x))} {
+      set column $strap
+    }
+  }
+  if {$column eq ""} {
+    error "No M5 strap beside the clock pins of [$sram getName]."
+  }
+
   set name "[$sram getName]_clock"
-  set copy [odb::dbInst_create $block [$driver getMaster] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $net
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
-  $copy setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] [expr {$pin_y - [[$copy getMaster] getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  puts [format "SRAM %s clocked from %s (%s), %.1f um away" [$sram getName] [$parent getName] \
-    [[$driver getMaster] getName] [expr {$distance / double($dbu)}]]
+  set y [expr {min($pin_y, $highest) - $row_height / 2}]
+  $buffer setLocation [expr {$column - [$buffer_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked from %s, %.1f um away, buffer at x = %.2f um" [$sram getName] \
+    [$parent getName] [expr {$distance / double($dbu)}] [expr {$column / double($dbu)}]]
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# PORT REGISTER LEAVES
+# The port budgets hold for port registers within 30 ps of the mean arrival
+# (specification, Clock budgets). The output buffer's registers hang on
+# ungated leaves of the south tap, which come out early. A leaf that clocks a
+# port register more than PORT_REGISTER_LEAD before the mean at SS gets a
+# small buffer ahead of its driver, which delays all of its registers. The
+# step is repeated, up to three rounds, on the delayed tree. A buffer after
+# the leaf driver, of the driver's size, cost 0.15 mW for 23 leaves (run
+# r21), and a delay at the trunk tap moves the other registers of the region
+# and the mean with it.
+set port_clock_pins [get_fanin -to [get_ports {out_data[*] out_valid}] -startpoints_only]
+foreach pin [get_fanout -from [get_ports {core_rst_n cmd_valid cmd_word[*] in_data[*] out_ready}] -endpoints_only] {
+  lappend port_clock_pins {*}[get_pins -quiet [get_full_name [$pin instance]]/CLK]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set early_leaves {}
+  set earliest 0
+  foreach pin $port_clock_pins {
+    if {[get_property [$pin instance] is_macro] || [llength [get_pins -quiet [get_full_name [$pin instance]]/CLK]] == 0} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early_arrival late_arrival]} {
+      continue
+    }
+    set offset [expr {($early_arrival + $late_arrival) / 2 - $mean}]
+    set earliest [expr {min($earliest, $offset)}]
+    if {$offset < -$::env(PORT_REGISTER_LEAD)} {
+      set net [[$block findITerm [get_full_name $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          dict set early_leaves [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  puts [format "Port registers, round %d: mean %.1f ps, earliest %.1f ps from it, %d leaves to delay" $round \
+    $mean $earliest [dict size $early_leaves]]
+  if {[dict size $early_leaves] == 0} {
+    break
+  }
+  foreach driver [dict keys $early_leaves] {
+    lassign [[$block findInst $driver] getLocation] x y
+    insert_buffer -buffer_cell $::env(PORT_DELAY_CELL) -load_pins [get_pins $driver/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_leaf_delay -net_name ${driver}_delayed
+  }
+  foreach inst [$block getInsts] {
+    if {[string match port_leaf_delay* [$inst getName]]} {
+      [[$inst findITerm A] getNet] setSigType CLOCK
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  detailed_placement
+}
+
+# SPARE FLOPS ON LEAVES
+source $::env(FLOW_COMMON)/spare_flops.tcl
 
 # CLOCK CELLS KEPT
 # Timing repair would size the clock gates and buffers up and swap them to

@@ -1,3 +1,6 @@
+# SPARE FLOPS OFF THE CLOCK
+source $::env(FLOW_COMMON)/spare_flops_off.tcl
+
 source $::env(FLOW_COMMON)/clock_trunk.tcl
 
 # CLOCK WIRES
