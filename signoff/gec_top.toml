@@ -36,6 +36,14 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$sram_power_view", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
+# PORT REGISTERS CLOCKED APART
+# The shard inputs' first stage hangs on early taps one delay stage ahead of
+# the strip's other registers, so that its hold at a 0 ps minimum input delay
+# needs few buffers (specification, Release 2.0).
+[[timing.offset]]
+name = ["u_in_skid.*"]
+reason = "the shard inputs' first stage is clocked early by design, for hold at a 0 ps minimum input delay"
+
 # POWER
 # Each rail is fed at its bumps, listed in the included file.
 [power]

@@ -46,11 +46,13 @@ size-gec_top: $(SIZE)/gec_top/synth/gec_top_paths.v
 	  --out $(SIZE)/gec_top/classes.txt
 
 # HOLD BUFFERS
-# The specification (Planned size, Release 1.1) bounds the hold buffers that
-# each level places, as the class table counts them. Sign-off does not measure
-# this figure, so make signoff holds the routed design to it here.
+# The specification (Planned size, Release 1.1, and Release 2.0) bounds the
+# hold buffers that each level places, as the class table counts them. The
+# top's bound is half of release 1.3's 2,072, for the early first stage.
+# Sign-off does not measure this figure, so make signoff holds the routed
+# design to it here.
 HOLD_BUFFERS_gec_slice = 700
-HOLD_BUFFERS_gec_top = 3000
+HOLD_BUFFERS_gec_top = 1036
 
 .PHONY: hold-buffers-gec_slice hold-buffers-gec_top
 hold-buffers-gec_slice hold-buffers-gec_top: hold-buffers-%:

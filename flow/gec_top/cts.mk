@@ -23,7 +23,16 @@ export TRUNK_NEAR_CELL    = BUFx12f_ASAP7_75t_SL
 export TRUNK_DELAY_CELL   = BUFx12f_ASAP7_75t_SL
 export TRUNK_DELAY_STAGES = 4
 export TRUNK_STRIP_CELL   = BUFx24_ASAP7_75t_SL
-CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# The shard inputs' first stage hangs on early taps of its own (specification,
+# Release 2.0). Those taps drive no clock gate, so their leaves need none of
+# the delay that balances the strip's ungated registers against its gated
+# ones, and they come out ahead by that alone. Fed one stage before the end
+# of the line, the first stage lay 36 ps before the strip's mean at FF, and
+# its fanout to the broadcast registers took 2,027 hold buffers (run r21a).
+# Six stages, two past the line's end, aim at about 12 ps.
+export TRUNK_EARLY_STAGES = 6
+# The leaves are the SLVT buffers that the tree builder takes at the top.
+CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # The tree builder sizes its leaves up to BUFx12f for the slew aim whatever
 # the list says, which doubled the partition's clock power (run r18). The
 # larger buffers are barred while it builds.

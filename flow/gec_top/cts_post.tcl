@@ -26,6 +26,9 @@ foreach scene [sta::scenes] {
   puts $line
 }
 
+# SPARE FLOPS ON LEAVES
+source $::env(FLOW_COMMON)/spare_flops.tcl
+
 # CLOCK CELLS KEPT
 # Timing repair would size the clock gates and buffers up and swap them to
 # SLVT, for slack that the built tree already gives. It leaves them alone, so
