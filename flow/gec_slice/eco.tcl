@@ -7,14 +7,15 @@ set_dont_use $::env(ECO_DONT_USE)
 # REPAIR MARGINS
 # Setup aims past zero only by what extraction and sign-off may differ. Hold
 # aims at the largest gap between this stage's view and sign-off over every
-# endpoint within 10 ps of the margin (make hold-gap-gec_slice). On the
-# layout with the planned clock structure that gap was 6.2 ps at FF, on the
-# port inputs and the bank 3 forwarding words (run r17). Both corners are
-# loaded here, so the register that stands for the mean at FF is not the one
-# that sign-off picks. Slew and load keep the flow's margins (percent),
-# because rerouted nets can come out longer.
+# endpoint within 10 ps of the margin (make hold-gap-gec_slice), and 2 ps
+# more, because a lower margin brings other endpoints to it. On release
+# 2.0's first layout that gap was 2.0 ps at FF (run r21), against 6.2 ps on
+# the planned clock structure of run r17, for which the margin was 6.5 ps.
+# Both corners are loaded here, so the register that stands for the mean at
+# FF is not the one that sign-off picks. Slew and load keep the flow's
+# margins (percent), because rerouted nets can come out longer.
 set setup_margin 5
-set hold_margin 6.5
+set hold_margin 4.5
 set limit_margin 20
 
 # WHAT IS LEFT

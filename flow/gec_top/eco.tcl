@@ -9,12 +9,12 @@ set_dont_use $::env(ECO_DONT_USE)
 # is the last repair, so hold aims at the largest gap between this stage's
 # view and sign-off, which reads one corner a session with an extraction and
 # delay calculation of its own, over every endpoint within 10 ps of the
-# margin (make hold-gap-gec_top). On the layouts with the planned clock
-# structure it was 4.4 ps at FF, and 6.2 ps once the ECO repaired to 4.5 ps,
-# on three scan hops into the input buffer (run r17), against 3.2 ps in run
-# r15f.
+# margin (make hold-gap-gec_top), and 2 ps more, because a lower margin
+# brings other endpoints to it. On release 2.0's first layout that gap was
+# 3.3 ps at FF (run r21), against 6.2 ps on the planned clock structure of
+# run r17, for which the margin was 6.5 ps.
 set setup_margin 5
-set hold_margin 6.5
+set hold_margin 5.5
 
 # PARTITION OUTPUT BUDGETS
 # The partition's own outputs are quick, so its real view leaves the top room
