@@ -29,8 +29,13 @@ export TRUNK_STRIP_CELL   = BUFx24_ASAP7_75t_SL
 # ones, and they come out ahead by that alone. Fed one stage before the end
 # of the line, the first stage lay 36 ps before the strip's mean at FF, and
 # its fanout to the broadcast registers took 2,027 hold buffers (run r21a).
-# Six stages, two past the line's end, aim at about 12 ps.
+# Six stages, two past the line's end, put it 13 to 16 ps before the mean,
+# where its inputs and its fanout share the hold slack. The second entry,
+# which the inputs reach without the head's select, takes one stage less
+# (runs r21b to r21e).
 export TRUNK_EARLY_STAGES = 6
+export TRUNK_EARLIEST_STAGES = 5
+export TRUNK_EARLIEST_REGISTERS = u_in_skid.second_*
 # The leaves are the SLVT buffers that the tree builder takes at the top.
 CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # The tree builder sizes its leaves up to BUFx12f for the slew aim whatever

@@ -114,21 +114,23 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # FIRST STAGE
-# The registers that capture the shard inputs are clocked from an early tap
-# of their own, so that their hold at a 0 ps minimum input delay needs few
+# The registers that capture the shard inputs are clocked from early taps of
+# their own, so that their hold at a 0 ps minimum input delay needs few
 # buffers (specification, Release 2.0). A register that also drives an
 # output port, such as the ready, stays on the strip tap, because its output
-# budget counts from the mean.
+# budget counts from the mean. The second entry, which the inputs reach
+# without a select, hangs on a tap of its own one stage earlier still.
 set output_registers {}
 foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
   dict set output_registers [get_full_name $pin] 1
 }
 set first_stage {}
 foreach pin [get_fanout -from [get_ports s_axis_t*] -endpoints_only] {
-  set clock_pin [get_full_name [$pin instance]]/CLK
-  set iterm [$block findITerm $clock_pin]
-  if {$iterm ne "NULL" && ![dict exists $output_registers $clock_pin]} {
-    dict set first_stage [$iterm getInst] 1
+  set instance [get_full_name [$pin instance]]
+  set iterm [$block findITerm $instance/CLK]
+  if {$iterm ne "NULL" && ![dict exists $output_registers $instance/CLK]} {
+    dict set first_stage [$iterm getInst] [expr {[string match $::env(TRUNK_EARLIEST_REGISTERS) $instance] ? \
+      "earliest" : "early"}]
   }
 }
 puts "First-stage registers on the early taps: [dict size $first_stage]"
@@ -137,49 +139,35 @@ puts "First-stage registers on the early taps: [dict size $first_stage]"
 # The strip's path from the column tap must match a partition's, its pin's
 # wire and its insertion delay. A delay line beside the column tap takes the
 # difference, and the strip tap sits at the centroid of the column's sinks.
-# The early tap sits at the centroid of the column's first-stage registers,
-# after TRUNK_EARLY_STAGES delay stages, which share the strip's line as far
-# as it goes.
+# The early taps sit at the centroids of the column's first-stage registers,
+# after their own number of delay stages, which share the strip's line as
+# far as it goes.
 set delay_master [$db findMaster $::env(TRUNK_DELAY_CELL)]
 set strip_master [$db findMaster $::env(TRUNK_STRIP_CELL)]
+set tap_stages [dict create strip $::env(TRUNK_DELAY_STAGES) early $::env(TRUNK_EARLY_STAGES) \
+  earliest $::env(TRUNK_EARLIEST_STAGES)]
 set strip_nets {}
 for {set index 0} {$index < 4} {incr index} {
   set column_x [lindex $columns $index]
-  set feed [lindex $column_nets $index]
-  set stages [expr {max($::env(TRUNK_DELAY_STAGES), $::env(TRUNK_EARLY_STAGES))}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    if {$stage == $::env(TRUNK_EARLY_STAGES)} {
-      set early_feed $feed
-    }
-    if {$stage == $::env(TRUNK_DELAY_STAGES)} {
-      set strip_feed $feed
-    }
-    set name [expr {$stage < $::env(TRUNK_DELAY_STAGES) ? "clock_trunk_delay${index}_$stage" : "clock_trunk_early${index}_$stage"}]
-    set feed [clock_trunk_buffer $name $delay_master $column_x \
-      [expr {$trunk_y - ($stage + 1) * [$delay_master getHeight]}] $feed]
+  set feeds [list [lindex $column_nets $index]]
+  for {set stage 0} {$stage < [tcl::mathfunc::max {*}[dict values $tap_stages]]} {incr stage} {
+    set name [expr {$stage < $::env(TRUNK_DELAY_STAGES) ? "clock_trunk_delay${index}_$stage" : \
+      "clock_trunk_early${index}_$stage"}]
+    lappend feeds [clock_trunk_buffer $name $delay_master $column_x \
+      [expr {$trunk_y - ($stage + 1) * [$delay_master getHeight]}] [lindex $feeds end]]
   }
-  if {$stages == $::env(TRUNK_EARLY_STAGES)} {
-    set early_feed $feed
-  }
-  if {$stages == $::env(TRUNK_DELAY_STAGES)} {
-    set strip_feed $feed
-  }
-  set sinks {}
-  set early_sinks {}
+  set sinks {strip {} early {} earliest {}}
   foreach iterm [dict get $strip_sinks $index] {
-    if {[dict exists $first_stage [$iterm getInst]]} {
-      lappend early_sinks $iterm
-    } else {
-      lappend sinks $iterm
-    }
+    set group [expr {[dict exists $first_stage [$iterm getInst]] ? [dict get $first_stage [$iterm getInst]] : "strip"}]
+    dict lappend sinks $group $iterm
   }
-  foreach {tap_name tap_feed tap_sinks} [list clock_trunk_strip$index $strip_feed $sinks \
-      clock_trunk_early$index $early_feed $early_sinks] {
+  dict for {group stages} $tap_stages {
+    set tap_sinks [dict get $sinks $group]
     if {[llength $tap_sinks] == 0} {
       continue
     }
     lassign [pin_centroid $tap_sinks] x y
-    set strip [clock_trunk_buffer $tap_name $strip_master $x $y $tap_feed]
+    set strip [clock_trunk_buffer clock_trunk_$group$index $strip_master $x $y [lindex $feeds $stages]]
     foreach iterm $tap_sinks {
       $iterm connect $strip
     }
