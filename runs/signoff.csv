@@ -36,22 +36,3 @@ gec_top,setup_slack_ns,0.103229
 gec_top,synth_cells,23136
 gec_top,timed_endpoints,39106
 gec_top,wire_length_um,487481
-gec_top_eco1,bench_close_beats_per_kcycle,1000
-gec_top_eco1,bench_close_latency_cycles,6
-gec_top_eco1,bench_cycles,6121
-gec_top_eco1,bench_update_beats_per_kcycle,1000
-gec_top_eco1,bench_workload_end_ns,6054
-gec_top_eco1,bench_workload_start_ns,390
-gec_top_eco1,cell_area_um2,5214.32
-gec_top_eco1,core_area_um2,14925
-gec_top_eco1,die_area_um2,105340
-gec_top_eco1,excepted_endpoints,412
-gec_top_eco1,exceptions,10
-gec_top_eco1,hold_slack_ns,0.002245
-gec_top_eco1,max_delays_ns,1
-gec_top_eco1,period_ns,1
-gec_top_eco1,power_mw,216.035
-gec_top_eco1,setup_slack_ns,0.081605
-gec_top_eco1,synth_cells,23673
-gec_top_eco1,timed_endpoints,39234
-gec_top_eco1,wire_length_um,491039
