@@ -322,12 +322,22 @@ sim-mac3:
 	$(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS))
 
 # LAYOUT PICTURES
-# Small copies of the routed pictures of both levels, for the README, the
-# specification and the run records.
-.PHONY: picture
-picture: routed-image-gec_slice picture-gec_top
+# Small copies of the routed pictures of both levels, and the final layouts
+# with their spare cells marked, for the README, the specification and the
+# run records.
+.PHONY: picture spare-picture-gec_slice spare-picture-gec_top
+picture: routed-image-gec_slice picture-gec_top spare-picture-gec_slice spare-picture-gec_top
 	convert $(SLICE)/gec_slice_routed.png -resize 600x -colors 64 doc/images/gec_slice_routed.png
 	convert $(TOP)/gec_top_routed.png -resize 1000x -colors 64 doc/images/gec_top_routed.png
+
+spare-picture-gec_slice: $(SLICE)/6_final.def
+	$(PYTHON) flow/common/spare_picture.py --def $< --lefs $(CELL_LEFS) --scale 6 --out $(SLICE)/gec_slice_spares.svg
+	convert $(SLICE)/gec_slice_spares.svg -colors 16 doc/images/gec_slice_spares.png
+
+spare-picture-gec_top: $(TOP)/6_final.def
+	$(PYTHON) flow/common/spare_picture.py --def $< --lefs $(CELL_LEFS) $(ROUTED_VIEWS)/gec_slice.lef --scale 2.5 \
+	  --mark 3 --out $(TOP)/gec_top_spares.svg
+	convert $(TOP)/gec_top_spares.svg -colors 16 doc/images/gec_top_spares.png
 
 # REFERENCE MODEL
 .PHONY: model-test cases-check
