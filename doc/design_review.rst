@@ -416,7 +416,7 @@ says so.
      - high
      - Clusters are placed as a greedy cover with a 22 um reach, 3 um inside the
        rule, and a 0.6% floor for the share.
-     - ``make spares-gec_slice`` and the area goal in sign-off (RUNREF).
+     - ``make spares-gec_slice`` and the area goal in sign-off (r21, r22).
    * - V2
      - A spare flop on ``core_clk`` while the tree is built is a lone ungated
        sink in a channel, and the tree builder gives it a delayed branch of its
@@ -425,14 +425,14 @@ says so.
      - medium
      - The spare flops leave the clock net before the tree is built and hang on
        the nearest leaf after it, as the SRAM clock pins do.
-     - Sign-off power of the partition (RUNREF).
+     - Sign-off power of the partition; the tree step's mean back at 177.6 ps from 217.0 ps (r21, r22).
    * - V3
      - The top's spare flops are on ``core_clk``, so a fix in the AHB slave
        would need an ``hclk`` flop.
      - medium
      - A spare flop hangs on the nearest leaf of either clock, and its clock pin
        is a metal connection, so a fix may move it to a leaf of the other clock.
-     - The run record lists the leaf of each spare flop (RUNREF).
+     - The run record gives the spare flops' leaves (r22).
    * - V4
      - A fix that takes one input off a 26-pin tie net could leave other inputs
        open where the route passes through the freed pin.
@@ -448,14 +448,14 @@ says so.
      - The cause is the core grid's M5 strap pair in that column. The strap
        offset is chosen to keep every pair at least 0.93 um from every SRAM pin
        edge, and the blockage is dropped.
-     - Global-route overflow of the partition with fixed SRAM buffers (RUNREF).
+     - Global route of the partition with fixed SRAM buffers: free tracks on every edge after the last reroute (r21, r22).
    * - V6
      - Moving one buffer from two rows to four below the north edge does not
        change its current, and the plan named one SRAM.
      - medium
      - All eight buffers sit under the M5 strap nearest their clock pins, at
        least four rows below the north edge.
-     - Sign-off IR drop of the partition against the 0.95% goal (RUNREF).
+     - Sign-off IR drop of the partition, 0.50% against the 0.95% goal (r22).
    * - V7
      - The first stage's fanout needs a hold buffer once the lead exceeds its
        worst slack less the margin, 4.4 ps, not 15 ps, and the plan left the
@@ -463,7 +463,7 @@ says so.
      - medium
      - The plan counts the buffers that the lead costs on the fanout, whatever
        the capture register.
-     - Hold buffers by class at the top (RUNREF).
+     - Hold buffers by the register they serve at the top (r21, r22).
    * - V8
      - ``s_axis_tready`` on the early leaf launches about 30 ps before the mean
        at SS, past the 30 ps for which the output budgets were derived, and
@@ -471,14 +471,14 @@ says so.
      - medium
      - Registers that drive an output port stay on the strip's leaves. Setup
        into the first stage is read from the flat timing.
-     - Flat timing and sign-off's clocks check of the top (RUNREF).
+     - Flat timing and sign-off's clocks check of the top (r22).
    * - V9
      - With the mean's shift the partitions' offsets reach about +18 ps at SS
        against +/-20 ps, and the plan had no correction.
      - medium
      - A partition over +18 ps gets one more stage on the strip's delay line in
        the next run.
-     - ``make clock-figures-gec_top`` (RUNREF).
+     - ``make clock-figures-gec_top``, +12.9 to +16.0 ps at SS (r22).
    * - V10
      - The port-register hook acts at 25 ps on the tree step's estimate without
        a bound on the gap to the routed layout, and its buffer's cell and its
@@ -486,13 +486,13 @@ says so.
      - medium
      - The buffer is the leaf driver's cell on a clock net and is kept from
        repair with the tree. The final layout's check bounds the gap.
-     - ``make port-offsets-gec_slice`` on the final layout (RUNREF).
+     - ``make port-offsets-gec_slice`` on the final layout, 18.6 ps at SS (r21, r22).
    * - V11
      - Chains stitched by location hop between the early leaf and the strip's
        leaves, and each hop pays the lead in shift hold.
      - medium
      - The hops are counted in the top's hold buffers, whose bound is 1,036.
-     - ``make hold-buffers-gec_top`` and sign-off's shift hold (RUNREF).
+     - ``make hold-buffers-gec_top`` (159 buffers on scan hops into the head entry) and sign-off's shift hold (r22).
    * - V12
      - Continuous integration stops before the spares exist, so its spare rule
        would see none, and an unstitched spare flop trips the chain rule.
@@ -512,17 +512,17 @@ says so.
      - The ``BUFx12f`` reaches 50 to 60 ps at SS, and the check bounds TT alone.
      - low
      - The bar is sign-off's, at TT. The check lists all three corners.
-     - ``make sram-clock-gec_slice`` (RUNREF).
+     - ``make sram-clock-gec_slice`` (r22).
    * - V15
      - Listing the first stage under sign-off's offsets is not needed while it
        lies within 50 ps, and hides a later regression.
      - low
      - The first stage is clocked apart by design, so the list names it. The flat clock figures and the hold buffers show a
        regression.
-     - Sign-off's clocks check of the top (RUNREF).
+     - Sign-off's clocks check of the top (r22).
    * - V16
      - The plan did not say how the equivalence and structure checks treat the
        spare cells.
      - low
      - The plan says so, and the first netlist with spares runs through them.
-     - Sign-off's equiv, rtl and structure checks at both levels (RUNREF).
+     - Sign-off's equiv, rtl and structure checks at both levels (r21, r22).

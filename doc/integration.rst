@@ -50,6 +50,11 @@ databases and are not committed. ``make handoff`` collects them under
    * - Pin list
      - ``gec_slice_pins.tsv``
      - The pins of the final database (see Pin order)
+   * - Spare cells
+     - ``gec_slice_spares.tsv``, and ``gec_top_spares.tsv`` in
+       ``build/handoff/gec_top/``
+     - Every spare cell of the final layout, with its master, origin and
+       orientation (see Release 2.0)
 
 The ``view`` use has no driving cells, because the timing model would add a
 driver's delay to every arc that it writes, while the top times its own
@@ -61,6 +66,95 @@ together is the top's flat timing, which reads both levels' final netlists
 and parasitics, each partition copy with its own, at SS and FF in both
 modes. It lists the slack of each partition port against its budget in each
 site, and fails if any port misses.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new spin of both levels from the RTL, which now carries
+``DROP_INFO`` itself (specification, Release 2.0, run r22). Firmware sees
+release 1.3's registers, ``ID`` included. For the integrator:
+
+- The partition keeps release 1.3's outline, pins and pin order, which
+  ``make partition-pins-gec_slice`` holds to a list written from release
+  1.3's abstract. The port budgets are unchanged. Their derivation takes the
+  port registers within 30 ps of the partition's mean (Partition port
+  budgets), and release 2.0 puts them within 18.6 ps at SS and 10.5 ps at
+  FF (``make port-offsets-gec_slice``), where release 1.3 had 31.7 ps, so
+  the derivation's figure now holds and gives no reason to widen a budget.
+- The partition's timing views change with its clock. Each SRAM has a fixed
+  clock buffer, 23 port-register leaves have a small delay buffer, and the
+  mean insertion delay at SS is 175.7 to 183.2 ps over the eight sites in
+  flat timing (182.3 to 190.5 ps in release 1.3). The top is balanced
+  against the new views.
+- The top's views come from ``gec_top`` again, since release 2.0 has no ECO.
+- Both levels hold spare cells for later metal-only fixes, in clusters of
+  one scan flop, eleven gates and a tie cell. Every input is tied low, every
+  output open, and the cells are ``dont_touch``. Each spare flop is clocked
+  from the nearest ungated leaf of the level's tree, with D, SI and SE tied
+  low, and is on no scan chain. The hand-off lists each spare with its place.
+
+.. list-table:: Spare cells of release 2.0 (run r22)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Partition, each copy
+     - Top
+   * - Clusters
+     -
+     - 13
+     - 21
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 13
+     - 21
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 26
+     - 42
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 13
+     - 21
+   * - Two-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 26
+     - 42
+   * - Two-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 26
+     - 42
+   * - AND-OR
+     - ``AO21x1_ASAP7_75t_R``
+     - 13
+     - 21
+   * - OR-AND
+     - ``OA21x2_ASAP7_75t_R``
+     - 13
+     - 21
+   * - Exclusive OR
+     - ``XOR2x2_ASAP7_75t_R``
+     - 13
+     - 21
+   * - Two-way select
+     - ``AO22x1_ASAP7_75t_R``
+     - 13
+     - 21
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 13
+     - 21
+   * - All, and share of the level's standard-cell area
+     -
+     - 169, 18.6 um2, 0.70%
+     - 273, 30.0 um2, 0.58%
+   * - Farthest standard cell from a full cluster
+     -
+     - 22.6 um (rule 25 um)
+     - 37.2 um (rule 40 um)
+
+Release 1.3 is commit 927d704 (run r20), and its views are built from that
+commit (release notes).
 
 Release 1.3
 -----------
@@ -611,7 +705,7 @@ so the RTL ties the scan outputs low. The top brings each
 partition's four chains out on separate scan ports, so no partition chain is
 joined to one of the top's.
 
-.. list-table:: Scan chains, placed chain reports of run r13 and the ECO's chain table of run r20
+.. list-table:: Scan chains, placed chain reports of run r22
    :header-rows: 1
 
    * - Level
@@ -631,7 +725,7 @@ joined to one of the top's.
      - ``[4k+3:4k]`` for ``u_slice(k)``
    * - ``gec_top``, own
      - 7
-     - 1,181, 1,213 (chain 35 since release 1.3)
+     - 1,185, 1,186
      - ``core_clk``
      - ``[38:32]``
    * - ``gec_top``, own
@@ -646,10 +740,8 @@ A chain of even length returns its data true, and one of odd length returns
 it inverted. The scan shift check (``make scan-gec_slice``,
 ``make scan-gec_top``) shifts random data through every chain of the routed
 netlists and passes on all 4 partition chains and all 40 top chains (run
-r16). It reports the partition's chains and the top's chain 38 as true, and
-the other top chains as inverted. On the ECO'd top, ``make
-scan-gec_top_eco1`` shifts through all 40 chains with chain 35 at its new
-length, which is odd, so it still returns inverted (run r20).
+r22). The spare flops are on no chain (Release 2.0), and the chain check
+leaves them out by name.
 
 ``scan_en`` goes to every scan flop and to the test enable of every clock gate
 at both levels. It has no flop of its own, and the top buffers it to all eight

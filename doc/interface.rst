@@ -422,6 +422,8 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
      - 0x4745_4302
      - Identification. The low byte is the revision, 0x02 from release 1.3
        on, when ``DROP_INFO`` was added. Earlier releases read 0x01.
+       Release 2.0 carries ``DROP_INFO`` in the RTL and keeps 0x02, since
+       its registers behave exactly as release 1.3's (run r22).
    * - 0x004
      - ``CONFIG``
      - RW

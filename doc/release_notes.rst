@@ -1,6 +1,104 @@
 Golconda-EC release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 38a03ed. It is a new spin of both levels from the RTL,
+which now carries ``DROP_INFO`` itself, and it adds spare cells at both
+levels and removes the weaknesses that releases 1.2 and 1.3 listed for the
+partition's SRAM clocks, port registers, power and IR drop and for the top's
+hold buffers (specification, Release 2.0, reviewed as V1 to V16). Firmware
+sees exactly release 1.3's registers. The partition keeps release 1.3's
+outline, pins, pin order and port budgets.
+
+- ``rtl/`` is release 1.2's RTL with ``DROP_INFO`` written in, one module a
+  file, without the kept read multiplexer that served release 1.3's ECO.
+  ``make fold-equivalence`` proves it equal to release 1.3's patched RTL and
+  fails on release 1.2's. The RTL is frozen again at commit ee67940. The
+  testbench is release 1.3's, as locked. ``eco/``, the ECO stage and
+  ``gec_top_eco1`` stay in release 1.3's commit.
+- Spare clusters of a scan flop, eleven gates and a tie cell: 13 in the
+  partition and 21 at the top, 0.70% and 0.58% of the standard-cell area,
+  every cell within 22.6 um and 37.2 um of a full cluster (integration
+  notes, Release 2.0).
+- The partition's SRAMs have fixed clock buffers under M5 straps that keep
+  clear of the SRAM pin edges, the port registers' early leaves have small
+  delay buffers, and the ECOs repair hold to the gap measured on the first
+  release 2.0 layouts and 2 ps more.
+- The top clocks the shard inputs' first stage from early taps, the head
+  entry after six delay stages and the second entry after five, and its
+  leaf list names the SLVT buffers that the tree builder takes.
+
+The release run, r22, started from a clean checkout of 38a03ed with an empty
+build folder. ``make signoff SIGNOFF_RECORD=--record`` gave SIGNOFF PASS for
+``gec_slice`` and ``gec_top`` and passed all 22 lines in 59 minutes, ``make
+handoff HANDOFF_RUN=r22`` built and checked all 38 views, and ``signoff run
+--release`` on both levels in the working checkout met the release bars.
+
+.. list-table:: Figures of releases 1.3 (run r20) and 2.0 (run r22)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 2.0
+   * - Placed cells, partition and top's own (spares included)
+     - 16,621 and 31,537
+     - 16,770 and 30,569
+   * - Spare cells, partition and top
+     - none
+     - 169 and 273
+   * - Setup slack, partition and top
+     - +188.3 and +81.6 ps
+     - +186.6 and +71.9 ps
+   * - Hold slack, partition and top
+     - +5.1 and +2.2 ps
+     - +4.4 and +3.1 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +65.4 and +4.9 ps
+     - +62.8 and +5.6 ps
+   * - SRAM clock pins at TT (bar 60 ps)
+     - 26.7 to 82.0 ps
+     - 34.7 to 39.4 ps
+   * - Partition port registers from its mean at SS and FF (30 ps)
+     - 31.7 and 16.8 ps
+     - 18.6 and 10.5 ps
+   * - Partition static IR drop (0.95%)
+     - 0.99%
+     - 0.50%
+   * - Top static IR drop (2.0%)
+     - 1.86%
+     - 1.86%
+   * - Power, partition (25.23 mW) and top (218.54 mW)
+     - 25.15 and 216.04 mW
+     - 25.21 and 217.23 mW
+   * - Cell area, partition (2,700 um2) and top (5,400 um2)
+     - 2,655.9 and 5,214.3 um2
+     - 2,672.6 and 5,132.2 um2
+   * - Hold buffers, partition (700) and top (1,036)
+     - 577 and 2,072
+     - 469 and 683
+   * - Partitions' means less the strip's at SS / FF (+/-20 ps)
+     - +10.6 to +12.5 / +3.8 to +9.5 ps
+     - +12.9 to +16.0 / +4.4 to +10.3 ps
+   * - Partition mean insertion delay at SS (220 ps)
+     - 182.3 to 190.5 ps
+     - 175.7 to 183.2 ps
+   * - Scan chains, partition and top's ``core_clk`` chains
+     - 824; 1,181 to 1,213
+     - 824; 1,185 to 1,186
+   * - Mutants caught, top
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Every other figure of the release 1.0 table below is unchanged: coverage,
+planted faults, the die, and router and DRC violations (none).
+
+Release 1.3 stays buildable from its commit: ``git checkout 927d704`` and
+``make signoff`` in a clean checkout rebuild release 1.2's levels and the
+ECO'd top, and ``make handoff HANDOFF_RUN=r20`` its views. Releases 1.2,
+1.1 and 1.0 build in the same way from 4c5da57, e34df95 and 51e77ca.
+
 Release 1.3
 -----------
 
@@ -390,6 +488,13 @@ Runs behind the release
    * - r20
      - Release 1.3: the netlist update's trials, the rule for the new flops'
        clock leaves, and the release run of the ECO'd top.
+   * - r21
+     - Release 2.0's layouts trial by trial: the fold's proof, the spare
+       cover, the SRAM clock buffers, the port registers' delays, the early
+       taps and the hold gap.
+   * - r22
+     - Release 2.0: ``make signoff``, ``make handoff`` and ``signoff run
+       --release`` at both levels.
 
 Hand-off contents
 -----------------
@@ -406,13 +511,15 @@ notes say how each is used.
    * - ``gec_slice/``
      - Final database, GDS, LEF abstract, Liberty at SS, TT and FF, final
        netlist, SPEF for each corner, the SDC of ``func`` and ``shift`` with
-       the port budgets of all eight sites, and the pin order
+       the port budgets of all eight sites, the pin order, and the spare
+       cells with their places (release 2.0)
    * - ``gec_top/``
-     - From release 1.3 on, of the ECO'd top: final database, GDS with the eight partitions merged (read back:
+     - Final database, GDS with the eight partitions merged (read back:
        eight ``gec_slice``, eight SRAMs in each, no other cell empty or
-       undefined), LEF abstract
-       (outline, south-edge pins, blockages), Liberty at SS, TT and FF, final
-       netlist, SPEF for each corner, the SDC of each mode, and the bump list
+       undefined), LEF abstract (outline, south-edge pins, blockages),
+       Liberty at SS, TT and FF, final netlist, SPEF for each corner, the SDC
+       of each mode, the bump list, and the spare cells with their places.
+       Release 1.3 made these of the ECO'd top.
    * - ``flat/``
      - Flat timing of both levels at SS and FF in both modes, with each
        partition port's slack against its budget in all eight sites
@@ -431,6 +538,11 @@ Known weaknesses
   reset, and a clock gate held open on a register that is read only after an
   update. One form of design review finding R2, the bridge's core side armed
   straight out of reset, is equivalent in the same way (r13).
+- The locked testbench's ``reset_core`` run fails in the three-column build
+  only: it checks ``DROP_INFO`` a fixed 60 core cycles after queueing a
+  malformed beat behind 40 four-parity updates, which three columns take at
+  half rate. The bench's model and the RTL agree that the beat has not yet
+  arrived. The run stays in as a listed miss (``signoff/pending``, r22).
 - The scan shift and four-state checks run on the netlists without delays,
   and on renamed RVT models for the LVT and SLVT cells, because the kit has
   cell models for RVT only. Sign-off's ``shift`` mode times the shift paths.
@@ -444,27 +556,26 @@ Known weaknesses
 - The power-up order (``hresetn`` low before ``core_rst_n`` rises) is an
   integration requirement that no check of ours holds an integrator to.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the GDS's metal
-  to the cells' pins, and its DRC runs the deck on a subset of windows
-  (36 of the partition's 99 windows and 212 of the top's 1,058 in r16).
-- The partition meets its power goal by 0.08 mW (25.15 mW against
-  25.23 mW) and its IR-drop share by 0.01 points (0.99% against 1.0%, at the
-  clock buffer of ``u_bank3.u_sram_high`` beside the north edge), so a small
-  change to the partition can miss either (r19).
-- An SRAM's clock buffer copies the driver of the nearest early net, so the
-  SRAMs' clock pins see 27 to 82 ps at TT (82 ps behind a ``BUFx4_L`` at
-  ``u_bank1.u_sram_low``), over the 60 ps to which sign-off holds the
-  registers' clock pins. The SRAM's view allows 227 ps and its arcs do not
-  depend on the clock's slew. Three fixed buffers overflowed global routing
-  at the pin column of ``u_bank0.u_sram_high`` (design review, P1, r19).
+  to the cells' pins, and its DRC runs the deck on a subset of windows.
+- The partition meets its power goal by 0.02 mW (25.21 mW against 25.23 mW).
+  The fixed SRAM clock buffers, the port-register delays and the spares
+  added 0.06 mW to release 1.3's figure, and the tree builder built 36 more
+  leaf buffers than in release 1.3 (271 against 235), which we did not trace
+  to a cause. A small change to the partition can miss the goal (r21, r22).
+- The top's spare share, 0.58%, lies near the 0.5% floor, so a layout with
+  more cells at the top can fall under it and need one more cluster.
+- A spare flop hangs on the nearest ungated leaf, up to 23 um of clock wire
+  away in the partition, and its clock pin then has the partition's worst
+  clock slew, 47.0 ps at TT against sign-off's 60 ps (r22).
+- The first stage's hold buffers move with the placement: the same clock
+  structure gave 925 and 1,183 hold buffers on two placements before the
+  second entry got its own tap (r21h). The release layout has 683 against
+  the bound of 1,036.
+- Sign-off's offset list names the whole first stage, so its clocks check no
+  longer bounds those registers; the flat clock figures and the hold-buffer
+  count are what show a change there (design review, V15).
 - No crosstalk delay or noise analysis is run at either level, and the
-  router's crosstalk buffering is off since release 1.1. Coupling is 18.9%
-  to 73.3% of the capacitance of the top's 20 longest signal nets (153 to
-  257 um, eleven of them scan outputs) and 39.3% over all its signal nets,
-  read from the final parasitics (``make coupling-gec_top``, r19).
-- The partition's port registers lie up to 31.7 ps before its mean clock
-  arrival, within sign-off's 5% of the period but over the 30 ps for which
-  the port budgets were derived (integration notes, Budgets). Flat timing
-  meets every budget in all eight sites, so the budgets stand.
+  router's crosstalk buffering is off since release 1.1.
 - The budget derivation's route terms are the floorplan's estimate, and it
   leaves out the strip register's slew and load and the derates below the
   column tap (design review, K1 and K2). Flat timing is the check that the
@@ -473,34 +584,20 @@ Known weaknesses
   sign-off run times its own net. The flow's constraints time it with its
   5 ns budget, and the scan shift simulation runs every chain (design review,
   K8).
-- The shard inputs' hold, with a minimum input delay of 0 ps, takes most of
-  the top's 2,068 hold buffers. Clocking the input buffer's first stage from
-  an early leaf would save most of them (design review, K5).
-- Hold margins of 6.5 ps in both ECOs rest on the gap measured on the layouts
-  of runs r17 to r19, at FF only, because no endpoint at SS lies within
-  10 ps of its margin. A layout whose gap is larger can miss hold at
-  sign-off (+5.1 ps and +5.0 ps in r19). At the top, 34 scan-enable pins
-  near the margin are not timed by sign-off at all (K8).
+- The hold margins rest on the gap measured on release 2.0's first layouts
+  (r21), and the release run's gap is measured again in r22. A layout whose
+  gap is larger can miss hold at sign-off.
 - The top's H-tree is 8.6 um longer in its east half, because the clock pin
   sits 4.3 um west of the columns' centre, and the east columns' pins come a
   few ps later.
-
-- The ECO'd top keeps 2.2 ps of hold slack at FF at sign-off, against
-  5.0 ps in release 1.2. Its worst endpoints are input buffer flops on
-  leaves that took new flops: the ECO may not repair their paths, and 12 of
-  the 32 new flops found no leaf within 30 um that kept 4 ps for its flops
-  in the flow's view (r20).
-- The ECO's netlist update rebuilt three cells of the repair plan's overflow
-  count from the patched netlist's gates although their function did not
-  change. Equivalence proves them, and the frozen list names them.
-- The top's reference for the equivalence checker holds x in two
-  multiplexers written from case statements, and the check takes x as don't
-  care there. Sign-off's ``rtl`` check compares the same netlist with the
-  RTL.
+- The equivalence checker's references hold x in two multiplexers written
+  from case statements, and both the top's netlist check and the fold's
+  proof take x as don't care there. Sign-off's ``rtl`` check compares the
+  netlist with the RTL.
 
 Open items
 ----------
 
-``signoff/pending`` is empty. No check of sign-off fails at either level, and
-no limit is listed as misstated. The weaknesses above are not failures and
-are not listed there.
+``signoff/pending`` holds one row, ``sim-mac3-reset_core``, the listed miss
+above. No check of sign-off fails at either level, and no limit is listed as
+misstated.

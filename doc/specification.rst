@@ -1021,6 +1021,10 @@ Budgets
 ECO 1: DROP_INFO
 ----------------
 
+This section is release 1.3's. From release 2.0 on the RTL carries
+``DROP_INFO`` (Release 2.0, Fold), and the ECO stage, its patches and the
+``gec_top_eco1`` configuration stand in release 1.3's commit, 927d704.
+
 Release 1.3 adds the read register ``DROP_INFO`` (interface note, Dropped
 beats), which holds the tag and cause of the first dropped beat. Release 1.2
 is signed off and its partitions are in place, so the change is made as a
@@ -1311,12 +1315,14 @@ the clusters of a whole region and is beyond this plan (design review, V13).
 - Clusters are placed after detailed placement by
   ``flow/common/spares.tcl`` as a greedy cover. Of the free places on a 2 um
   grid, the one that reaches the most standard cells not yet covered takes
-  the next cluster, until every cell lies within the reach. The reach is
-  22 um in the partition and 36 um at the top, 3 to 4 um inside the 25 um
-  and 40 um of the rule, for where the cells really land and for later
+  the next cluster, until every cell lies within the reach. A cluster that
+  no cell needs is then dropped, and two clusters give way to one where a
+  single place reaches every cell that only they reach. The reach is 22 um
+  in the partition and 36 um at the top, 3 to 4 um inside the 25 um and
+  40 um of the rule, for where the cells really land and for later
   legalization. If the spares then fall short of 0.6% of the level's
-  standard-cell area, more clusters go to the places farthest from any
-  cluster. The script finds free sites from the rows, the placed cells, the
+  standard-cell area, the cover is repeated at half the reach, so that the
+  extra clusters go where the cells are. The script finds free sites from the rows, the placed cells, the
   blockages and the SRAM halos, and places each cluster on free sites of one
   row or of adjacent rows.
 - Every spare input is tied low through its cluster's tie cell (26 inputs,
@@ -1329,11 +1335,12 @@ the clusters of a whole region and is beyond this plan (design review, V13).
 - The spare flop's clock pin is on ``core_clk`` at placement, so that the
   flow's constraint check sees no unclocked register. The tree's hook takes
   it off the clock net before the tree is built, as it does the SRAMs' clock
-  pins, and hangs it on the nearest leaf net once the tree is built (a
-  ``core_clk`` or an ``hclk`` leaf at the top). A spare flop thus costs one
-  register clock pin on an existing leaf and no branch of its own, and a fix
-  can move it to another leaf in metal. The flop is made ``dont_touch`` only
-  then, because the tree builder stops on a ``dont_touch`` sink. Its D, SI
+  pins, and hangs it on the nearest ungated leaf net once the tree is built
+  (a ``core_clk`` or an ``hclk`` leaf at the top), so that it runs free as
+  most fixes need. A spare flop thus costs one register clock pin on an
+  existing leaf and no branch of its own, and a fix can move it to another
+  leaf in metal. The flop is made ``dont_touch`` only then, because the
+  database does not move a pin of a ``dont_touch`` instance. Its D, SI
   and SE are tied low, so it launches and captures no path, and it is on no
   scan chain, so that the chains keep their lengths. A fix that uses it
   stitches it into the nearest chain or states why it need not. The cell
@@ -1350,9 +1357,10 @@ the clusters of a whole region and is beyond this plan (design review, V13).
   layouts to them in ``make signoff``.
 
 The partition's core holds standard cells in the south band and in the two
-channels, so we expect about 15 clusters (21 um2, 0.8% of 2,680 um2), which
-leaves the partition some 20 um2 under its 2,700 um2 goal. At the top the
-0.6% floor sets the count, about 22 clusters in the strip (31 um2). The integration notes list the
+channels, and the cover placed 13 clusters (18.6 um2, 0.72%) on release
+1.3's placement, which leaves the partition some 20 um2 under its 2,700 um2
+goal. At the top the 0.6% floor sets the count, 21 clusters in the strip
+(30.0 um2). The integration notes list the
 spares by kind and count, and the hand-off carries their names and places.
 
 Partition clock and power
@@ -1377,14 +1385,18 @@ Partition clock and power
 - Port registers. The budgets were derived for port registers within 30 ps
   of the partition's mean clock arrival (Clock budgets), and release 1.2
   measured 31.7 ps at SS on the output buffer's registers, which hang on the
-  south tap's early leaves. After the tree is built, the hook delays by one
-  buffer every leaf net that drives a port register more than 25 ps before
-  the mean at SS, before timing repair. The buffer is of the leaf driver's
-  own cell, and it drives a clock net, so it is kept from timing repair
-  with the rest of the tree. The 5 ps between the hook's 25 ps and the 30 ps
-  bound cover the gap from the tree step's estimate to the routed layout,
-  which ``make port-offsets-gec_slice`` measures on the final layout: it
-  fails a port register more than 30 ps from the mean at SS or at FF.
+  south tap's ungated leaves. After the tree is built, the hook puts a
+  ``BUFx2_ASAP7_75t_L`` ahead of the driver of every leaf that clocks a port
+  register more than 20 ps before the mean at SS, and repeats the step on
+  the delayed tree, up to three rounds, before timing repair. The small
+  buffer drives one pin, so the 23 such buffers cost 0.035 mW, where a
+  buffer of the leaf driver's size after it cost 0.15 mW, and a delay at the
+  south tap moved the mean with the region and did not converge (run r21).
+  The buffers drive clock nets, so they are kept from timing repair with the
+  rest of the tree. The 10 ps between the hook's 20 ps and the 30 ps bound
+  cover the gap from the tree step's estimate to the routed layout, which
+  ``make port-offsets-gec_slice`` measures on the final layout: it fails a
+  port register more than 30 ps from the mean at SS or at FF.
 - IR drop. Release 1.2's worst VDD drop, 0.99%, lay at the clock buffer of
   ``u_bank3.u_sram_high``, a ``BUFx16f`` two rows from the north edge,
   between two M5 straps. Every SRAM clock buffer is now placed with its
@@ -1411,8 +1423,8 @@ check pays the place of its capture register in the tree (Hold across the
 levels), and most of release 1.2's 2,068 hold buffers sit on these inputs.
 The input buffer's first stage, the registers that capture ``s_axis_t*``
 (both entries' data, row fields and user fields, the valid bits and the
-close hold, 2,131 registers of ``u_in_skid``), is clocked from an early
-leaf of its own. ``s_axis_tready`` also drives an output port, whose budget
+close hold, 2,141 registers of ``u_in_skid``), is clocked from early taps
+of its own. ``s_axis_tready`` also drives an output port, whose budget
 counts from the mean, so it stays on the strip's leaves.
 
 Release 1.2's routed top gives the window at FF, the corner where hold
@@ -1424,33 +1436,45 @@ hold slack from the first stage is 21.5 ps at the median and 8.4 ps at the
 worst. Moving the first stage earlier by L therefore frees the inputs of
 their buffer once L is about 10 ps, and costs the broadcast registers
 buffers once L passes about 15 ps at the tail and 20 ps at the median. We
-take L as one stage of the strip's delay line, about 10 ps at FF and 15 ps
-at SS.
+aim the head entry at about 12 ps before the mean at FF. The second entry
+captures the inputs without the head's select, so its inputs have the
+shortest paths, and it feeds only the head entry, whose own clock is early
+too. It can therefore go earlier still.
 
-- Each column's delay line gets a second strip tap, the early tap, fed from
-  the line's third stage instead of its fourth and placed at the centroid
-  of that column's first-stage registers. The tree builder builds its
-  leaves with the other strip taps. No other register moves.
-- The first stage is a quarter of the top's 8,369 registers, so the strip's
-  mean moves about 2.5 ps earlier at FF and 4 ps at SS, and every
-  partition's offset from the strip grows by as much, to about +17 ps at SS
-  against the +/-20 ps bound. The flat timing's clock figures check it. If
-  a partition comes out over +18 ps, the strip's delay line gains one stage
-  in the next run, which moves the strip about 15 ps later at SS and 10 ps
-  at FF.
+- Each column's delay line gets two early taps, placed at the centroids of
+  that column's head-entry and second-entry registers, and the tree builder
+  builds their leaves with the other strip taps. No other register moves.
+  The early taps drive no clock gate, so their leaves need none of the delay
+  by which the tree builder brings the strip's ungated registers to its
+  gated ones, and that alone puts them well ahead. Fed from the line's third
+  stage, the first stage lay 36 ps before the strip's mean at FF, its fanout
+  to the broadcast registers took 2,027 hold buffers, and the top 2,411 in
+  all (run r21). The head entry's tap is therefore fed after six stages, the
+  strip's four and two of its own, and the second entry's after five.
+- In the release layout (run r22) the head entry lies 12.3 ps before the
+  strip's mean at FF on average (6.7 to 19.0 ps) and 24.3 ps at SS, and the
+  second entry 21.7 ps at FF and 38.9 ps at SS. The top places 683 hold
+  buffers, 307 of them on the broadcast registers and 159 on scan hops into
+  the head entry.
+- The first stage is a quarter of the top's 8,401 registers, so it pulls the
+  strip's mean earlier, and every partition's offset from the strip grows by
+  as much. In run r22 the offsets are +12.9 to +16.0 ps at SS and +4.4 to
+  +10.3 ps at FF, inside the +/-20 ps bound, which the flat timing's clock
+  figures check. A partition over +18 ps would get one more stage on the
+  strip's delay line in the next run.
 - Paths from the front end into the first stage (pop, close release)
-  capture 15 ps earlier at SS and lose as much setup, against the top's
-  80 ps of slack in release 1.3. A path from the first stage to the
-  broadcast registers or the head entry needs a hold buffer where its slack
-  (8.4 ps at worst in release 1.2) falls under the lead plus the repair
-  margin. The hold buffers are counted by class in the run record.
+  capture early and lose as much setup, against the top's 80 ps of slack in
+  release 1.3. The top's worst setup slack comes out at 62.8 ps at the ECO
+  in run r22. A path from the first stage to the broadcast registers or the
+  head entry needs a hold buffer where its slack falls under the lead plus
+  the repair margin.
 - Scan chains run by clock branch and location, so a chain may hop between
-  the early leaf and the strip's leaves. Each such shift hop pays the lead
-  in hold, and its buffers count in the 1,036.
-- The first-stage registers then lie about 11 ps before the mean at FF and
-  about 15 ps at SS, within sign-off's 50 ps for port registers. They are a
-  designed exception all the same, so sign-off's offset list names them,
-  with this reason.
+  the early taps' leaves and the strip's leaves. Each such shift hop pays the
+  lead in hold, and its buffers count in the 1,036.
+- The first stage lies within sign-off's 50 ps of the mean for port
+  registers, at 48.3 ps at worst (a second-entry register at SS). It is a
+  designed exception all the same, so sign-off's offset list names it, with
+  this reason.
 - The 450 ps input budget at SS loses the lead. A first-stage path is the
   input buffer and the entry's select, about 50 ps at SS, so setup keeps
   over 400 ps.
@@ -1459,16 +1483,20 @@ at SS.
 The top's tree settings name the leaf cells that the tree builder uses.
 Release 1.2's list named LVT buffers, while its leaves came out mostly as
 SLVT ``BUFx6f``, so the list names the SLVT ``BUFx4``, ``BUFx6f`` and
-``BUFx8``.
+``BUFx8``. In run r22 the top's 846 leaf buffers are exactly those: 108
+``BUFx4``, 620 ``BUFx6f`` and 118 ``BUFx8``, all SLVT.
 
 Hold margins
 ~~~~~~~~~~~~
 
 The flow's hold margins (3 ps partition, 4 ps top in the stages, 6.5 ps in
-both ECOs) rest on the gaps measured in runs r17 to r19. ``make
-hold-gap-gec_slice`` and ``hold-gap-gec_top`` measure the gap between the
-flow's view and sign-off's on the first release 2.0 layouts, and the margins
-are set from it before the release run.
+both ECOs) rested on the gaps measured in runs r17 to r19. ``make
+hold-gap-gec_slice`` and ``hold-gap-gec_top`` measured the gap between the
+ECO's view and sign-off's on the first release 2.0 layouts (run r21): at
+worst 2.0 ps in the partition and 3.3 ps at the top, both at FF. Each ECO
+now repairs hold to that gap and 2 ps more, because a lower margin brings
+other endpoints to it: 4.5 ps in the partition and 5.5 ps at the top. The
+stages keep their margins, which the ECO's own repair follows.
 
 Targets
 ~~~~~~~
@@ -1479,39 +1507,51 @@ Targets
    * - Figure
      - Bound
      - Derivation
+     - Run r22
    * - ``gec_slice`` and ``gec_top``
      - SIGNOFF PASS, and ``--release`` PASS
      - the requirements
+     - both
    * - Folded RTL
      - equal to release 1.3's patched RTL, seen to fail on release 1.2's
      - Fold
+     - proved, 11,875 points
    * - Spare area, each level
      - 0.5% to 2% of its standard-cell area
      - Spare cells
+     - 0.70%, 0.58%
    * - Distance from any standard cell to a full cluster
      - at most 25 um (partition), 40 um (top)
      - Spare cells
+     - 22.6 um, 37.2 um
    * - SRAM clock pins' slew at TT
      - at most 60 ps, listed at SS, TT and FF
      - sign-off's bar for register clock pins
+     - 34.7 to 39.4 ps
    * - Partition port registers from the mean at SS and FF
      - within 30 ps
      - Clock budgets
+     - 18.6 ps, 10.5 ps
    * - Partition static IR drop
      - at most 0.95%
      - room inside the 1.0% share
+     - 0.50%
    * - Partition power
      - at most 25.23 mW
      - release 1.1's goal
+     - 25.21 mW
    * - Top hold buffers
      - at most 1,036
      - half of release 1.3's 2,072
+     - 683
    * - Partition outline, pins and pin order
      - release 1.3's
      - the top's assembly
+     - equal
    * - Every target of release 1.3
      - as stated in Planned size
      - releases 1.0 to 1.3
+     - met (README, release notes)
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.

@@ -205,3 +205,26 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - ECO'd top 5,214; 192 cells added, 58 removed, 856 nets rerouted;
        power 216.04 mW
+   * - `r21 <r21_release_2_0_layouts.rst>`_
+     - both
+     - partition trials r21a to r21e to GDS, sign-off on r21e; top trials
+       r21f to r21i to GDS with flat timing, sign-off on r21h up to the IR
+       drop check; hold gap on r21e and r21h
+     - +186.5 and +62.8 (top at its ECO)
+     - 0
+     - +7.1 and +5.6
+     - 0 after the last reroute in every trial
+     - 0
+     - partition 2,677, top 5,132 of its own; hold buffers 469 and 683 at the
+       end (2,411 in r21f); partition power 25.288 mW in r21c, 25.22 mW in
+       r21e
+   * - `r22 <r22_release_2_0.rst>`_
+     - both
+     - release run: make signoff, make handoff, release bars
+     - +186.6 and +71.9
+     - 0
+     - +4.4 and +3.1
+     - 0
+     - 0
+     - partition 2,673, top 5,132 of its own; hold buffers 469 and 683;
+       spares 169 and 273 cells; power 25.21 and 217.23 mW

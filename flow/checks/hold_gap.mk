@@ -17,11 +17,10 @@ HOLD_GAP_SESSION_gec_top = $(TOP_STAGE_SESSION)
 HOLD_GAP_INPUTS_gec_top = $(HOLD_GAP_VIEWS)
 
 # MARGINS
-# The ECOs repair to 6.5 ps at both levels, and the stages to 3 ps
-# (partition) and 4 ps (top). The window is taken from the ECO's margin, the
-# last repair.
-HOLD_GAP_MARGIN_gec_slice ?= 6.5
-HOLD_GAP_MARGIN_gec_top ?= 6.5
+# The ECOs repair to 4.5 ps (partition) and 5.5 ps (top), and the stages to
+# 3 ps and 4 ps. The window is taken from the ECO's margin, the last repair.
+HOLD_GAP_MARGIN_gec_slice ?= 4.5
+HOLD_GAP_MARGIN_gec_top ?= 5.5
 HOLD_GAP_MARGIN ?= $(HOLD_GAP_MARGIN_$*)
 HOLD_GAP_BELOW ?= $(shell awk 'BEGIN { print $(HOLD_GAP_MARGIN) + 10 }')
 
