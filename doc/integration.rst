@@ -376,7 +376,11 @@ sites. The worst margins are 89.5 ps against the maximum (``u_slice5``
 ``out_data[60]`` at SS). The worst minimum margin at FF is 36.7 ps
 (``u_slice4`` ``out_data[60]``). The flat slack over both levels is +94.1 ps
 setup at SS and +7.0 ps hold at FF in ``func``, and +701.7 ps and +863.7 ps
-setup at SS and FF in ``shift`` (run r19).
+setup at SS and FF in ``shift`` (run r19). Release 2.0's flat timing meets
+every budget in all eight sites as well, with +62.8 ps setup at SS and
++5.6 ps hold at FF in ``func``, and +661.5 ps and +845.6 ps setup in
+``shift`` (run r22). Its tables stand in ``build/handoff/flat/``, and the
+table above keeps release 1.2's figures.
 
 The top's back end times the partition at SS by a copy of its view in which
 every output leaves its pin as late as its budget allows
@@ -496,7 +500,9 @@ leaves (specification, Clocking). At the top a root at the ``core_clk`` pin
 feeds an H-tree of two branches and four column taps along the strip. Each
 column tap drives its far partition's pin directly and its near
 partition's pin through a driver, and the strip through a delay line of four
-buffers and a strip tap. The delay line matches the strip's path to a
+buffers and a strip tap. From release 2.0 the line goes on for two more
+buffers, and early taps after its fifth and sixth buffers clock the shard
+inputs' first stage. The delay line matches the strip's path to a
 partition's pin arrival plus its insertion delay. The tree builder takes a
 partition's insertion delay from the clock tree paths of its timing view,
 which give the earliest and the latest register, so the top's back end reads
@@ -504,25 +510,28 @@ copies of the views whose clock tree paths both give the mean insertion
 delay of the partition's registers at the pin's clock slew. The table of
 that mean is written with the partition's views
 (``build/gec_top/views/routed/gec_slice_insertion.tsv``) and runs from
-182.3 ps at 10 ps slew to 203.6 ps at 160 ps at SS, and from 110.5 ps to
-123.3 ps at FF (run r19, against 249.7 to 293.0 ps and 139.4 to 162.6 ps in
-release 1.1). The top's ECO estimates each partition's mean again as the
+175.6 ps at 10 ps slew to 196.4 ps at 160 ps at SS, and from 108.4 ps to
+120.8 ps at FF (run r22, against 182.3 to 203.6 ps and 110.5 to 123.3 ps in
+release 1.2). The top's ECO estimates each partition's mean again as the
 pin's arrival plus the insertion delay at the pin's slew. A partition more
 than half a buffer's delay ahead of the strip at SS gets a delay buffer
 (``BUFx12``, about 33 ps on the long wire) beside its pin's driver, in up to
-three rounds. A partition behind the strip is left as it is. In run r19 the
-partitions were 10.4 to 12.9 ps behind the strip at SS by the ECO's
+three rounds. A partition behind the strip is left as it is. In run r22 the
+partitions were 13.0 to 16.1 ps behind the strip at SS by the ECO's
 estimate, and the ECO added no such buffer.
 
 The flat timing measures the result. Pin arrival is taken midway between the
 early and late arrival at the partition's clock root buffer, the first cell
 behind the pin. The partition mean is the same midpoint averaged over the
 partition's registers, as sign-off measures it, and the strip's mean is
-315.5 ps at SS and 208.8 ps at FF (458.5 ps and 250.8 ps in release 1.1).
+303.3 ps at SS and 203.3 ps at FF (315.5 ps and 208.8 ps in release 1.2).
+From release 2.0 the strip's mean includes the shard inputs' first stage,
+which hangs on early taps after six and five delay stages (specification,
+Release 2.0), 24.3 ps and 38.9 ps before the mean at SS.
 ``make clock-figures-gec_top`` holds these figures to the specification's
 bounds (Release 1.2).
 
-.. list-table:: Clock arrival at each partition, flat timing of run r19 (ps)
+.. list-table:: Clock arrival at each partition, flat timing of run r22 (ps)
    :header-rows: 1
 
    * - Partition
@@ -533,61 +542,61 @@ bounds (Release 1.2).
      - Offset, SS
      - Offset, FF
    * - ``u_slice0``
-     - 144.0
-     - 102.7
-     - 326.3
-     - 212.6
-     - +10.8
-     - +3.8
-   * - ``u_slice1``
-     - 137.4
-     - 102.5
-     - 327.9
-     - 217.9
-     - +12.4
-     - +9.1
-   * - ``u_slice2``
-     - 143.7
-     - 102.8
-     - 326.1
-     - 212.7
-     - +10.6
-     - +3.9
-   * - ``u_slice3``
-     - 136.3
-     - 101.6
-     - 326.1
-     - 216.6
-     - +10.6
-     - +7.8
-   * - ``u_slice4``
-     - 146.0
-     - 104.9
-     - 328.3
-     - 214.8
-     - +12.8
+     - 142.5
+     - 101.4
+     - 318.3
+     - 209.3
+     - +15.0
      - +6.0
+   * - ``u_slice1``
+     - 135.6
+     - 100.7
+     - 318.8
+     - 213.6
+     - +15.5
+     - +10.3
+   * - ``u_slice2``
+     - 143.6
+     - 102.4
+     - 319.3
+     - 210.3
+     - +16.0
+     - +7.0
+   * - ``u_slice3``
+     - 135.8
+     - 100.8
+     - 318.6
+     - 213.4
+     - +15.3
+     - +10.1
+   * - ``u_slice4``
+     - 142.0
+     - 101.2
+     - 317.7
+     - 209.0
+     - +14.4
+     - +5.7
    * - ``u_slice5``
-     - 138.5
-     - 103.6
-     - 328.2
-     - 218.5
-     - +12.7
-     - +9.7
+     - 134.5
+     - 99.9
+     - 317.7
+     - 212.8
+     - +14.4
+     - +9.5
    * - ``u_slice6``
-     - 145.2
-     - 104.1
-     - 327.4
-     - 213.9
-     - +11.9
-     - +5.1
+     - 140.5
+     - 99.9
+     - 316.2
+     - 207.7
+     - +12.9
+     - +4.4
    * - ``u_slice7``
-     - 138.4
-     - 103.6
-     - 328.5
-     - 218.7
-     - +13.0
-     - +9.9
+     - 133.5
+     - 99.0
+     - 316.6
+     - 211.9
+     - +13.3
+     - +8.6
 
 Every partition lies within 13.0 ps of the strip at both corners, against
 the 20 ps that the budgets allow between the two means (Budgets). Every
@@ -776,16 +785,16 @@ Power
 Power is taken at TT in ``func`` over the testbench's workload, and sign-off
 counts each partition at the top with the power of its own run.
 
-.. list-table:: Power at the workload, run r19
+.. list-table:: Power at the workload, run r22
    :header-rows: 1
 
    * - Level
      - Power
    * - ``gec_slice``
-     - 25.15 mW, of which 16.15 mW is the eight SRAMs and 1.33 mW the clock
+     - 25.21 mW, of which 16.16 mW is the eight SRAMs and 1.45 mW the clock
        tree
    * - ``gec_top``
-     - 216.00 mW, of which 14.79 mW is its own logic and the rest eight
+     - 217.23 mW, of which 15.53 mW is its own logic and the rest eight
        partitions
 
 ``make power-sum-gec_top`` fails the top if its total falls below its own

@@ -1322,9 +1322,9 @@ the clusters of a whole region and is beyond this plan (design review, V13).
   40 um of the rule, for where the cells really land and for later
   legalization. If the spares then fall short of 0.6% of the level's
   standard-cell area, the cover is repeated at half the reach, so that the
-  extra clusters go where the cells are. The script finds free sites from the rows, the placed cells, the
-  blockages and the SRAM halos, and places each cluster on free sites of one
-  row or of adjacent rows.
+  extra clusters go where the cells are. The script finds free sites from
+  the rows, the placed cells, the blockages and the SRAM halos, and places
+  each cluster on free sites of one row or of adjacent rows.
 - Every spare input is tied low through its cluster's tie cell (26 inputs,
   which the tie cell's view does not limit). Outputs stay open. The spares,
   the tie cells and the tie nets are ``dont_touch``, so that neither timing
@@ -1357,11 +1357,12 @@ the clusters of a whole region and is beyond this plan (design review, V13).
   layouts to them in ``make signoff``.
 
 The partition's core holds standard cells in the south band and in the two
-channels, and the cover placed 13 clusters (18.6 um2, 0.72%) on release
-1.3's placement, which leaves the partition some 20 um2 under its 2,700 um2
-goal. At the top the 0.6% floor sets the count, 21 clusters in the strip
-(30.0 um2). The integration notes list the
-spares by kind and count, and the hand-off carries their names and places.
+channels. In run r22 the cover placed 13 clusters there (18.6 um2, 0.70% of
+the final layout's 2,672.6 um2), which leaves the partition 27 um2 under its
+2,700 um2 goal. At the top the 0.6% floor set the count at placement, 21
+clusters in the strip (30.0 um2, 0.58% of the final layout's standard-cell
+area). The integration notes list the spares by kind and count, and the
+hand-off carries their names and places.
 
 Partition clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1370,7 +1371,8 @@ Partition clock and power
   the nearest early net as before and placed in the channel beside its
   clock pins. Its two pins and 4 um of wire load it with about 55 fF, for an
   estimated 33 ps at TT and 50 to 60 ps at SS, against 56 to 82 ps at TT
-  behind the copies of release 1.2. Release 1.2's trial of fixed buffers
+  behind the copies of release 1.2. Run r22 measured 34.7 to 39.4 ps at TT
+  and 48.7 to 53.0 ps at SS. Release 1.2's trial of fixed buffers
   overflowed global routing in the gcell column just inside the pin edge of
   ``u_bank0.u_sram_high`` and ``u_bank2.u_sram_high`` (x = 44.46 to
   45.03 um). Over the macro's edge only M5 and M6 are free, and the M5 strap
@@ -1403,12 +1405,16 @@ Partition clock and power
   centre under the M5 strap nearest its SRAM's clock pins on the channel
   side, and at least four rows below the core's north edge, so that its
   current reaches the grid over the shortest rail. The target is 0.95%,
-  which leaves room inside the partition's 1.0% share.
-- Power. The spares add about 0.01 mW (15 flop clock pins on existing
+  which leaves room inside the partition's 1.0% share. Run r22 reads 0.50%
+  at a repair buffer in the east channel, and the SRAM clock buffers are no
+  longer among the worst.
+- Power. The spares add about 0.01 mW (13 flop clock pins on existing
   leaves and their leakage), and the fixed SRAM buffers about as much,
-  against the 0.08 mW of room that release 1.2 left under 25.23 mW. If the first layout
-  misses, the clock gates' leaves and the SRAM buffers are the parts to
-  trim, since the SRAMs' 16 mW is fixed.
+  against the 0.08 mW of room that release 1.2 left under 25.23 mW. If the
+  first layout misses, the clock's added cells are the parts to trim, since
+  the SRAMs' 16 mW is fixed. Run r22 reads 25.21 mW: the spares take
+  0.016 mW, the SRAM clock buffers 0.017 mW more than release 1.3's copies,
+  and the port registers' delay buffers 0.035 mW.
 
 The partition's outline, pins and pin order are release 1.3's. ``make
 partition-pins-gec_slice`` compares the final abstract's outline, pin
