@@ -36,7 +36,8 @@ Release run
 
    gec_slice --release  PASS  lock  3 of 3 items passed
                         SIGNOFF PASS gec_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-   gec_top   --release  RELEASE-TOP
+   gec_top   --release  PASS  lock  3 of 3 items passed
+                        SIGNOFF PASS gec_top: 32 passed; not applicable: frozen, antenna
 
 Before and after
 ----------------
@@ -114,7 +115,11 @@ Failed or unchecked
   .. code-block:: text
 
      gec_slice FF  compared 316  gap min / 5% / median / 95% / max  -2.04 / 0.12 / 3.56 / 10.40 / 10.73  worst sign-off slack 4.42
-     HOLD-GAP-TOP
+     gec_top   FF  compared 1665 gap min / 5% / median / 95% / max  -3.85 / -1.55 / -0.00 / 8.77 / 15.06  worst sign-off slack 3.09
+
+  Both gaps lie inside the 2 ps that the ECO margins keep above the gaps
+  of run r21 (2.0 and 3.3 ps), so the margins stand. The top's worst gap
+  grew by 0.5 ps once its margin came down, as the margins' reason expects.
 
 - Sign-off's lock check does not run in the release checkout, which has no
   locked limits' source folder. The release bars in the working checkout
