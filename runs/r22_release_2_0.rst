@@ -98,6 +98,18 @@ early taps, so a fix that uses such a flop for strip logic moves its clock
 pin to a strip leaf. None chose an ``hclk`` leaf. The partition's worst
 register clock slew is now a spare flop's, 47.0 ps at TT.
 
+Both levels' final layouts with the spare cells marked (flops blue, gates
+red, tie cells green, each drawn at least a mark's size), from ``make
+picture``:
+
+.. image:: ../doc/images/gec_slice_spares.png
+   :width: 500
+   :alt: Partition with its 13 spare clusters in the channels and the south band
+
+.. image:: ../doc/images/gec_top_spares.png
+   :width: 700
+   :alt: Top with its 21 spare clusters along the strip
+
 Review findings
 ---------------
 
