@@ -318,22 +318,8 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 sim-gec_top:
 	$(call simulate,build/sim/mac4,,1,$(BENCH_RUNS))
 
-# LISTED MISS
-# The core reset run checks DROP_INFO 60 core cycles after it queues a
-# malformed beat behind 40 four-parity updates. The three-column build takes
-# those at half rate, as specified, so the beat has not reached the front end
-# when the bench looks, and the bench's own model reads 0 as the RTL does.
-# The run is still made and printed. The target fails on any other failing
-# run, and once this one passes (signoff/pending, sim-mac3-reset_core).
-SIM_MAC3_MISSES = reset_core
-
 sim-mac3:
-	@mkdir -p build/sim/mac3
-	@{ $(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS)) || true; } | tee build/sim/mac3/runs.txt; \
-	failed=$$(sed -n 's/^FAIL  \([a-z_]*\) .*/\1/p' build/sim/mac3/runs.txt | tr '\n' ' ' | sed 's/ $$//'); \
-	if [ "$$failed" != "$(SIM_MAC3_MISSES)" ]; then \
-	  echo "FAIL  failing runs '$$failed', listed misses '$(SIM_MAC3_MISSES)'"; exit 1; fi; \
-	echo "PASS  every run passes but the listed miss: $(SIM_MAC3_MISSES)"
+	$(call simulate,build/sim/mac3,GEC_MAC_COLUMNS=3,1,$(BENCH_RUNS))
 
 # LAYOUT PICTURES
 # Small copies of the routed pictures of both levels, and the final layouts
