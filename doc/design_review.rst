@@ -12,8 +12,10 @@ D1 to D13 from the review of the ECO that adds ``DROP_INFO`` in release
 1.3 (specification, ECO 1), which had the requirement, the interface note and
 the ECO plan to work from, and V1 to V16 from the review of the release 2.0
 plan (specification, Release 2.0), which had the requirements and the
-specification. Where a run has not been made yet the last column
-says so.
+specification, and E1 to E6 and the cases after them from the review of the
+release 2.1 ECO plan (specification, Release 2.1), which had the requirements,
+the specification and the interface note. Where a run has not been made yet
+the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +528,66 @@ says so.
      - low
      - The plan says so, and the first netlist with spares runs through them.
      - Sign-off's equiv, rtl and structure checks at both levels (r21, r22).
+   * - E1
+     - The spares and their tie nets are dont_touch, so the first connect of
+       the ECO stage is refused.
+     - medium
+     - The stage clears dont_touch on the spares that it uses and on their tie
+       nets while it joins them, and sets it again before routing.
+     - The ECO stage of run r23.
+   * - E2
+     - ``drop_multiple`` is held by ``spare_006_flop_0``, and the plan named no
+       pairing for the equivalence checks.
+     - medium
+     - The equivalence checker takes registers as free (mode replace), which
+       matches renamed and cloned registers, and sign-off's equiv and rtl
+       handle renamed and cloned registers too. No cell is renamed.
+     - ``make equivalence-gec_top_eco2``, and with ``ECO2_EQ_FAULT=1`` against
+       release 2.0's RTL, which must fail; sign-off's equiv and rtl (r23).
+   * - E3
+     - A changed net that already has M6 or M7 wires is routed again whole on
+       M2 to M5 and loses them, which the frozen layers forbid; the detailed
+       router had no layer limit.
+     - medium
+     - Each spare input takes a copy of its signal with no wire above M5, and
+       where none exists the signal is rebuilt from spares (select 6 & VALID,
+       and a copy of ``register_select[0]``). A net that only gains a pin keeps
+       its wires. The detailed router cannot be limited (Routing).
+     - Sign-off's frozen check, M6 to M9 and V5 to V9 unchanged (r23).
+   * - E4
+     - A chain of 1,187 flops leaves its data complemented, against release
+       2.0's table, and the chain check leaves spare flops out by name.
+     - medium
+     - The ECO stage writes the new chain table with both new flops. The chain
+       check reads listed spare flops like any other, and the shift simulation
+       runs on the new table.
+     - ``make scan-gec_top_eco2``, and with ``ECO2_SCAN_TABLE`` set to release
+       2.0's table, which must fail (r23).
+   * - E5
+     - After the ECO the used clusters are no longer full, and the plan gave no
+       rule or figure for the spares left.
+     - low
+     - The ECO stage lists the spares it used. The spare check reports them by
+       name, the clusters no longer full, the share of the spares left and the
+       standard cells beyond 40 um of a full cluster, and the hand-off's list
+       marks each spare used or free.
+     - ``make spares-gec_top_eco2`` and ``check-gec_top_eco2`` (r23).
+   * - E6
+     - The bound of 150 rerouted nets was not derived.
+     - low
+     - The specification derives it from the nets whose pins change and the
+       neighbours that the detailed router moves.
+     - Sign-off's goal ``nets_rerouted`` (r23).
+   * - E-cases
+     - Drops at the edge of each clearing write (word, halfword at 0x01A, byte
+       at 0x01B) and of ignored writes; two and three drops in a row; a drop
+       in the first cycle after a core reset; a fabric reset in a read; the
+       early-tap clock leaves; the read path's polarity and timing; the scan
+       hops; the fit in the clusters; the ID value. The review found each
+       outcome definite and as the interface note states it, and the leaf
+       choice sound with an overstated reason.
+     - none
+     - The leaf reason is stated as a lead against the registers that feed and
+       read the flop, not as a failure.
+     - The bench on RTL and netlists (malformed, ahb, reset_core,
+       reset_fabric, reset_both runs) and the four-state netlist bench (r23).

@@ -419,11 +419,10 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4745_4302
-     - Identification. The low byte is the revision, 0x02 from release 1.3
-       on, when ``DROP_INFO`` was added. Earlier releases read 0x01.
-       Release 2.0 carries ``DROP_INFO`` in the RTL and keeps 0x02, since
-       its registers behave exactly as release 1.3's (run r22).
+     - 0x4745_4303
+     - Identification. The low byte is the revision: 0x03 from release 2.1
+       on, when ``DROP_INFO.MULTIPLE`` was added. Releases 1.3 and 2.0 read
+       0x02 (``DROP_INFO`` without ``MULTIPLE``), earlier releases 0x01.
    * - 0x004
      - ``CONFIG``
      - RW
@@ -457,7 +456,9 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
      - 0
      - [14:0] ``TAG``, TUSER[14:0] of the first dropped beat; [16:15]
        ``CAUSE``, 1 ``MALFORMED``, 2 ``CONFLICT``, 3 ``FAILED_DROP``; [17]
-       ``TAG_RESERVED``, set when any of TUSER[31:15] was set; [31] ``VALID``.
+       ``TAG_RESERVED``, set when any of TUSER[31:15] was set; [18]
+       ``MULTIPLE``, set when a later beat was dropped while ``VALID`` was 1;
+       [31] ``VALID``.
    * - 0x100 to 0x13F
      - ``ENCODE``
      - RW
@@ -503,15 +504,20 @@ sense. ``CAUSE`` gives the one
 alone makes a beat malformed.
 
 - While ``VALID`` is 1 the register holds the first drop. Later drops set their
-  ``STATUS`` bits but leave ``DROP_INFO`` unchanged, whatever ``STATUS`` holds
-  and whether or not firmware has cleared ``STATUS``.
+  ``STATUS`` bits and ``MULTIPLE``, and leave the other fields unchanged,
+  whatever ``STATUS`` holds and whether or not firmware has cleared
+  ``STATUS``. ``MULTIPLE`` is set at the core edge at which such a drop
+  occurs, and tells firmware that drops were lost behind the one that the
+  register holds. The drop that loads the register never sets it, so two
+  drops at consecutive edges read with ``MULTIPLE`` at 1, and a single drop
+  with ``MULTIPLE`` at 0.
 - ``NULL_CLOSE`` and ``OVERFLOW`` never load it. A malformed CLOSE is a drop
   (``CAUSE`` 1, op 2 in ``TAG``).
 - A write that writes byte lane 3 with bit 31 set clears the whole register to
   zero: a word write, a halfword write at 0x01A or a byte write at 0x01B. A
   byte write at 0x018 to 0x01A, a halfword write at 0x018, and any write with
-  bit 31 at 0, change nothing. The other bits are read-only and ignore writes.
-  Bits [30:18] read as zero.
+  bit 31 at 0, change nothing. ``MULTIPLE`` clears with the rest. The other
+  bits are read-only and ignore writes. Bits [30:19] read as zero.
 - ``STATUS`` and ``DROP_INFO`` are independent. Clearing ``STATUS.MALFORMED``
   leaves ``DROP_INFO`` as it is, and clearing ``DROP_INFO`` leaves ``STATUS``.
 - A drop that falls between firmware's read of ``DROP_INFO`` and its clearing
@@ -520,8 +526,10 @@ alone makes a beat malformed.
   ``STATUS`` first, then reads ``DROP_INFO``, clears it, and reads ``STATUS``
   and ``DROP_INFO`` again. A drop bit set in ``STATUS`` with ``VALID`` at 0
   then tells of a drop that neither register holds.
-- A core reset clears the register. A fabric reset alone leaves it, and
-  firmware reads the same value once the slave is out of reset, unless a
+- A core reset clears the register, ``MULTIPLE`` with it, and a drop in the
+  first core cycle after the reset loads as a first drop. A fabric reset alone
+  leaves the register, ``MULTIPLE`` included, and firmware reads the same
+  value once the slave is out of reset, unless a
   clearing write that the core had already taken when the fabric reset began
   completes meanwhile (Clocks and resets).
 
@@ -546,10 +554,14 @@ Order where requests meet
 - A write to ``STATUS`` clears the written bits in the same core cycle in which
   a new event could set them. The new event wins.
 - A write that clears ``DROP_INFO`` in the core cycle in which a beat is
-  dropped. The new drop wins: the register holds that beat with ``VALID`` = 1.
-  A drop that falls between firmware's read and its clearing write loads the
-  register if ``VALID`` was 0, and the write then clears it. It stays visible
-  in ``STATUS``.
+  dropped. The new drop wins: the register holds that beat with ``VALID`` = 1
+  and ``MULTIPLE`` = 0, as a first drop, whatever the register held before.
+  A drop at an earlier edge loads the register if ``VALID`` was 0, or sets
+  ``MULTIPLE`` if it was 1, and the write then clears the whole register,
+  ``MULTIPLE`` included. A drop at a later edge loads the cleared register as
+  a first drop. Every one of these drops stays visible in ``STATUS``. Any
+  write that does not clear leaves ``MULTIPLE`` to be set by a drop at its
+  edge, as at any other edge. Writing 1 to bit 18 does nothing.
 - A read of ``DROP_INFO`` or ``STATUS`` gives the value held in the cycle
   before the core edge that serves the access, and a write acts at that edge.
   That edge is the third after the core side first sees the synchronized

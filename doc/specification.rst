@@ -1561,3 +1561,254 @@ Targets
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.
+
+Release 2.1
+-----------
+
+Release 2.1 is the first metal-only fix on release 2.0. It adds
+``DROP_INFO.MULTIPLE`` and steps the ``ID`` revision to 0x03 (interface note,
+Dropped beats). The change is made on release 2.0's routed top from the spare
+cells that release 2.0 placed: every cell keeps its master and place, the
+base layers are unchanged, and the partition is untouched in all eight sites.
+``rtl/``, the flow scripts and the constraints stay as release 2.0 has them,
+so that ``make`` rebuilds its databases, and the ECO stage starts from the
+routed top that this gives.
+
+Patch
+~~~~~
+
+The RTL change is ``eco/multiple_rtl.patch``, which ``make`` applies with the
+testbench and model patches to a copy under ``build/gec_top_eco2/src``. It
+touches ``gec_regs`` only.
+
+- ``drop_multiple`` is a new register. A core reset clears it, a clearing
+  write (``drop_clear``) clears it, and otherwise a drop event while
+  ``drop_valid`` is 1 sets it. The clear comes first, so a drop at the edge of
+  a clearing write loads as a first drop with ``MULTIPLE`` 0.
+- ``DROP_INFO`` reads ``{VALID, 12'd0, MULTIPLE, fields}`` while ``VALID``
+  is 1, and 0 otherwise, as before.
+- ``ID_VALUE`` is 0x4745_4303.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The script ``flow/gec_top_eco2/eco.tcl`` finds every net from the registers
+that the RTL names, checks the master of each cell that it passes, and joins
+spare pins to those nets. Unused inputs stay on the cluster's tie cell, so an
+AO21 with B tied low serves as an AND gate.
+
+.. list-table:: Changed logic
+   :header-rows: 1
+
+   * - Function
+     - Release 2.0 nets used
+     - Spare cells
+   * - ``MULTIPLE``, next = reset_n & clear_n & ((event & VALID) | MULTIPLE)
+     - ``event_n``, ``VALID``, ``reset_n`` and ``clear_n``, all taken from
+       the gates of ``drop_valid``'s next state
+     - ``spare_006``: ``flop_0`` holds ``MULTIPLE``; ``inv_0`` (MULTIPLE),
+       ``inv_1`` (VALID inverted), ``nor_1`` (event & VALID), ``and_or_0``
+       (reset_n & clear_n), ``or_and_0`` (the next state)
+   * - (select 6 & VALID) inverted, for bit 18
+     - ``register_select[6]``'s QN, ``VALID``
+     - ``spare_003``: ``inv_0`` and ``nand_0``
+   * - ``DROP_INFO[18]``, select 6 & VALID & MULTIPLE
+     - one input of bit 18's root AND gate
+     - ``spare_006_mux_0``: (input & select_valid_n) | (input & MULTIPLE_n)
+   * - ``ID[0]``, select 0
+     - ``register_select[0]``'s next state, one input of bit 0's root AND
+       gate
+     - ``spare_003_flop_0`` as a copy of ``register_select[0]``;
+       ``spare_017_and_or_0``: input & select0_n
+
+The read multiplexer ends, for each bit, in an AND gate of inverted partial
+ORs, an inverter, and the AO32 that holds the read data while
+``access_valid`` is 0. A term ORed into a bit is therefore ANDed, inverted,
+into one input of that root gate, which keeps the gate and the hold
+multiplexer out of the new path. The input chosen is the one with the most
+setup slack once its route goes by way of the spare, at 2.5 ps for each um
+that the route grows.
+
+Three findings of the first ECO runs (run r23) shaped this.
+
+- An AO21 behind the AO32 of each bit took setup at ``bridge_rdata[0]`` from
+  105 ps to 1 ps.
+- A 30 um branch on ``drop_valid``'s QN slowed every other field bit of word
+  6 by 64 ps, because that weak output starts their read path. Each spare
+  input therefore takes the buffered copy of its signal that passes nearest
+  the spare.
+- A net that gains a branch is routed again whole, and the router then moves
+  its wires on M6 and M7. Each spare input therefore takes a copy with no wire
+  above M5. The one net of (select 6 & VALID) inverted and every copy of
+  ``register_select[0]``'s output have wires on M6 or M7. ``spare_003``
+  rebuilds the first from its sources, and its flop takes
+  ``register_select[0]``'s next state, whose net lies on M1 to M5, as a
+  second register of the same value. The RTL has one register there, and the
+  equivalence checks take the copy as a cloned register.
+
+Spare clusters, and why
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop logic lies at about (155, 14) um in the strip. The clusters in reach
+and their flops' clock leaves at SS (run r22) are below. Three of the top's 21
+spare flops hang on the early taps of the shard inputs' first stage, two of
+them beside the register block.
+
+.. list-table:: Clusters near the register block (run r22)
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Flop's leaf
+     - Clock at SS
+   * - ``spare_003``
+     - (145.2, 10.7)
+     - earliest tap 1
+     - 284.7 ps
+   * - ``spare_011``
+     - (165.1, 16.3)
+     - early tap 1
+     - 303.5 ps
+   * - ``spare_006``
+     - (185.1, 15.5)
+     - strip leaf 40
+     - 339.3 ps
+   * - ``spare_017``
+     - (203.1, 19.3)
+     - strip leaf 41
+     - 336.9 ps
+
+``drop_valid``'s leaf gives 335.3 ps and ``register_select[0]``'s 338 ps.
+
+- ``MULTIPLE`` takes ``spare_006``, the nearest cluster whose flop hangs on
+  an ordinary strip leaf, 31.9 um from ``drop_valid``. On an early tap it
+  would be clocked 32 to 51 ps ahead of the registers that feed and read it.
+  Its clock pin stays on leaf 40. ``nand_1`` stays free: it abuts the input
+  pin of ``rebuffer4439``, whose via stack to M6 the router moved by one
+  track when ``nand_1``'s pins were joined.
+- The copy of ``register_select[0]`` takes ``spare_003``, 7.1 um from the
+  select logic, and stays on its early tap, 53 ps ahead of
+  ``register_select[0]``. Its D path, the address compare, keeps 583.6 ps of
+  setup at SS, and the lead only adds to its read path's setup and leaves its
+  hold at ``bridge_rdata[0]`` at 112.3 ps at FF.
+- ``spare_017`` lies on the route from bit 0's chosen root input to the root,
+  and ``spare_006`` on that of bit 18.
+- Left near the register block: ``spare_011`` whole (its flop on an early
+  tap), ``spare_017`` but its AO21 (its flop on strip leaf 41, the only free
+  flop there on an ordinary leaf), the rest of ``spare_003`` and
+  ``spare_006``'s ``nand_0``, ``nand_1``, ``nor_0``, ``buf_0`` and ``xor_0``.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+``MULTIPLE`` takes a synchronous reset from ``reset_n``, as every register of
+the block does. The copy of ``register_select[0]`` has no reset, as its
+original has none. Each new flop joins the core_clk chain at the hop that
+passes nearest it between two ungated flops clocked within 10 ps of its own
+leaf, and takes the first flop's scan enable. In a first run the nearest hop
+to ``spare_006_flop_0``, between two early-tap flops of the input buffer,
+missed shift hold at its SI by 9 ps at FF. ``MULTIPLE`` joins chain 37
+between ``u_front_end.plan_count[1]`` and ``plan_count[0]`` (19.1 um), and
+the copy joins chain 33 between ``u_in_skid.second_data[348]`` and
+``second_data[342]`` (2.5 um), both on its own early tap. Each chain grows
+from 1,186 to 1,187 flops, so its scan output now leaves complemented against
+release 2.0. The hop's wire and any hold buffers on it feed the new flop, and
+its QN the hop's second flop. The ECO stage writes the new chain table, and
+the shift simulation runs on it.
+
+Routing
+~~~~~~~
+
+The ECO stage joins the spares' pins in the database, takes the wires off
+each net that lost a pin, keeps those of nets that only gained one, and
+routes the changed nets with the global router's incremental mode, limited to
+M2 to M4, and the detailed router. A detailed router limited to M5 reads
+every wire above as a violation (216,000 of them), so its layers are left as
+they are and the choice of nets keeps it below M6. No cell is added,
+removed, moved or resized, which the stage checks against the start before
+it writes the database. M6 (with the top's reserved third over the
+partitions), M7, M8 and M9 and the vias V5 to V9 stay as they are, and
+sign-off's frozen check holds them to release 2.0's routed top.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the ECO stage's own view (extracted in the stage, slow corner with the
+derates for setup, fast for hold); run r23 gives sign-off's figures.
+
+.. list-table:: New paths in the ECO stage
+   :header-rows: 1
+
+   * - Endpoint or pin
+     - Setup at SS
+     - Hold at FF
+   * - ``spare_006_flop_0`` D
+     - 325.8 ps
+     - 56.9 ps
+   * - ``spare_006_flop_0`` SI, and the next flop's SI
+     - 809.7 ps, 809.3 ps
+     - 36.2 ps, 37.4 ps
+   * - ``spare_003_flop_0`` D
+     - 583.6 ps
+     - 92.9 ps
+   * - ``spare_003_flop_0`` SI, and the next flop's SI
+     - 845.3 ps, 725.9 ps
+     - 17.4 ps, 60.3 ps
+   * - through the new term of bit 18 (from ``MULTIPLE``)
+     - 242.1 ps
+     - 125.1 ps
+   * - through the new term of bit 0 (from the copy)
+     - 135.9 ps
+     - 112.3 ps
+   * - ``bridge_rdata[18]`` D (release 2.0: 107.3 ps, 61.6 ps)
+     - 106.3 ps
+     - 61.6 ps
+   * - ``bridge_rdata[0]`` D (release 2.0: 105.1 ps, 44.4 ps)
+     - 105.4 ps
+     - 44.4 ps
+   * - whole top
+     - 62.8 ps
+     - 5.6 ps
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 2.1 targets
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``gec_slice``, ``gec_top`` (release 2.0) and ``gec_top_eco2``
+     - SIGNOFF PASS; ``--release`` PASS on ``gec_slice`` and ``gec_top_eco2``
+     - the requirements
+   * - ECO
+     - no cell added, removed, moved or resized; frozen ``base_layers``,
+       ``clock_tree``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
+       the layers M6 to M9 with V5 to V9; at most 150 nets rerouted
+     - a metal-only change; 150 is about five times the 26 nets whose pins
+       change, for the neighbours that the detailed router moves
+   * - Patched RTL
+     - equal to the ECO'd netlist by sign-off and by the equivalence
+       checker, which fails on release 2.0's RTL
+     - Patch
+   * - Partition
+     - byte for byte release 2.0's in all eight sites
+     - the requirements
+   * - ``MULTIPLE`` and ``ID``
+     - every case of the review and the interface note passes on RTL and
+       netlists
+     - interface note
+   * - Scan
+     - both new flops on a chain, and the shift simulation through every
+       chain on the new table, which fails on release 2.0's
+     - Scan and reset
+   * - ``make sim-mac3``
+     - every run passes, and ``signoff/pending`` is empty
+     - Release 2.0's listed miss
+   * - Every target of release 2.0
+     - as in Release 2.0, Targets, on the ECO'd top and flat
+     - releases 1.0 to 2.0
+
+A target missed after three different, well-founded attempts stays in
+``signoff/pending`` with its best figure and cause, and the release goes on.
