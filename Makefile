@@ -308,6 +308,9 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 
 -include flow/gec_top/top.mk
 
+# ECO ON THE ROUTED TOP OF RELEASE 2.0
+-include flow/gec_top_eco2/sources.mk $(filter-out %/sources.mk,$(wildcard flow/gec_top_eco2/*.mk))
+
 # FOUR-STATE SIMULATION
 # Every bench run in the four-state simulator, and the same runs on a build
 # with three MAC columns, which sign-off cannot make because its bench may
