@@ -400,7 +400,10 @@ SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top po
   check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
   xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top \
   spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice partition-pins-gec_slice \
-  fold-equivalence
+  partition-identity-gec_slice \
+  fold-equivalence gds-gec_top_eco2 signoff-gec_top_eco2 power-sum-gec_top_eco2 check-gec_top_eco2 flat-gec_top_eco2 \
+  clock-figures-gec_top_eco2 scan-gec_top_eco2 xcheck-gec_top_eco2 hold-buffers-gec_top_eco2 spares-gec_top_eco2 \
+  equivalence-gec_top_eco2
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)

@@ -18,10 +18,15 @@ def main():
     parser.add_argument("--distance", type=float, required=True)
     parser.add_argument("--share", type=float, nargs=2, required=True)
     parser.add_argument("--list", help="write every spare with its master and place, for the hand-off")
+    parser.add_argument("--used", help="the spares that an ECO used, one name a line")
     args = parser.parse_args()
 
     # INPUTS
     try:
+        used = None
+        if args.used:
+            with open(args.used) as names:
+                used = [line.strip() for line in names if line.strip()]
         settings = read_config(args.config)
         _, macros = read_lef(args.lefs)
         design = read_def(args.def_path)
@@ -41,7 +46,7 @@ def main():
     # KINDS
     try:
         plan = spare_plan(settings.get("SPARE_CLUSTER"))
-        clusters = survey_spares(design, macros, plan)["clusters"]
+        clusters = survey_spares(design, macros, plan, used or ())["clusters"]
     except ValueError:
         plan, clusters = {}, {}
     if plan:
@@ -56,7 +61,7 @@ def main():
 
     # RULE
     report = Report()
-    check_spares(report, design, macros, settings.get("SPARE_CLUSTER"), args.distance, args.share)
+    check_spares(report, design, macros, settings.get("SPARE_CLUSTER"), args.distance, args.share, used)
 
     if report.failed:
         print(f"FAIL  spares of {args.level}: {' '.join(report.failed)}")
@@ -66,11 +71,12 @@ def main():
     # Origin and orientation as the DEF places them, in um.
     if args.list:
         with open(args.list, "w") as out:
-            out.write("instance\tmaster\tx_um\ty_um\torient\n")
+            out.write("instance\tmaster\tx_um\ty_um\torient" + ("\tstate\n" if used is not None else "\n"))
             for name in sorted(n for n in design["components"] if n.startswith("spare_")):
                 component = design["components"][name]
                 x, y, orient = component["place"]
-                out.write(f"{name}\t{component['master']}\t{x:.3f}\t{y:.3f}\t{orient}\n")
+                state = ("\tused" if name in used else "\tfree") if used is not None else ""
+                out.write(f"{name}\t{component['master']}\t{x:.3f}\t{y:.3f}\t{orient}{state}\n")
     print(f"PASS  spares of {args.level}")
     return 0
 

@@ -264,7 +264,7 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def survey_spares(design, macros, plan):
+def survey_spares(design, macros, plan, used=()):
     missing = sorted(master for master, _ in plan.values() if master not in macros)
     if missing:
         raise ValueError(f"SPARE_CLUSTER masters without LEF: {' '.join(missing)}")
@@ -281,9 +281,12 @@ def survey_spares(design, macros, plan):
             cells.append((name, centre(box)))
             continue
         number = int((tie or spare).group(1))
-        cluster = clusters.setdefault(number, {"kinds": {}, "tie": 0, "centres": [], "area": 0.0})
+        cluster = clusters.setdefault(number, {"kinds": {}, "tie": 0, "centres": [], "area": 0.0, "used": []})
         cluster["centres"].append(centre(box))
-        cluster["area"] += area(component, macros)
+        if name in used:
+            cluster["used"].append(name)
+        else:
+            cluster["area"] += area(component, macros)
         if tie:
             cluster["tie"] += 1
             if not master.startswith("TIE"):
@@ -297,7 +300,7 @@ def survey_spares(design, macros, plan):
             problems.append(f"{name} is a {master}, not a {plan[kind][0]}")
     for cluster in clusters.values():
         planned = {kind: count for kind, (_, count) in plan.items()}
-        cluster["full"] = cluster["tie"] == 1 and cluster["kinds"] == planned
+        cluster["full"] = cluster["tie"] == 1 and cluster["kinds"] == planned and not cluster["used"]
         points = cluster["centres"]
         cluster["centroid"] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     return {"clusters": clusters, "problems": problems, "cells": cells, "cell_area": cell_area}
@@ -315,15 +318,18 @@ def spare_reach(survey):
     return worst
 
 
-def check_spares(report, design, macros, setting, distance, share):
+# With a list of the spares that an ECO used, the clusters that lost cells
+# are reported by name, the share counts the spares left, and the standard
+# cells beyond the distance from a full cluster are reported, not judged.
+def check_spares(report, design, macros, setting, distance, share, used=None):
     try:
         plan = spare_plan(setting)
-        survey = survey_spares(design, macros, plan)
+        survey = survey_spares(design, macros, plan, used or ())
     except ValueError as error:
         report.item("spares", False, str(error))
         return None
     clusters = survey["clusters"]
-    partial = sorted(number for number, cluster in clusters.items() if not cluster["full"])
+    partial = sorted(number for number, cluster in clusters.items() if not cluster["full"] and not cluster["used"])
     problems = list(survey["problems"])
     if not clusters:
         problems.append("no spare cell")
@@ -331,20 +337,38 @@ def check_spares(report, design, macros, setting, distance, share):
         problems.append(f"{len(partial)} of {len(clusters)} clusters without exactly the planned set and one tie "
                         f"cell, such as cluster {partial[0]:03d}")
     planned = " ".join(f"{kind} {count}" for kind, (_, count) in plan.items())
-    detail = "; ".join(problems[:6]) or f"{len(clusters)} full clusters of {planned} and a tie cell"
+    full = sum(1 for cluster in clusters.values() if cluster["full"])
+    detail = "; ".join(problems[:6]) or f"{full} full clusters of {planned} and a tie cell"
     report.item("spares", not problems, detail)
+
+    if used is not None:
+        found = {name for cluster in clusters.values() for name in cluster["used"]}
+        unknown = sorted(set(used) - found)
+        touched = sorted(number for number, cluster in clusters.items() if cluster["used"])
+        report.item("spares used", bool(used) and not unknown,
+                    f"{len(found)} used: {' '.join(sorted(found))}; clusters no longer full: "
+                    f"{' '.join(f'{number:03d}' for number in touched)}"
+                    + (f"; not spares of this layout: {' '.join(unknown)}" if unknown else ""))
 
     spare_area = sum(cluster["area"] for cluster in clusters.values())
     fraction = spare_area / survey["cell_area"] if survey["cell_area"] else 0.0
     report.item("spare share", share[0] <= fraction <= share[1],
                 f"{spare_area:.1f} of {survey['cell_area']:.1f} um2, {fraction:.2%} (spares and ties over all "
-                f"standard cells but taps, fill and decap; {share[0]:.1%} to {share[1]:.1%})")
+                f"standard cells but taps, fill and decap; {share[0]:.1%} to {share[1]:.1%})"
+                + (", used spares left out" if used is not None else ""))
 
     reach = spare_reach(survey)
     if not survey["cells"]:
         report.item("spare reach", False, "no standard cell besides the spares")
     elif reach is None:
         report.item("spare reach", False, f"no full cluster for the {len(survey['cells'])} standard cells")
+    elif used is not None:
+        centroids = [cluster["centroid"] for cluster in clusters.values() if cluster["full"]]
+        beyond = [name for name, (x, y) in survey["cells"]
+                  if min(abs(x - cx) + abs(y - cy) for cx, cy in centroids) > distance]
+        report.item("spare reach", True,
+                    f"reported after the ECO: {len(beyond)} of {len(survey['cells'])} standard cells lie more than "
+                    f"{distance:g} um from a full cluster's centroid, worst {reach[1]} at {reach[0]:.1f} um")
     else:
         report.item("spare reach", reach[0] <= distance,
                     f"{len(survey['cells'])} standard cells within {reach[0]:.1f} um of a full cluster's centroid, "

@@ -330,14 +330,14 @@ def trace_chain(design, netlist, number, scan_flops):
         net = netlist.net_of.get((inst, "QN"))
 
 
-def check_chains(report, design, macros, report_path, settings, sync_pattern):
+def check_chains(report, design, macros, report_path, settings, sync_pattern, used=None):
     configured = configured_chains(settings)
     listed = read_chain_report(report_path)
     components = design["components"]
     netlist = Netlist(design, macros)
-    # Spare flops are on no chain.
+    # Spare flops are on no chain until an ECO uses them.
     scan_flops = {name for name, c in components.items()
-                  if c["master"].startswith("SDF") and not SPARE_CELL.match(name)}
+                  if c["master"].startswith("SDF") and (not SPARE_CELL.match(name) or name in (used or ()))}
     plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
 
     problems, figures, stitched, ends = [], [], set(), []
@@ -430,6 +430,7 @@ def main():
     parser.add_argument("--slvt", type=float, required=True)
     parser.add_argument("--spare-distance", type=float, required=True)
     parser.add_argument("--spare-share", type=float, nargs=2, required=True)
+    parser.add_argument("--spares-used", help="the spares that an ECO used, one name a line")
     args = parser.parse_args()
 
     report = Report()
@@ -463,10 +464,14 @@ def main():
     guarded(report, "layers", check_layers, placed, settings, layers, args.top_layer)
     guarded(report, "power", check_power, placed, args.supplies, args.supply_layers)
     guarded(report, "slvt", check_threshold, placed, macros, args.slvt)
+    used = None
+    if args.spares_used:
+        with open(args.spares_used) as names:
+            used = [line.strip() for line in names if line.strip()]
     guarded(report, "chains", check_chains, placed, macros, args.chain_report,
-            args.chains, args.sync_pattern)
+            args.chains, args.sync_pattern, used)
     guarded(report, "spares", check_spares, placed, macros, settings.get("SPARE_CLUSTER"),
-            args.spare_distance, args.spare_share)
+            args.spare_distance, args.spare_share, used)
 
     if report.failed:
         print(f"FAILED: {' '.join(report.failed)}")
