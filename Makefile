@@ -412,7 +412,7 @@ signoff:
 # The test command of the README and of continuous integration.
 # The top is placed there from the placed partition's views, so that the test
 # does not route the partition.
-TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 place-gec_slice \
+TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 model-test-gec_top_eco2 ci-gec_top_eco2 place-gec_slice \
         check-gec_slice equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
 
 .PHONY: test

@@ -28,3 +28,8 @@ model-test-gec_top_eco2: $(ECO2_SRC)/patched
 # The bench, its coverage and its mutants on the patched RTL.
 bench-gec_top_eco2: $(ECO2_SRC)/patched $(SIGNOFF_VIEWS)
 	$(SIGNOFF) run signoff/gec_top_eco2.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_top_eco2.bench
+
+# The bench on the patched RTL, as continuous integration runs it.
+.PHONY: ci-gec_top_eco2
+ci-gec_top_eco2: $(ECO2_SRC)/patched $(SIGNOFF_VIEWS)
+	$(SIGNOFF) run signoff/gec_top_eco2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/gec_top_eco2.ci
