@@ -72,12 +72,13 @@ gds-gec_top_eco2: $(ECO2)/6_final.gds
 
 # PICTURES
 # The routed ECO'd top, and the register block's part of the strip with the
-# used spares drawn over the rest (gates red, flops blue, free spares green)
-# and the wires of the changed nets by layer.
+# used spares drawn over the rest (gates red, flops blue, free spares green),
+# the changed nets' new wires coloured by layer (M2 orange, M3 magenta, M4
+# teal) and their kept wires grey.
 ECO2_AREA = 135 0 230 28
 
 .PHONY: picture-gec_top_eco2
 picture-gec_top_eco2: $(ECO2)/6_final.def
-	$(PYTHON) flow/gec_top_eco2/eco_picture.py --def $< --used $(ECO2)/eco/spares_used.txt --nets $(ECO2)/eco/nets.txt \
+	$(PYTHON) flow/gec_top_eco2/eco_picture.py --def $< --start $(TOP)/6_final.def --used $(ECO2)/eco/spares_used.txt --nets $(ECO2)/eco/nets.txt \
 	  --lefs $(CELL_LEFS) --area $(ECO2_AREA) --scale 10 --out $(ECO2)/eco/eco_area.svg
-	convert $(ECO2)/eco/eco_area.svg -colors 32 doc/images/gec_top_eco2_area.png
+	convert $(ECO2)/eco/eco_area.svg -colors 64 doc/images/gec_top_eco2_area.png

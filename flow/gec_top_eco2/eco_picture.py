@@ -3,8 +3,9 @@ import argparse
 import re
 import sys
 
-COLOURS = {"filler": "#eeeeee", "cell": "#c4c4c4", "spare": "#9fd39f", "gate": "#d62728", "flop": "#1f4fd6"}
-LAYER_COLOURS = {"M1": "#8c564b", "M2": "#ff7f0e", "M3": "#e377c2", "M4": "#17becf", "M5": "#9467bd"}
+COLOURS = {"filler": "#f4f4f4", "cell": "#dcdcdc", "spare": "#8fd18f", "gate": "#d62728", "flop": "#1f4fd6"}
+LAYER_COLOURS = {"M1": "#8c564b", "M2": "#ff7f0e", "M3": "#c2187a", "M4": "#0f9bb0", "M5": "#7b4fb0"}
+KEPT_COLOUR = "#7a7a7a"
 
 
 def read_sizes(lefs):
@@ -29,7 +30,7 @@ def read_names(path):
 def net_segments(text, names, units):
     section = text[text.index("\nNETS"):text.index("\nEND NETS")]
     segments = {}
-    for block in re.finditer(r"\n- (\S+) (.*?);", section, re.S):
+    for block in re.finditer(r"\n\s*- (\S+) (.*?);", section, re.S):
         name = block.group(1).replace("\\", "")
         if name not in names:
             continue
@@ -52,6 +53,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--used", required=True, help="the spares that the ECO used")
     parser.add_argument("--nets", required=True, help="the nets that the ECO changed")
+    parser.add_argument("--start", required=True, help="the start DEF, whose wires are drawn grey")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per micron")
@@ -97,12 +99,25 @@ def main():
     missing = sorted(nets - set(segments))
     if missing:
         sys.exit(f"eco_picture.py: no routing in the DEF for {' '.join(missing)}")
-    wires = {layer: [] for layer in LAYER_COLOURS}
-    for found in segments.values():
-        for layer, ax, ay, bx, by in found:
-            if layer in wires:
-                (sx, sy), (ex, ey) = px(ax, ay), px(bx, by)
-                wires[layer].append(f'<line x1="{sx:.2f}" y1="{sy:.2f}" x2="{ex:.2f}" y2="{ey:.2f}"/>')
+    start_text = open(args.start).read()
+    kept = {(name, segment) for name, found in net_segments(start_text, nets, units).items() for segment in found}
+    wires = {layer: [] for layer in list(LAYER_COLOURS) + ["kept"]}
+    new_count = 0
+    for name, found in segments.items():
+        for segment in found:
+            layer, ax, ay, bx, by = segment
+            (sx, sy), (ex, ey) = px(ax, ay), px(bx, by)
+            old = (name, segment) in kept
+            if not old and layer not in LAYER_COLOURS:
+                continue
+            colour, stroke = (KEPT_COLOUR, 0.12) if old else (LAYER_COLOURS[layer], 0.3)
+            # Segments are drawn as filled boxes, which every SVG reader fills.
+            half = stroke * args.scale / 2
+            left, top = min(sx, ex) - half, min(sy, ey) - half
+            line = (f'<rect x="{left:.2f}" y="{top:.2f}" width="{abs(ex - sx) + 2 * half:.2f}" '
+                    f'height="{abs(ey - sy) + 2 * half:.2f}" fill="{colour}"/>')
+            wires["kept" if old else layer].append(line)
+            new_count += not old
 
     with open(args.out, "w") as out:
         out.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n')
@@ -110,11 +125,10 @@ def main():
         for kind in ("filler", "cell", "spare", "gate", "flop"):
             out.write(f'<g fill="{COLOURS[kind]}" stroke="#707070" stroke-width="0.2">\n')
             out.write("\n".join(shapes[kind]) + "\n</g>\n")
-        for layer, lines in wires.items():
-            out.write(f'<g stroke="{LAYER_COLOURS[layer]}" stroke-width="{0.15 * args.scale:.2f}" stroke-linecap="square">\n')
-            out.write("\n".join(lines) + "\n</g>\n")
+        for layer in ["kept"] + list(LAYER_COLOURS):
+            out.write("\n".join(wires[layer]) + "\n")
         out.write("</svg>\n")
-    print(f"ECO picture: {len(drawn)} of {len(used)} used spares and {sum(map(len, segments.values()))} wire "
+    print(f"ECO picture: {len(drawn)} of {len(used)} used spares, {new_count} new and {len(wires['kept'])} kept wire "
           f"segments of {len(segments)} changed nets in x {x0:g} to {x1:g} um, y {y0:g} to {y1:g} um")
 
 
