@@ -67,6 +67,52 @@ and parasitics, each partition copy with its own, at SS and FF in both
 modes. It lists the slack of each partition port against its budget in each
 site, and fails if any port misses.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO on release 2.0's routed top (specification,
+Release 2.1). Firmware sees ``ID`` at 0x4745_4303 and ``DROP_INFO.MULTIPLE``
+at bit 18 (interface note, Dropped beats). For the integrator:
+
+- The partition is release 2.0's, byte for byte in its DEF, netlist and
+  database and in its GDS but for the stream dates (``make
+  partition-identity-gec_slice``). Its views, budgets, outline, pins and pin
+  order are unchanged, and the top still holds eight copies.
+- The top's views come from the ECO'd top. Every cell, its master and its
+  place are release 2.0's, so the base layers, the LEF outline and pins, and
+  the clock tree are unchanged. Only wires below M6 differ, on the nets that
+  the ECO changed and a few neighbours. The netlist, parasitics, timing views
+  and the flat timing report are the ECO'd top's.
+- Two top chains are one flop longer: chain 37 takes ``MULTIPLE``
+  (``spare_006_flop_0``) and chain 33 a copy of ``register_select[0]``
+  (``spare_003_flop_0``). Each now has 1,187 flops, and its scan output
+  leaves complemented against release 2.0. The chain table of the hand-off
+  is the ECO's.
+- The hand-off's spare list of the top marks each spare as used or free.
+  The ECO used 11 cells of three clusters, listed below, so 18 of the 21
+  clusters stay full. The spares left are 28.5 um2, 0.56% of the top's
+  standard-cell area, and 618 standard cells around the register block now
+  lie more than 40 um from a full cluster, the worst 55.4 um (``make
+  spares-gec_top_eco2``). The free cells of the three used clusters stay
+  tied and can still serve.
+
+.. list-table:: Spares used by release 2.1
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Function
+   * - ``spare_006``
+     - ``flop_0``, ``inv_0``, ``inv_1``, ``nor_1``, ``and_or_0``,
+       ``or_and_0``, ``mux_0``
+     - ``MULTIPLE`` and its next state; the term of ``DROP_INFO[18]``
+   * - ``spare_003``
+     - ``flop_0``, ``inv_0``, ``nand_0``
+     - a copy of ``register_select[0]``; (select 6 & VALID) inverted
+   * - ``spare_017``
+     - ``and_or_0``
+     - the term of ``ID[0]``
+
 Release 2.0
 -----------
 
@@ -87,6 +133,7 @@ release 1.3's registers, ``ID`` included. For the integrator:
   flat timing (182.3 to 190.5 ps in release 1.3). The top is balanced
   against the new views.
 - The top's views come from ``gec_top`` again, since release 2.0 has no ECO.
+  Release 2.1's come from its ECO'd top (Release 2.1).
 - Both levels hold spare cells for later metal-only fixes, in clusters of
   one scan flop, eleven gates and a tie cell. Every input is tied low, every
   output open, and the cells are ``dont_touch``. Each spare flop is clocked
