@@ -1,6 +1,71 @@
 Golconda-EC release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 3d6439d. It is a metal-only ECO on release 2.0's
+routed top: ``DROP_INFO.MULTIPLE`` at bit 18 and the ``ID`` revision 0x03
+(specification, Release 2.1, reviewed as E1 to E6). The partition is
+release 2.0's, byte for byte but for the GDS stream dates, in all eight
+sites.
+
+- ``eco/`` holds the RTL, testbench and model patches, which ``make``
+  applies to a copy under ``build/gec_top_eco2/src``. ``rtl/`` and the flow
+  are release 2.0's, so ``make`` rebuilds its layouts as the ECO's start.
+- The ECO stage joins 11 spare cells of three clusters by script: no cell
+  added, removed, moved or resized, 26 nets with other pins, 30 nets
+  rerouted (bound 150), M6 to M9 and V5 to V9 unchanged. Every spare input
+  takes a copy of its signal with no wire above M5, so ``spare_003_flop_0``
+  carries a copy of ``register_select[0]``.
+- The testbench's ``reset_core`` run waits for the malformed beat's drop on
+  the bench's own model, within 200 core cycles, so ``make sim-mac3``
+  passes every run; this is the only change to ``tb/`` itself. The patched
+  bench checks ``MULTIPLE`` at every clearing, ignored and reset case of the
+  interface note, on RTL and both netlists.
+- ``make signoff`` rebuilds ``gec_slice``, release 2.0's ``gec_top`` and the
+  ECO'd ``gec_top_eco2``. The hand-off's top views are the ECO'd top's.
+
+The release run, r24, started from a clean checkout of 3d6439d with an empty
+build folder: ``make signoff SIGNOFF_RECORD=--record``, ``make handoff
+HANDOFF_RUN=r24``, and ``signoff run --release`` on ``gec_slice`` and
+``gec_top_eco2`` in the working checkout (run r24 gives the figures).
+
+.. list-table:: Figures of releases 2.0 (run r22) and 2.1 (run r24)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - Top: cells added, removed, moved, resized; nets rerouted
+     - \-
+     - 0, 0, 0, 0; 30
+   * - Spares used at the top; full clusters left; spare share
+     - none; 21; 0.58%
+     - 11; 18; 0.56%
+   * - Setup and hold slack of the top at sign-off
+     - +71.9 and +3.1 ps
+     - +71.9 and +3.1 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +62.8 and +5.6 ps
+     - +62.8 and +5.6 ps
+   * - Power and IR drop of the top
+     - 217.23 mW, 1.86%
+     - 217.24 mW, 1.86%
+   * - Cell area and hold buffers of the top
+     - 5,132.2 um2, 683
+     - 5,132.2 um2, 683
+   * - Top ``core_clk`` chains
+     - 1,185 to 1,186
+     - 1,185 to 1,187 (chains 33 and 37 one longer)
+   * - Partition
+     - r22
+     - equal to r22 (DEF, netlist, database, GDS)
+
+Release 2.0 stays buildable from its commit: ``git checkout 38a03ed`` and
+``make signoff`` in a clean checkout rebuild it, and ``make handoff
+HANDOFF_RUN=r22`` its views.
+
 Release 2.0
 -----------
 
@@ -495,6 +560,13 @@ Runs behind the release
    * - r22
      - Release 2.0: ``make signoff``, ``make handoff`` and ``signoff run
        --release`` at both levels.
+   * - r23
+     - Release 2.1's ECO stage run by run: the read path's insertion point,
+       the copies of signals below M6, the scan hop, the frozen layers and
+       the equivalence checker's miss.
+   * - r24
+     - Release 2.1: ``make signoff``, ``make handoff`` and ``signoff run
+       --release`` on ``gec_slice`` and ``gec_top_eco2``.
 
 Hand-off contents
 -----------------
@@ -518,8 +590,9 @@ notes say how each is used.
        eight ``gec_slice``, eight SRAMs in each, no other cell empty or
        undefined), LEF abstract (outline, south-edge pins, blockages),
        Liberty at SS, TT and FF, final netlist, SPEF for each corner, the SDC
-       of each mode, the bump list, and the spare cells with their places.
-       Release 1.3 made these of the ECO'd top.
+       of each mode, the bump list, and the spare cells with their places,
+       each marked used or free. Releases 1.3 and 2.1 make these of the
+       ECO'd top.
    * - ``flat/``
      - Flat timing of both levels at SS and FF in both modes, with each
        partition port's slack against its budget in all eight sites
@@ -538,11 +611,25 @@ Known weaknesses
   reset, and a clock gate held open on a register that is read only after an
   update. One form of design review finding R2, the bridge's core side armed
   straight out of reset, is equivalent in the same way (r13).
-- The locked testbench's ``reset_core`` run fails in the three-column build
-  only: it checks ``DROP_INFO`` a fixed 60 core cycles after queueing a
-  malformed beat behind 40 four-parity updates, which three columns take at
-  half rate. The bench's model and the RTL agree that the beat has not yet
-  arrived. The run stays in as a listed miss (``signoff/pending``, r22).
+- The equivalence checker gives no answer for the ECO'd top against the
+  patched RTL: it pairs no register with ``spare_003_flop_0``, the ECO's
+  copy of ``register_select[0]``, in five attempts (r23). Sign-off's equiv
+  and rtl checks prove the netlist equal, and the checker finds the
+  difference against release 2.0's RTL. The target stays in ``make signoff``
+  as a listed miss (``signoff/pending``).
+- The copy of ``register_select[0]`` and its original may differ for one
+  core edge after power-up, and the copy hangs on an early tap 53 ps ahead
+  of the original. Both load the same next state on every edge, and
+  ``bridge_rdata`` takes the read data only under ``access_valid``.
+- After the ECO, 618 of the top's 30,296 standard cells lie more than 40 um
+  from a full spare cluster, the worst 55.4 um, around the register block
+  whose three clusters the ECO used. A later metal-only fix there has the
+  free cells of those clusters and ``spare_011`` (flop on an early tap), and
+  a net that gains a branch must lie below M6, or the frozen layers change.
+- The ECO stage finds the register block's nets by the structure that
+  synthesis gave them (the AO32 of ``drop_valid``'s next state, the read
+  multiplexer's root AND gates) and stops with an error where a rebuilt
+  release 2.0 differs.
 - The scan shift and four-state checks run on the netlists without delays,
   and on renamed RVT models for the LVT and SLVT cells, because the kit has
   cell models for RVT only. Sign-off's ``shift`` mode times the shift paths.
@@ -598,6 +685,6 @@ Known weaknesses
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``sim-mac3-reset_core``, the listed miss
-above. No check of sign-off fails at either level, and no limit is listed as
-misstated.
+``signoff/pending`` holds one row, ``eqcheck-gec_top_eco2``, the listed
+miss above. No check of sign-off fails at any level, and no limit is listed
+as misstated.

@@ -1734,7 +1734,8 @@ Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 From the ECO stage's own view (extracted in the stage, slow corner with the
-derates for setup, fast for hold); run r23 gives sign-off's figures.
+derates for setup, fast for hold). Sign-off gives the top +71.9 ps of setup
+and +3.1 ps of hold, as in release 2.0 (runs r23 and r24).
 
 .. list-table:: New paths in the ECO stage
    :header-rows: 1
@@ -1779,36 +1780,46 @@ Targets
    * - Figure
      - Bound
      - Derivation
+     - Run r24
    * - ``gec_slice``, ``gec_top`` (release 2.0) and ``gec_top_eco2``
      - SIGNOFF PASS; ``--release`` PASS on ``gec_slice`` and ``gec_top_eco2``
      - the requirements
+     - all three; both release bars
    * - ECO
      - no cell added, removed, moved or resized; frozen ``base_layers``,
        ``clock_tree``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
        the layers M6 to M9 with V5 to V9; at most 150 nets rerouted
      - a metal-only change; 150 is about five times the 26 nets whose pins
        change, for the neighbours that the detailed router moves
+     - 0, 0, 0, 0; frozen passes; 30 nets
    * - Patched RTL
      - equal to the ECO'd netlist by sign-off and by the equivalence
        checker, which fails on release 2.0's RTL
      - Patch
+     - sign-off's equiv and rtl pass; the checker gives no answer (listed
+       miss) and finds release 2.0's RTL not equivalent (r23)
    * - Partition
      - byte for byte release 2.0's in all eight sites
      - the requirements
+     - equal (GDS dates aside)
    * - ``MULTIPLE`` and ``ID``
      - every case of the review and the interface note passes on RTL and
        netlists
      - interface note
+     - pass
    * - Scan
      - both new flops on a chain, and the shift simulation through every
        chain on the new table, which fails on release 2.0's
      - Scan and reset
+     - chains 33 and 37 at 1,187; 40 chains shift
    * - ``make sim-mac3``
      - every run passes, and ``signoff/pending`` is empty
      - Release 2.0's listed miss
+     - 12 of 12; ``signoff/pending`` holds the checker's row
    * - Every target of release 2.0
      - as in Release 2.0, Targets, on the ECO'd top and flat
      - releases 1.0 to 2.0
+     - met (README)
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.

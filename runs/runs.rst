@@ -228,3 +228,22 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - partition 2,673, top 5,132 of its own; hold buffers 469 and 683;
        spares 169 and 273 cells; power 25.21 and 217.23 mW
+   * - `r23 <r23_eco2_trials.rst>`_
+     - gec_top_eco2
+     - ECO on release 2.0's routed top, frozen check, sign-off
+     - +71.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - top 5,132 of its own, unchanged; 0 cells added; 30 nets rerouted;
+       11 spares used
+   * - `r24 <r24_release_2_1.rst>`_
+     - all three
+     - release run: make signoff, make handoff, release bars
+     - +186.6, +71.9 and +71.9
+     - 0
+     - +4.4, +3.1 and +3.1
+     - 0
+     - 0
+     - as r22; ECO'd top 0 cells added, 30 nets rerouted; power 217.24 mW

@@ -36,3 +36,22 @@ gec_top,setup_slack_ns,0.071889
 gec_top,synth_cells,23243
 gec_top,timed_endpoints,39234
 gec_top,wire_length_um,493838
+gec_top_eco2,bench_close_beats_per_kcycle,1000
+gec_top_eco2,bench_close_latency_cycles,6
+gec_top_eco2,bench_cycles,6121
+gec_top_eco2,bench_update_beats_per_kcycle,1000
+gec_top_eco2,bench_workload_end_ns,6054
+gec_top_eco2,bench_workload_start_ns,390
+gec_top_eco2,cell_area_um2,5132.19
+gec_top_eco2,core_area_um2,14925
+gec_top_eco2,die_area_um2,105340
+gec_top_eco2,excepted_endpoints,412
+gec_top_eco2,exceptions,10
+gec_top_eco2,hold_slack_ns,0.003093
+gec_top_eco2,max_delays_ns,1
+gec_top_eco2,period_ns,1
+gec_top_eco2,power_mw,217.235
+gec_top_eco2,setup_slack_ns,0.071889
+gec_top_eco2,synth_cells,23230
+gec_top_eco2,timed_endpoints,39242
+gec_top_eco2,wire_length_um,494141
