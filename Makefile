@@ -308,9 +308,6 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 
 -include flow/gec_top/top.mk
 
-# ECO ON THE ROUTED TOP OF RELEASE 2.0
--include flow/gec_top_eco2/sources.mk $(filter-out %/sources.mk,$(wildcard flow/gec_top_eco2/*.mk))
-
 # FOUR-STATE SIMULATION
 # Every bench run in the four-state simulator, and the same runs on a build
 # with three MAC columns, which sign-off cannot make because its bench may
@@ -400,10 +397,7 @@ SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top po
   check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
   xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top \
   spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice partition-pins-gec_slice \
-  partition-identity-gec_slice \
-  fold-equivalence gds-gec_top_eco2 signoff-gec_top_eco2 power-sum-gec_top_eco2 check-gec_top_eco2 flat-gec_top_eco2 \
-  clock-figures-gec_top_eco2 scan-gec_top_eco2 xcheck-gec_top_eco2 hold-buffers-gec_top_eco2 spares-gec_top_eco2 \
-  equivalence-gec_top_eco2
+  fold-equivalence
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)
@@ -412,7 +406,7 @@ signoff:
 # The test command of the README and of continuous integration.
 # The top is placed there from the placed partition's views, so that the test
 # does not route the partition.
-TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 model-test-gec_top_eco2 ci-gec_top_eco2 place-gec_slice \
+TESTS = model-test cases-check bench-gec_slice bench-gec_top sim-gec_top sim-mac3 place-gec_slice \
         check-gec_slice equivalence-gec_slice early-gec_slice $(TOP_TESTS) early-gec_top
 
 .PHONY: test

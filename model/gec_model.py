@@ -37,13 +37,14 @@ STICKY_BITS = 0x1F
 DROP_TAG_MASK = 0x7FFF
 DROP_CAUSE_SHIFT = 15
 DROP_TAG_RESERVED = 1 << 17
+DROP_MULTIPLE = 1 << 18
 DROP_VALID = 1 << 31
 CAUSE_MALFORMED = 1
 CAUSE_CONFLICT = 2
 CAUSE_FAILED_DROP = 3
 
 # Register offsets
-ID_VALUE = 0x4745_4302
+ID_VALUE = 0x4745_4303
 REG_ID = 0x000
 REG_CONFIG = 0x004
 REG_STATUS = 0x008
@@ -540,7 +541,9 @@ class GecEngine:
 
     def _drop(self, beat, cause):
         self.sticky |= 1 << (cause - 1)
-        if not self.drop_info & DROP_VALID:
+        if self.drop_info & DROP_VALID:
+            self.drop_info |= DROP_MULTIPLE
+        else:
             tag = beat.tuser & DROP_TAG_MASK
             reserved = DROP_TAG_RESERVED if beat.reserved else 0
             self.drop_info = DROP_VALID | reserved | cause << DROP_CAUSE_SHIFT | tag

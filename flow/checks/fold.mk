@@ -1,18 +1,18 @@
 # FOLDED RTL
-# The RTL of rtl/ against release 1.3's sources, release 1.2's frozen RTL with
-# the DROP_INFO patch applied, both taken from the release commit. With
+# The RTL of rtl/ against release 2.1's sources, release 2.0's frozen RTL with
+# the MULTIPLE patch applied, both taken from the release commit. With
 # FOLD_FAULT=1, or an empty FOLD_REFERENCE_PATCH, the reference is release
-# 1.2's RTL as it stands, and the target passes only where the checker finds
+# 2.0's RTL as it stands, and the target passes only where the checker finds
 # the difference (exit 1).
 FOLD = build/fold
-FOLD_RELEASE = 927d704
+FOLD_RELEASE = 3d6439d
 FOLD_CANDIDATE ?= rtl
 FOLD_FAULT ?= 0
 ifeq ($(FOLD_FAULT),1)
 FOLD_REFERENCE_PATCH =
 endif
-FOLD_REFERENCE_PATCH ?= eco/drop_info_rtl.patch
-FOLD_REFERENCE = $(FOLD)/$(if $(FOLD_REFERENCE_PATCH),release_1_3,release_1_2)
+FOLD_REFERENCE_PATCH ?= eco/multiple_rtl.patch
+FOLD_REFERENCE = $(FOLD)/$(if $(FOLD_REFERENCE_PATCH),release_2_1,release_2_0)
 FOLD_WORK = $(FOLD)/equivalence_$(notdir $(FOLD_REFERENCE))
 FOLD_EXPECTED = $(if $(FOLD_REFERENCE_PATCH),0,1)
 

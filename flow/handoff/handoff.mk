@@ -3,13 +3,11 @@
 # and the committed files into build/handoff. The routed partition's views
 # that the top's back end reads (abstract, timing views, GDS, netlist and
 # parasitics) are exactly what the hand-off needs, so they are copied, not
-# written again. The top's views are those of the ECO'd top of release 2.1.
-# HANDOFF_RUN names the release run in the manifest. A new name, or a change
-# to this file, remakes every view.
+# written again. HANDOFF_RUN names the release run in the manifest. A new
+# name, or a change to this file, remakes every view.
 HANDOFF = build/handoff
 HANDOFF_SLICE = $(HANDOFF)/gec_slice
 HANDOFF_TOP = $(HANDOFF)/gec_top
-HANDOFF_TOP_BUILD = $(ECO2)
 HANDOFF_FLAT = $(HANDOFF)/flat
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
@@ -97,26 +95,26 @@ $(HANDOFF_SLICE)/gec_slice_spares.tsv: $(SLICE)/6_final.def flow/checks/spares.p
 	$(PYTHON) flow/checks/spares.py --level gec_slice --config $(SLICE_CONFIG) --def $< --lefs $(CELL_LEFS) \
 	  --distance $(SPARE_DISTANCE_gec_slice) --share $(SPARE_SHARE) --list $@ | tail -1
 
-$(HANDOFF_TOP)/gec_top_spares.tsv: $(HANDOFF_TOP_BUILD)/6_final.def flow/checks/spares.py $(HANDOFF_STAMPS)/run.sha
+$(HANDOFF_TOP)/gec_top_spares.tsv: $(TOP)/6_final.def flow/checks/spares.py $(HANDOFF_STAMPS)/run.sha
 	@mkdir -p $(@D)
 	$(PYTHON) flow/checks/spares.py --level gec_top --config $(TOP_CONFIG) --def $< \
 	  --lefs $(CELL_LEFS) $(ROUTED_VIEWS)/gec_slice.lef --distance $(SPARE_DISTANCE_gec_top) --share $(SPARE_SHARE) \
-	  --used $(ECO2)/eco/spares_used.txt --list $@ | tail -1
+	  --list $@ | tail -1
 
 # TOP-LEVEL VIEWS
-HANDOFF_TOP_DB = $(ECO2_RESULTS)/6_final.odb
-HANDOFF_TOP_SPEF = $(ECO2_RESULTS)/6_final.spef
+HANDOFF_TOP_DB = $(BACKEND_RESULTS)/6_final.odb
+HANDOFF_TOP_SPEF = $(BACKEND_RESULTS)/6_final.spef
 HANDOFF_TOP_LIBS_slow = $(SLOW_LIBS) $(ROUTED_VIEWS)/gec_slice_slow.lib
 HANDOFF_TOP_LIBS_typical = $(TYPICAL_LIBS) $(ROUTED_VIEWS)/gec_slice_typical.lib
 HANDOFF_TOP_LIBS_fast = $(FAST_LIBS) $(ROUTED_VIEWS)/gec_slice_fast.lib
 
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.odb,$(HANDOFF_TOP_DB)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.v,$(HANDOFF_TOP_BUILD)/6_final.v,$(HANDOFF_TOP_BUILD)/6_final.def))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top.v,$(TOP)/6_final.v,$(TOP)/6_final.def))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/gec_top_$(corner).spef,\
-  $(HANDOFF_TOP_SPEF),$(HANDOFF_TOP_BUILD)/6_final.def)))
+  $(HANDOFF_TOP_SPEF),$(TOP)/6_final.def)))
 
 # TOP-LEVEL LAYOUT VIEWS
-$(HANDOFF_TOP)/gec_top.gds: $(HANDOFF_TOP_BUILD)/6_final.gds flow/handoff/check_gds_tree.py $(HANDOFF_STAMPS)/run.sha
+$(HANDOFF_TOP)/gec_top.gds: $(TOP)/6_final.gds flow/handoff/check_gds_tree.py $(HANDOFF_STAMPS)/run.sha
 	@mkdir -p $(@D)
 	cp $< $@
 	$(PYTHON) flow/handoff/check_gds_tree.py --gds $@ --top gec_top --partition gec_slice --instance u_slice \
@@ -161,7 +159,7 @@ $(HANDOFF_TOP)/gec_top_%.lib: $(HANDOFF_STAMPS)/top_lib.sha $(HANDOFF_TOP)/gec_t
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/top_sdc.sha,$(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(TOP_SDC) \
   $(addprefix $(ROUTED_VIEWS)/gec_slice_,slow.lib typical.lib fast.lib) flow/handoff/write_sdc.tcl \
   flow/handoff/check_view.tcl,$(SLOW_LIBS) $(TOOL_VERSIONS)))
-$(HANDOFF_STAMPS)/top_sdc.sha: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_BUILD)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
+$(HANDOFF_STAMPS)/top_sdc.sha: $(HANDOFF_TOP_DB) $(TOP)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
 
 $(HANDOFF_TOP)/gec_top_%.sdc: $(HANDOFF_STAMPS)/top_sdc.sha $(HANDOFF_STAMPS)/run.sha
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -179,20 +177,17 @@ $(HANDOFF_TOP)/gec_top_%.sdc: $(HANDOFF_STAMPS)/top_sdc.sha $(HANDOFF_STAMPS)/ru
 # that does not pass stops the hand-off.
 HANDOFF_FLAT_FILES = flat_timing.rpt $(foreach run,func_slow func_fast shift_slow shift_fast,$(run).tsv $(run).txt)
 
-HANDOFF_FLAT_INPUTS = $(ECO2)/6_final.v $(ECO2)/spef/gec_top_slow.spef $(ECO2)/spef/gec_top_fast.spef \
-  $(ROUTED_VIEWS)/gec_slice.v $(ROUTED_VIEWS)/gec_slice.spef
-
-$(eval $(call content_stamp,$(HANDOFF_STAMPS)/flat.sha,$(HANDOFF_FLAT_INPUTS) $(TOP_SDC) $(SLICE_SDC) \
+$(eval $(call content_stamp,$(HANDOFF_STAMPS)/flat.sha,$(FLAT_INPUTS) $(TOP_SDC) $(SLICE_SDC) \
   flow/gec_top/flat_timing.tcl flow/gec_top/flat_report.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(TOOL_VERSIONS)))
-$(HANDOFF_STAMPS)/flat.sha: $(HANDOFF_TOP_BUILD)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
+$(HANDOFF_STAMPS)/flat.sha: $(TOP)/6_final.def $(ROUTED_VIEWS)/gec_slice.lef
 
 $(HANDOFF_FLAT)/flat_timing.rpt: $(HANDOFF_STAMPS)/flat.sha $(HANDOFF_STAMPS)/run.sha
-	if [ ! $(ECO2_FLAT)/flat_timing.rpt -nt $< ]; then $(MAKE) --no-print-directory flat-gec_top_eco2; fi
-	@tail -1 $(ECO2_FLAT)/flat_timing.rpt | grep -q '^PASS ' || { tail -20 $(ECO2_FLAT)/flat_timing.rpt; \
+	if [ ! $(FLAT)/flat_timing.rpt -nt $< ]; then $(MAKE) --no-print-directory flat-gec_top; fi
+	@tail -1 $(FLAT)/flat_timing.rpt | grep -q '^PASS ' || { tail -20 $(FLAT)/flat_timing.rpt; \
 	  echo "FAIL  the flat timing report does not pass"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(addprefix $(ECO2_FLAT)/,$(HANDOFF_FLAT_FILES)) $(@D)/
+	cp $(addprefix $(FLAT)/,$(HANDOFF_FLAT_FILES)) $(@D)/
 
 # HAND-OFF
 # The bump list comes from its own target. Every view must be there and not
