@@ -236,17 +236,17 @@ build/sram/$(SRAM_NAME)_no_power.lib: $(LIB_FOLDER)/$(SRAM_NAME).lib scripts/sra
 
 # EARLY SIGN-OFF
 early-gec_slice: $(SLICE)/placed/gec_slice.def $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_slice.toml --early $<
+	$(SIGNOFF) run signoff/gec_slice_1200.toml --early $<
 
 # The bench, its coverage and its mutants, at each level, as continuous
 # integration runs them.
 SIGNOFF_CORES ?= 8
 
 bench-gec_slice: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_slice.bench
+	$(SIGNOFF) run signoff/gec_slice_1200.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_slice_1200.bench
 
 bench-gec_top: $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_top.bench
+	$(SIGNOFF) run signoff/gec_top_1200.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/gec_top_1200.bench
 
 # ABSTRACT
 # Layout and timing views of the routed partition, for the top. Each corner's
@@ -374,22 +374,23 @@ $(TOP)/bumps/gec_top.bumps.toml: $(BACKEND)/placed/gec_top.def flow/gec_top/bump
 build/cases/encode.hex: model/gen_cases.py model/gec_model.py
 	$(PYTHON) model/gen_cases.py --cases $(@D)
 
-.PHONY: signoff signoff-gec_slice signoff-gec_top power-sum-gec_top
-signoff-gec_slice: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
-	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/gec_slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_slice.log 2>&1 || true
-	@$(call signoff_verdict,build/signoff/gec_slice.log)
+# Each level is signed off at both grades on the same layout: the 1.2 GHz
+# configurations carry the grade's name, the 1.0 GHz ones the level's.
+.PHONY: signoff signoff-gec_slice signoff-gec_slice_1200 signoff-gec_top signoff-gec_top_1200 \
+        power-sum-gec_top power-sum-gec_top_1200
+signoff-gec_slice signoff-gec_slice_1200: $(SLICE)/1_synth.v $(SLICE)/6_final.gds $(SIGNOFF_VIEWS)
+signoff-gec_top signoff-gec_top_1200: $(TOP)/synth/gec_top.v $(TOP)/6_final.gds $(SIGNOFF_VIEWS) $(REBUILT)
 
-signoff-gec_top: $(TOP)/synth/gec_top.v $(TOP)/6_final.gds $(SIGNOFF_VIEWS) $(REBUILT)
+signoff-gec_slice signoff-gec_slice_1200 signoff-gec_top signoff-gec_top_1200:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/gec_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/gec_top.log 2>&1 || true
-	@$(call signoff_verdict,build/signoff/gec_top.log)
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) > build/signoff/$(@:signoff-%=%).log 2>&1 || true
+	@$(call signoff_verdict,build/signoff/$(@:signoff-%=%).log)
 
-# The top counts each partition with its own run's power, which must not fall
-# below the partition's sign-off figure.
-power-sum-gec_top:
-	$(PYTHON) scripts/power_sum.py --top build/signoff/gec_top/report.json \
-	  --partition build/signoff/gec_slice/report.json --copies $(SLICE_COPIES)
+# The top counts each partition with its own run's power at the same grade,
+# which must not fall below the partition's sign-off figure.
+power-sum-gec_top power-sum-gec_top_1200: power-sum-%:
+	$(PYTHON) scripts/power_sum.py --top build/signoff/$*/report.json \
+	  --partition build/signoff/$(subst gec_top,gec_slice,$*)/report.json --copies $(SLICE_COPIES)
 
 # Every level from a clean checkout to GDS, then sign-off and the project's
 # own checks of the routed design, one line each.

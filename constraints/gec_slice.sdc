@@ -9,8 +9,22 @@ if {$mode ni {func shift flow view}} {
     error "SDC_MODE is $mode, not func, shift, flow or view"
 }
 
+# GRADE
+# The layout is built and signed off at 1.2 GHz and signed off at 1.0 GHz as
+# well. The 1.2 GHz period is 832 ps, so that half of it is a whole picosecond.
+set grade 1200
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {1000 1200}} {
+    error "GRADE is $grade, not 1000 or 1200"
+}
+
 # CLOCK
-set period [expr {$mode eq "shift" ? 10000 : 1000}]
+set period [expr {$grade == 1200 ? 832 : 1000}]
+if {$mode eq "shift"} {
+    set period 10000
+}
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -9,14 +9,27 @@ if {$mode ni {func shift flow}} {
     error "SDC_MODE is $mode, not func, shift or flow"
 }
 
+# GRADE
+# The layout is built and signed off at 1.2 GHz and signed off at 1.0 GHz as
+# well. The 1.2 GHz grade runs the core at 832 ps, so that half of it is a
+# whole picosecond, and times the fabric side at exactly twice that, as the
+# testbench clocks it.
+set grade 1200
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {1000 1200}} {
+    error "GRADE is $grade, not 1000 or 1200"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set core_period 10000
     set fabric_period 10000
     set core_setup_uncertainty 60
 } else {
-    set core_period 1000
-    set fabric_period 2000
+    set core_period [expr {$grade == 1200 ? 832 : 1000}]
+    set fabric_period [expr {2 * $core_period}]
     set core_setup_uncertainty 30
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -68,8 +81,9 @@ set fabric [at_mean_arrival hclk]
 # core_clk and hclk are asynchronous. Every path between them ends in a gec_sync
 # first stage or carries the bridge's held bus, which its synchronized request or
 # acknowledge selects two cycles later. One core period keeps the bus ahead.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks core_clk]
+set crossing_max [expr {$grade == 1200 ? 832 : 1000}]
+set_max_delay -ignore_clock_latency $crossing_max -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $crossing_max -from [get_clocks hclk] -to [get_clocks core_clk]
 # The two clocks have no fixed phase, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
@@ -79,7 +93,7 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 # Both resets are asynchronous pins that enter through gec_sync chains, so they
 # are bounded to one core period and have no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n hresetn}]
+set_max_delay -ignore_clock_latency $crossing_max -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # SHARD INPUT STREAM

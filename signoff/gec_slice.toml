@@ -1,114 +1,32 @@
-include = "signoff/gec_slice.limits.toml"
+include = ["signoff/gec_slice.limits.toml", "signoff/gec_slice.common.toml"]
 design = "designs/gec_slice.json"
-
-[vars]
-sram_power_view = "build/sram/fakeregfile_128x64_no_power.lib"
-
-[files]
-synth = "build/gec_slice/1_synth.v"
-def = "build/gec_slice/6_final.def"
-gds = "build/gec_slice/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/gec_slice.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", GRADE = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gec_slice.sdc"]
-vars = { SDC_MODE = "shift" }
+vars = { SDC_MODE = "shift", GRADE = "1000" }
 
-# PORT BUDGETS
-# Derived for all eight sites in the integration notes
-[[timing.port]]
-name = "out_ready"
-modes = ["func"]
-input_ns = [-0.02, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "out_*"
-modes = ["func"]
-output_ns = [-0.05, 0.42]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [-0.02, 0.45]
-output_ns = [-0.05, 0.42]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# In shift only the maxima widen: the minima stay those of func.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [-0.02, 5.0]
-output_ns = [-0.05, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# MACROS
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$sram_power_view", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-
-# POWER
-# The typical view above has no internal or leakage power, so each SRAM counts
-# only the specification's 2 mW.
-[power]
-workload = "test=workload"
-
-# RELEASE 1.1 GOALS
-# Area recovery may not cost power: both bounds are release 1.0's figures or
-# better (specification, Planned size).
+# RELEASE 3.0 GOALS
+# The 1.2 GHz layout is judged here at 1.0 GHz. Its cells are sized for the
+# faster grade, so release 3.0's area bound replaces release 1.1's, and power
+# at 1.0 GHz may rise to 1.1 times release 2.1's (specification, Release 3.0).
 [[goal]]
 figure = "cell_area_um2"
-max = 2700
+max = 3073
 
 [[goal]]
 figure = "power_mw"
-max = 25.23
+max = 27.7
 
 # RELEASE 2.0 GOAL
-# The partition keeps room inside its 1.0% share of the IR drop
+# The partition keeps room inside its 1.0% share of the IR drop at 1.0 GHz
 # (specification, Release 2.0).
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.95
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by clock branch and location after placement"
-
-# FAULTS
-# The partition's bench runs through the top's testbench, in every copy.
-# Same-row forwarding ignores the stage 3 hit in the SRAM select
-[[fault]]
-patch = "tests/faults/forward_stage3_hit.patch"
-fails = "bench"
