@@ -85,7 +85,10 @@ counts-gec_slice: $(SLICE)/synth/gec_slice.v
 $(eval $(call content_stamp,$(SLICE)/stamps/place.sha,$(SLICE)/synth/gec_slice.v $(SLICE_SDC) $(SLICE_FLOW_FILES),$(DONT_USE) $(TOOL_VERSIONS)))
 $(SLICE)/stamps/place.sha: $(SLICE)/synth/gec_slice.v
 
+# A new placement takes the later stages' databases with it, so their stamps
+# go too, even where the placement comes out as before.
 $(SLICE)/placed/gec_slice.def: $(SLICE)/stamps/place.sha
+	rm -f $(addprefix $(SLICE)/stamps/,cts.sha grt.sha route.sha eco.sha final.sha)
 	rm -rf $(SLICE)/flow $(@D)
 	mkdir -p $(SLICE_RESULTS) $(@D)
 	cp $(SLICE)/synth/gec_slice.v $(SLICE_RESULTS)/1_2_yosys.v

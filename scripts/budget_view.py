@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy of a partition's timing view whose outputs use their whole budget."""
 import argparse
+import os
 import re
 import sys
 
@@ -17,18 +18,23 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # The functional period, setup uncertainty and output budget, and the
-    # ports that take that budget, as the partition's constraints state them
+    # The functional period of the grade (GRADE, 1200 unless set), the setup
+    # uncertainty and output budget, and the ports that take that budget, as
+    # the partition's constraints state them
     sdc = open(args.sdc).read()
+    grades = re.search(r'^set period \[expr \{\$grade == 1200 \? (\d+) : (\d+)\}\]', sdc, re.M)
+    grade = os.environ.get("GRADE", "1200")
+    if not grades or grade not in ("1000", "1200"):
+        sys.exit(f"{args.sdc}: no period for grade {grade}")
     found = [re.search(pattern, sdc, re.M) for pattern in (
-        r'^set period \[expr \{\$mode eq "shift" \? \d+ : (\d+)\}\]',
         r'^set_clock_uncertainty -setup (\d+)',
         r'^set output_max (\d+)',
         r'^set_output_delay .*-max \$output_max \[get_ports \{([^}]*)\}\]')]
     if None in found:
-        sys.exit(f"{args.sdc}: no period, setup uncertainty, output budget or budgeted outputs")
-    period, uncertainty, output_max = (float(match.group(1)) for match in found[:3])
-    pin_patterns = found[3].group(1).split()
+        sys.exit(f"{args.sdc}: no setup uncertainty, output budget or budgeted outputs")
+    period = float(grades.group(1) if grade == "1200" else grades.group(2))
+    uncertainty, output_max = (float(match.group(1)) for match in found[:2])
+    pin_patterns = found[2].group(1).split()
 
     # Port names hold brackets, so a pattern's only wildcard is *
     patterns = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in pin_patterns]

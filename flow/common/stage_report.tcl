@@ -52,6 +52,23 @@ foreach inst [$block getInsts] {
 puts $out [format "cells %d, area %.1f um2 without taps and fill" $cells $area]
 close $out
 
+# FAILING ENDPOINTS
+# Every endpoint that misses setup at the slow corner, with its worst path,
+# for the path classes of the specification (scripts/path_classes.py).
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+set failing [open [file join [file dirname $::env(STAGE_REPORT)] failing.tsv] w]
+puts $failing "slack_ps\tstart\tstart_clock\tend\tend_clock"
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  set ends {}
+  foreach side {startpoint endpoint} {
+    set object [get_property $path $side]
+    set clock [get_property $path ${side}_clock]
+    lappend ends [get_full_name $object] [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
+  }
+  puts $failing [format "%.1f\t%s" [expr {[get_property $path slack] * $to_ps}] [join $ends \t]]
+}
+close $failing
+
 # DETAIL
 set detail $::env(STAGE_DETAIL)
 report_clock_skew -setup -digits 1 > $detail

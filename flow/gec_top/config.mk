@@ -47,6 +47,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # TAPS AND PINS
 export TAPCELL_TCL       = $(TOP_FLOW_DIR)/tapcell.tcl
 export POST_TAPCELL_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export TOP_PIN_LIST      = $(TOP_FLOW_DIR)/release_2_1_pins.txt
 export TOP_PIN_LAYER     = M5
 
 # POWER GRID

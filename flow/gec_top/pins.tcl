@@ -1,92 +1,39 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Keeps a list of ports in order, west to east, on one stretch of the south edge.
-proc place_in_stretch {ports left right} {
-  set_io_pin_constraint -pin_names $ports -region [format "bottom:%.3f-%.3f" $left $right]
-  set_io_pin_constraint -pin_names $ports -group -order
-}
-
-# COLUMN EDGES
-# Columns are read from the placed partitions of the near row.
-set die_left  [expr {[[$block getDieArea] xMin] / double($dbu)}]
-set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-for {set column 0} {$column < 4} {incr column} {
-  set box [[$block findInst u_slice[expr {2 * $column}]] getBBox]
-  set column_left($column)  [expr {[$box xMin] / double($dbu)}]
-  set column_right($column) [expr {[$box xMax] / double($dbu)}]
-}
-set column_left(0)  [expr {$die_left + 2.0}]
-set column_right(3) [expr {$die_right - 2.0}]
-
-# MIDDLE PINS
-# Input stream control and tags, AHB, clocks and resets, scan, and the output
-# stream's control and tags take stretches in proportion to their port counts,
-# centred between columns 1 and 2.
-set pin_pitch 0.192
-set middle_groups {
-  {s_axis_tvalid s_axis_tready s_axis_tuser[*]}
-  {ahb_*}
-  {hclk hresetn core_clk core_rst_n}
-  {scan_en scan_in[*] scan_out[*]}
-  {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser[*]}
-}
-set middle_count 0
-foreach group $middle_groups {
-  set ports {}
-  foreach pattern $group {
-    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+# RELEASE 2.1 PINS
+# The grade takes release 2.1's place in the chip, so every signal pin goes
+# exactly where release 2.1's final DEF has it: the stretches by column and
+# the middle groups of the specification's pin plan, and the order within
+# each. The list is written from that DEF by flow/checks/top_pins.py.
+set places {}
+set list [open $::env(TOP_PIN_LIST)]
+while {[gets $list line] >= 0} {
+  if {[lindex $line 0] ne "pin" || [lindex $line 1] in {VDD VSS}} {
+    continue
   }
-  lappend middle_ports $ports
-  incr middle_count [llength $ports]
-}
-set centre [expr {($column_right(1) + $column_left(2)) / 2.0}]
-set middle_left  [expr {$centre - $middle_count * $pin_pitch / 2.0}]
-set middle_right [expr {$centre + $middle_count * $pin_pitch / 2.0}]
-set left $middle_left
-foreach ports $middle_ports {
-  set right [expr {$left + [llength $ports] * $pin_pitch}]
-  place_in_stretch $ports $left $right
-  set left $right
-}
-set column_right(1) $middle_left
-set column_left(2)  $middle_right
-
-# STREAM PINS
-# Bytes 32c to 32c+31 of both streams lie under column c, west to east, one
-# stretch per byte lane, each input byte beside the output byte of its lane.
-for {set column 0} {$column < 4} {incr column} {
-  set lane_width [expr {($column_right($column) - $column_left($column)) / 32.0}]
-  for {set lane 0} {$lane < 32} {incr lane} {
-    set byte [expr {32 * $column + $lane}]
-    set ports {}
-    foreach stream {s_axis_tdata m_axis_tdata} {
-      for {set bit [expr {8 * $byte}]} {$bit < 8 * ($byte + 1)} {incr bit} {
-        lappend ports "$stream\[$bit\]"
-      }
-    }
-    set left [expr {$column_left($column) + $lane * $lane_width}]
-    place_in_stretch $ports $left [expr {$left + $lane_width}]
+  lassign $line - name layer x0 y0 x1 y1
+  if {[dict exists $places $name]} {
+    utl::error FLW 107 "$::env(TOP_PIN_LIST) gives pin $name more than one shape."
   }
+  dict set places $name [list $layer $x0 $y0 $x1 $y1]
 }
+close $list
 
-# Every signal port must be in exactly one stretch, or the pin placer would
-# put it on any edge.
-set listed [concat {*}$middle_ports]
-for {set bit 0} {$bit < 1024} {incr bit} {
-  lappend listed "s_axis_tdata\[$bit\]" "m_axis_tdata\[$bit\]"
-}
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     lappend ports [$bterm getName]
   }
 }
-if {[lsort $ports] ne [lsort -unique $listed]} {
-  utl::error FLW 105 "The pin stretches do not hold every port of [$block getName] exactly once."
+if {[lsort $ports] ne [lsort [dict keys $places]]} {
+  utl::error FLW 105 "$::env(TOP_PIN_LIST) does not list every signal port of [$block getName] exactly once."
 }
 
-place_pins -hor_layers M4 -ver_layers $::env(TOP_PIN_LAYER)
+dict for {name shape} $places {
+  lassign $shape layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+}
 
 # SOUTH EDGE CHECK
 # The flow's own pin placement must leave these pins where they are.

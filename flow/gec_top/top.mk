@@ -154,7 +154,10 @@ ROUTED_SETTINGS = $(call view_settings,$(ROUTED_VIEWS)) SLICE_SLOW_LIB=$(abspath
 $(eval $(call content_stamp,$(TOP)/stamps/place_routed.sha,$(TOP)/synth/gec_top.v $(TOP_SDC) $(ROUTED_VIEWS)/gec_slice.lef $(ROUTED_TIMING_VIEWS) $(TOP_FLOW_FILES),$(DONT_USE) $(TOOL_VERSIONS)))
 $(TOP)/stamps/place_routed.sha: $(TOP)/synth/gec_top.v $(ROUTED_VIEWS)/gec_slice.lef
 
+# A new placement takes the later stages' databases with it, so their stamps
+# go too, even where the placement comes out as before.
 $(BACKEND)/placed/gec_top.def: $(TOP)/stamps/place_routed.sha
+	rm -f $(addprefix $(TOP)/stamps/,cts.sha grt.sha route.sha eco.sha final.sha)
 	$(call top_placement,$(BACKEND),$(ROUTED_SETTINGS))
 
 place-routed-gec_top: $(BACKEND)/placed/gec_top.def
