@@ -1,12 +1,15 @@
 # FOLDED RTL
-# The RTL of rtl/ against release 2.1's sources, release 2.0's frozen RTL with
-# the MULTIPLE patch applied, both taken from the release commit. With
-# FOLD_FAULT=1, or an empty FOLD_REFERENCE_PATCH, the reference is release
-# 2.0's RTL as it stands, and the target passes only where the checker finds
-# the difference (exit 1).
+# The fold's RTL, taken from the fold's commit, against release 2.1's
+# sources, release 2.0's frozen RTL with the MULTIPLE patch applied, both
+# taken from the release commit. With FOLD_FAULT=1, or an empty
+# FOLD_REFERENCE_PATCH, the reference is release 2.0's RTL as it stands, and
+# the target passes only where the checker finds the difference (exit 1).
+# Later changes for timing are proved against the fold, or by the bench and
+# its mutants where registers differ (specification, Release 3.0).
 FOLD = build/fold
 FOLD_RELEASE = 3d6439d
-FOLD_CANDIDATE ?= rtl
+FOLD_COMMIT = e0f1d35
+FOLD_CANDIDATE ?= $(FOLD)/folded/rtl
 FOLD_FAULT ?= 0
 ifeq ($(FOLD_FAULT),1)
 FOLD_REFERENCE_PATCH =
@@ -27,6 +30,9 @@ fold-equivalence:
 	rm -rf $(FOLD_REFERENCE) $(FOLD_WORK) $(FOLD_WORK).log
 	mkdir -p $(FOLD_REFERENCE)
 	git archive $(FOLD_RELEASE) rtl eco | tar -x -C $(FOLD_REFERENCE)
+	rm -rf $(FOLD)/folded
+	mkdir -p $(FOLD)/folded
+	git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLD)/folded
 	$(if $(FOLD_REFERENCE_PATCH),cd $(FOLD_REFERENCE) && patch -p1 --no-backup-if-mismatch < $(FOLD_REFERENCE_PATCH))
 	@echo 'Equivalence of $(FOLD_CANDIDATE) against $(FOLD_REFERENCE) in $(FOLD_WORK)'
 	@status=0; \

@@ -321,7 +321,7 @@ bumps-gec_top: $(BACKEND)/placed/gec_top.def
 # EARLY SIGN-OFF
 # The placed partition's views stand in for the routed ones.
 early-gec_top: $(TOP)/placed/gec_top.def $(SIGNOFF_VIEWS)
-	$(SIGNOFF) run signoff/gec_top.toml --early $< -D slice_views=$(PLACED_VIEWS)
+	$(SIGNOFF) run signoff/gec_top_1200.toml --early $< -D slice_views=$(PLACED_VIEWS)
 
 # PARTITION PORT PATHS
 # Wire length and top-side delay of every port path of the far row's outer
