@@ -36,6 +36,7 @@ export TRUNK_STRIP_CELL   = BUFx24_ASAP7_75t_SL
 export TRUNK_EARLY_STAGES = 6
 export TRUNK_EARLIEST_STAGES = 5
 export TRUNK_EARLIEST_REGISTERS = u_in_skid.second_*
+export FIRST_STAGE_DECODE_PORTS = 8
 # The leaves are the SLVT buffers that the tree builder takes at the top.
 CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # The tree builder sizes its leaves up to BUFx12f for the slew aim whatever

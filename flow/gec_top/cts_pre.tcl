@@ -118,22 +118,32 @@ foreach iterm [$clock_net getITerms] {
 # their own, so that their hold at a 0 ps minimum input delay needs few
 # buffers (specification, Release 2.0). A register that also drives an
 # output port, such as the ready, stays on the strip tap, because its output
-# budget counts from the mean. The second entry, which the inputs reach
-# without a select, hangs on a tap of its own one stage earlier still.
+# budget counts from the mean. A register that decodes more inputs than
+# FIRST_STAGE_DECODE_PORTS, such as the malformed flag over the 17 reserved
+# bits, stays on the strip tap too: at 832 ps its decode needs more than the
+# early lead leaves of the 450 ps input budget (run r26), and the decode's own
+# depth covers its hold. The second entry, which the inputs reach without a
+# select, hangs on a tap of its own one stage earlier still.
 set output_registers {}
 foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
   dict set output_registers [get_full_name $pin] 1
 }
 set first_stage {}
+set decoders 0
 foreach pin [get_fanout -from [get_ports s_axis_t*] -endpoints_only] {
   set instance [get_full_name [$pin instance]]
   set iterm [$block findITerm $instance/CLK]
+  set ports [lsearch -all -inline -not [lmap start [get_fanin -to $pin -startpoints_only] {get_full_name $start}] */*]
+  if {$iterm ne "NULL" && [llength $ports] > $::env(FIRST_STAGE_DECODE_PORTS)} {
+    incr decoders
+    continue
+  }
   if {$iterm ne "NULL" && ![dict exists $output_registers $instance/CLK]} {
     dict set first_stage [$iterm getInst] [expr {[string match $::env(TRUNK_EARLIEST_REGISTERS) $instance] ? \
       "earliest" : "early"}]
   }
 }
-puts "First-stage registers on the early taps: [dict size $first_stage]"
+puts "First-stage registers on the early taps: [dict size $first_stage], decoders left on the strip taps: $decoders"
 
 # STRIP TAPS
 # The strip's path from the column tap must match a partition's, its pin's

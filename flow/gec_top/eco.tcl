@@ -47,6 +47,59 @@ set balance_rounds 3
 set trim_hold_slack 30
 set trim_wire 10.0
 
+# FABRIC CLOCK INSERTION
+# The chip balances hclk to the block's insertion delay, so the AHB
+# registers' mean hclk arrival stays within 10 ps of release 2.1's, 94.8 ps
+# at SS (run r26). Where the mean at SS lies more than half a step below it,
+# a delay buffer goes in at the root of the fabric clock's tree, beside its
+# driver, and the mean is read again on the routed wires. One such buffer
+# added 21.5 ps at SS and 13 ps at FF in run r26.
+set fabric_mean_target 94.8
+set fabric_cell BUFx4_ASAP7_75t_SL
+set fabric_step 20
+set fabric_rounds 4
+
+# OUTPUT WORDS
+# m_axis_tready and m_axis_tdata each have 302 ps at 832 ps through the same
+# output words, and the ready's fan-out to 1,024 of them takes more than its
+# share, while most lanes' output paths keep slack (run r26). Output words
+# whose output path keeps less than word_fast_below take the SLVT twin of
+# their flop, which has the same footprint and pins. Then each clock leaf
+# whose words miss setup from the ready gets delay buffers ahead of its
+# driver, as many as the words' output paths can give time for and no more
+# than the miss needs, each worth about word_leaf_step at SS.
+set word_fast_below 40
+set word_leaf_cell BUFx2_ASAP7_75t_L
+set word_leaf_step 12
+set word_leaf_margin 3
+set word_leaf_rounds 3
+
+# Returns, for each clock leaf driver of the output words, the worst setup
+# slack at the words' D pins and at their outputs, in ps at the slow corner.
+proc output_word_leaves {} {
+  set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+  set leaves {}
+  foreach clock_pin [get_pins -quiet u_out_skid.g_lane*.output_word*/CLK] {
+    set inst [get_full_name [$clock_pin instance]]
+    set net [[[ord::get_db_block] findITerm [get_full_name $clock_pin]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    set ready [expr {[get_property [get_pins $inst/D] slack_max] * $to_ps}]
+    set output [expr {[get_property [get_pins $inst/QN] slack_max] * $to_ps}]
+    if {![dict exists $leaves $driver]} {
+      dict set leaves $driver [list $ready $output]
+    } else {
+      lassign [dict get $leaves $driver] worst_ready worst_output
+      dict set leaves $driver [list [expr {min($worst_ready, $ready)}] [expr {min($worst_output, $output)}]]
+    }
+  }
+  return $leaves
+}
+
 # Returns the worst setup and hold slack over both corners and the count of
 # limit violations.
 proc eco_state {} {
@@ -216,6 +269,108 @@ while {[dict size $early] > 0 && $round < $balance_rounds} {
   stage_constraints
   set offsets [partition_offsets slow]
   set early [dict filter $offsets script {inst offset} {expr {$offset < -$balance_step / 2.0}}]
+}
+
+# FABRIC CLOCK
+set round 0
+set fabric_mean [mean_clock_arrival hclk slow]
+puts [format "ECO fabric clock: mean arrival %.1f ps at SS, against %.1f ps" $fabric_mean $fabric_mean_target]
+while {$fabric_mean < $fabric_mean_target - $fabric_step / 2.0 && $round < $fabric_rounds} {
+  incr round
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set root_net [[$block findBTerm hclk] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      unset_dont_touch [get_cells [[$iterm getInst] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  unset_dont_touch [get_nets [$root_net getName]]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $fabric_cell -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name fabric_clock_delay -net_name fabric_clock_delayed
+  foreach inst [$block getInsts] {
+    if {[string match fabric_clock_delay* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  route_changes $snapshot $::env(ECO_DRC)
+  extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
+  set fabric_mean [mean_clock_arrival hclk slow]
+  puts [format "ECO fabric clock, round %d: mean arrival %.1f ps at SS" $round $fabric_mean]
+}
+
+# OUTPUT WORD FLOPS AND LEAVES
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+set fast 0
+foreach clock_pin [get_pins -quiet u_out_skid.g_lane*.output_word*/CLK] {
+  set inst [$block findInst [get_full_name [$clock_pin instance]]]
+  set output [expr {[get_property [get_pins [$inst getName]/QN] slack_max] * $to_ps}]
+  set master [[$inst getMaster] getName]
+  if {$output < $word_fast_below && [regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} twin]} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr fast
+  }
+}
+puts "ECO output words: $fast flops to SLVT"
+set round 0
+while {$round < $word_leaf_rounds} {
+  incr round
+  stage_constraints
+  set delays {}
+  dict for {driver slacks} [output_word_leaves] {
+    lassign $slacks ready output
+    if {$ready >= 0} {
+      continue
+    }
+    set need [expr {int(ceil((-$ready + $word_leaf_margin) / double($word_leaf_step)))}]
+    set room [expr {int(floor(($output - $word_leaf_margin) / double($word_leaf_step)))}]
+    set count [expr {min($need, $room)}]
+    if {$count > 0} {
+      dict set delays $driver $count
+    }
+  }
+  puts "ECO output word leaves, round $round: [dict size $delays] leaves to delay"
+  if {[dict size $delays] == 0} {
+    break
+  }
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {driver count} $delays {
+    # The tree's cells and nets are kept from repair, so the leaf and its
+    # input net are let go for the insertion and kept again after it.
+    set leaf [$block findInst $driver]
+    set input_net [[$leaf findITerm A] getNet]
+    unset_dont_touch [get_cells $driver]
+    unset_dont_touch [get_nets [$input_net getName]]
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $word_leaf_cell -load_pins [get_pins $driver/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name word_leaf_delay -net_name ${driver}_delayed
+    }
+    set_dont_touch [get_cells $driver]
+    set_dont_touch [get_nets [$input_net getName]]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match word_leaf_delay* [$inst getName]]} {
+      [[$inst findITerm A] getNet] setSigType CLOCK
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  route_changes $snapshot $::env(ECO_DRC)
+  extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
+  set state [eco_state]
+  puts [format "ECO output word leaves, round %d: setup %.1f ps, hold %.1f ps" $round [dict get $state max] [dict get $state min]]
 }
 
 # TRIM AND REPAIR
