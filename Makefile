@@ -397,11 +397,12 @@ power-sum-gec_top power-sum-gec_top_1200: power-sum-%:
 
 # Every level from a clean checkout to GDS, then sign-off and the project's
 # own checks of the routed design, one line each.
-SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice signoff-gec_top power-sum-gec_top \
-  check-gec_slice check-gec_top equivalence-gec_slice flat-gec_top scan-gec_slice scan-gec_top \
-  xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top clock-figures-gec_top \
-  spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice partition-pins-gec_slice \
-  fold-equivalence
+SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice_1200 signoff-gec_top_1200 power-sum-gec_top_1200 \
+  signoff-gec_slice signoff-gec_top power-sum-gec_top \
+  check-gec_slice check-gec_top equivalence-gec_slice equivalence-gec_top flat-gec_top flat-gec_top_1000 \
+  scan-gec_slice scan-gec_top xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top \
+  clock-figures-gec_top spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice \
+  partition-pins-gec_slice top-pins-gec_top fold-equivalence
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)

@@ -4,6 +4,7 @@ import re
 import sys
 
 LINE = re.compile(r'^(mean|pin) (\S+) (-?[0-9.]+)$')
+FABRIC = re.compile(r'^fabric (-?[0-9.]+)$')
 
 
 def read_summary(path):
@@ -13,14 +14,18 @@ def read_summary(path):
     if not lines or not lines[0].startswith('mode '):
         raise ValueError(f'{path}: no session line')
     for line in lines[1:]:
+        fabric = FABRIC.match(line)
+        if fabric:
+            means['fabric'] = float(fabric.group(1))
+            continue
         match = LINE.match(line)
         if not match:
             raise ValueError(f'{path}: unread line {line!r}')
         kind, site, value = match.groups()
         (means if kind == 'mean' else pins)[site] = float(value)
-    if 'strip' not in means:
-        raise ValueError(f'{path}: no strip mean')
-    sites = sorted(site for site in means if site != 'strip')
+    if 'strip' not in means or 'fabric' not in means:
+        raise ValueError(f'{path}: no strip or fabric mean')
+    sites = sorted(site for site in means if site not in ('strip', 'fabric'))
     if not sites or any(site not in pins for site in sites):
         raise ValueError(f'{path}: a partition lacks its mean or pin arrival')
     return means, pins, sites
@@ -33,6 +38,10 @@ def main():
     parser.add_argument('--insertion-max', type=float, required=True)
     parser.add_argument('--strip-max', type=float, required=True)
     parser.add_argument('--offset-max', type=float, required=True)
+    parser.add_argument('--insertion', nargs=4, type=float, required=True,
+                        metavar=('STRIP_SS', 'STRIP_FF', 'FABRIC_SS', 'FABRIC_FF'),
+                        help="release 2.1's mean arrivals, which the chip's clock is balanced to (ps)")
+    parser.add_argument('--insertion-window', type=float, required=True)
     args = parser.parse_args()
 
     failures = 0
@@ -62,6 +71,14 @@ def main():
         report(abs(offsets[far]) <= args.offset_max,
                f'partition mean less strip mean at {corner}: {min(offsets.values()):+.1f} to '
                f'{max(offsets.values()):+.1f} ps (worst {far}), bound +/-{args.offset_max:.0f} ps')
+    strip_ss, strip_ff, fabric_ss, fabric_ff = args.insertion
+    for corner, corner_means, strip, fabric in (('SS', slow[0], strip_ss, fabric_ss), ('FF', fast[0], strip_ff, fabric_ff)):
+        report(abs(corner_means['strip'] - strip) <= args.insertion_window,
+               f"strip mean core_clk arrival at {corner}: {corner_means['strip']:.1f} ps, release 2.1 "
+               f"{strip:.1f} ps, window +/-{args.insertion_window:.0f} ps")
+        report(abs(corner_means['fabric'] - fabric) <= args.insertion_window,
+               f"AHB registers' mean hclk arrival at {corner}: {corner_means['fabric']:.1f} ps, release 2.1 "
+               f"{fabric:.1f} ps, window +/-{args.insertion_window:.0f} ps")
     return 1 if failures else 0
 
 

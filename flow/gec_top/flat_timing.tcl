@@ -185,6 +185,22 @@ foreach level [concat strip $slices] {
   set mean($level) [expr {$sum($level) / $count($level)}]
 }
 
+# The AHB registers' mean on hclk, by the same rule
+set fabric_sum 0.0
+set fabric_count 0
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock hclk] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set fabric_sum [expr {$fabric_sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  incr fabric_count
+}
+if {$fabric_count == 0} {
+  error "No register on hclk has a clock arrival."
+}
+set fabric_mean [expr {$fabric_sum / $fabric_count}]
+
 # CLOCK PINS
 # Each partition's clock arrives at its root buffer, the one cell behind the
 # pin, midway between early and late as for the registers.
@@ -271,6 +287,7 @@ close $table
 # SUMMARY OF THE SESSION
 set summary [open $::env(FLAT_OUT).txt w]
 puts $summary [format "mode %s corner %s setup %.1f hold %.1f unannotated %d" $mode $corner $worst_setup $worst_hold $unannotated]
+puts $summary [format "fabric %.1f" $fabric_mean]
 foreach level [concat strip $slices] {
   puts $summary [format "mean %s %.1f" $level $mean($level)]
 }

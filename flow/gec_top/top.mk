@@ -289,8 +289,11 @@ gds-gec_top: $(TOP)/6_final.gds
 # FLAT TIMING
 # Both levels' final netlists and parasitics, each partition copy with its
 # own, in func and shift at both corners, one session each. The report lists
-# every partition port's slack against its budget in all eight sites.
-FLAT = $(TOP)/flat
+# every partition port's slack against its budget in all eight sites. The
+# grade's run is flat-gec_top, and flat-gec_top_1000 times the same layout at
+# 1.0 GHz.
+FLAT_GRADE ?= 1200
+FLAT = $(TOP)/flat$(if $(filter 1000,$(FLAT_GRADE)),_1000)
 FLAT_INPUTS = $(TOP)/6_final.v $(TOP)/spef/gec_top_slow.spef $(TOP)/spef/gec_top_fast.spef \
   $(ROUTED_VIEWS)/gec_slice.v $(ROUTED_VIEWS)/gec_slice.spef
 FLAT_SESSION = FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_SLICE_NETLIST=$(ROUTED_VIEWS)/gec_slice.v \
@@ -303,12 +306,16 @@ flat-gec_top: $(TOP)/6_final.def
 	  mode=$${run%%:*}; corner=$${run#*:}; \
 	  if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
 	  echo "Flat timing, $$mode at $$corner"; \
-	  $(FLAT_SESSION) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	  GRADE=$(FLAT_GRADE) $(FLAT_SESSION) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
 	    FLAT_TOP_SPEF=$(TOP)/spef/gec_top_$$corner.spef FLAT_OUT=$(FLAT)/$${mode}_$$corner \
 	    $(call router_session,flow/gec_top/flat_timing.tcl) > $(FLAT)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FLAT)/$${mode}_$$corner.log; echo "FAIL  flat timing of $$mode at $$corner did not finish"; exit 1; }; \
 	done
 	tclsh flow/gec_top/flat_report.tcl $(FLAT) func_slow func_fast shift_slow shift_fast
+
+.PHONY: flat-gec_top_1000
+flat-gec_top_1000:
+	$(MAKE) --no-print-directory flat-gec_top FLAT_GRADE=1000
 
 # SIGN-OFF FEED POINTS
 # The power run feeds each rail at the bumps that the floorplan lays out, each
