@@ -65,13 +65,17 @@ set fabric_rounds 4
 # share, while most lanes' output paths keep slack (run r26). Output words
 # whose output path keeps less than word_fast_below take the SLVT twin of
 # their flop, which has the same footprint and pins. Then each clock leaf
-# whose words miss setup from the ready gets delay buffers ahead of its
-# driver, as many as the words' output paths can give time for and no more
-# than the miss needs, each worth about word_leaf_step at SS.
+# whose words keep less than word_ready_margin from the ready gets delay
+# buffers ahead of its driver, as many as that needs and as the words'
+# output paths can pay for down to word_output_margin, each worth about
+# word_leaf_step at SS. A ready margin of 20 ps, which would cover flat
+# timing's later mean, took the top to 1,275 hold buffers and broke the
+# partitions' output hold budget on the delayed words (run r26).
 set word_fast_below 40
 set word_leaf_cell BUFx2_ASAP7_75t_L
 set word_leaf_step 12
-set word_leaf_margin 3
+set word_ready_margin 3
+set word_output_margin 3
 set word_leaf_rounds 3
 
 # Returns, for each clock leaf driver of the output words, the worst setup
@@ -326,11 +330,11 @@ while {$round < $word_leaf_rounds} {
   set delays {}
   dict for {driver slacks} [output_word_leaves] {
     lassign $slacks ready output
-    if {$ready >= 0} {
+    if {$ready >= $word_ready_margin} {
       continue
     }
-    set need [expr {int(ceil((-$ready + $word_leaf_margin) / double($word_leaf_step)))}]
-    set room [expr {int(floor(($output - $word_leaf_margin) / double($word_leaf_step)))}]
+    set need [expr {int(ceil(($word_ready_margin - $ready) / double($word_leaf_step)))}]
+    set room [expr {int(floor(($output - $word_output_margin) / double($word_leaf_step)))}]
     set count [expr {min($need, $room)}]
     if {$count > 0} {
       dict set delays $driver $count

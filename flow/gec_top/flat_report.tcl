@@ -39,6 +39,10 @@ foreach run $runs {
       set clock_pin($run,$site) $value
       continue
     }
+    if {[regexp {^fabric (\S+)$} $line -> value]} {
+      set fabric($run) $value
+      continue
+    }
     if {![regexp {^mean (\S+) (\S+)$} $line -> site value]} {
       lappend failures "$run: unread summary line '$line'"
       continue
@@ -110,6 +114,17 @@ foreach run $runs {
   if {[info exists design($run)]} {
     puts $out [format "%-12s %9.1f %s" $run $mean($run,strip) [join [lmap site $sites {format %9.1f $mean($run,$site)}] ""]]
     puts $out [format "%-12s %9s %s" "" "" [join [lmap site $sites {format %+9.1f [expr {$mean($run,$site) - $mean($run,strip)}]}] ""]]
+  }
+}
+
+puts $out "\nMean hclk arrival at the AHB registers (ps)"
+foreach run $runs {
+  if {[info exists design($run)]} {
+    if {![info exists fabric($run)]} {
+      lappend failures "$run: no mean hclk arrival"
+      continue
+    }
+    puts $out [format "%-12s %9.1f" $run $fabric($run)]
   }
 }
 

@@ -160,6 +160,12 @@ foreach scene [sta::scenes] {
   set worst_hold [expr {min($worst_hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
 }
 
+# WORST PATHS
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $::env(FLAT_OUT).setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $::env(FLAT_OUT).hold.rpt
+
 # CLOCK MEANS
 # As sign-off measures them: midway between the early and the late arrival at
 # each rising-edge register, SRAMs and clock gates aside, for the strip and
