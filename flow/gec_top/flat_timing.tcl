@@ -131,6 +131,90 @@ foreach derate $lib_derates {
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
+# TOP PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, the strip's, as in the top's sign-off, where the partitions are
+# macros, and as the chip balances its clock. Read flat, the constraints'
+# helper takes the mean over every register, the partitions' included, which
+# lies 10 to 15 ps later (run r26). The top's core_clk port delays are
+# therefore set again, with the values that the file gives, from the strip
+# register at the strip's mean.
+set strip_sum 0.0
+set strip_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock core_clk] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] ||
+      [string match u_slice* [get_full_name $pin]]} {
+    continue
+  }
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set strip_sum [expr {$strip_sum + $arrival}]
+  lappend strip_pins $pin $arrival
+}
+set strip_mean [expr {$strip_sum / ([llength $strip_pins] / 2)}]
+set strip_reference ""
+set nearest 1e9
+foreach {pin arrival} $strip_pins {
+  if {abs($arrival - $strip_mean) < $nearest} {
+    set nearest [expr {abs($arrival - $strip_mean)}]
+    set strip_reference $pin
+  }
+}
+
+set top_reader [interp create]
+$top_reader eval {
+  set ::calls {}
+  proc unknown {command args} {
+    if {$args eq {} && [regexp {^(\*|[0-9]+)$} $command]} {
+      return "\[$command\]"
+    }
+    lappend ::calls [list $command {*}$args]
+    return ""
+  }
+  proc get_ports {patterns} { return [list ports $patterns] }
+  proc get_clocks {patterns} { return [list clocks $patterns] }
+  proc at_mean_arrival {clock} { return [list -clock $clock -at_mean] }
+  proc source {file} {}
+}
+$top_reader eval [list set ::env(SDC_MODE) $mode]
+$top_reader eval [list set ::env(GRADE) [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1200}]]
+set file [open $::env(FLAT_TOP_SDC)]
+$top_reader eval [read $file]
+close $file
+set top_calls [$top_reader eval {set ::calls}]
+interp delete $top_reader
+
+# Every port delay at a mean is set again in the file's order, so that a port
+# with a delay on each clock (scan_en) keeps both. The fabric clock's mean is
+# the AHB registers', as in the top's sign-off.
+set fabric_reference [lindex [at_mean_arrival hclk] end]
+set moved 0
+foreach call $top_calls {
+  set command [lindex $call 0]
+  if {$command ni {set_input_delay set_output_delay}} {
+    continue
+  }
+  set arguments [lrange $call 1 end]
+  if {[lsearch -exact $arguments -at_mean] < 0} {
+    continue
+  }
+  set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+  set options {}
+  foreach word $arguments {
+    if {$word eq "-at_mean"} {
+      lappend options -reference_pin [expr {$clock eq "core_clk" ? $strip_reference : $fabric_reference}]
+    } elseif {[llength $word] == 2 && [lindex $word 0] eq "ports"} {
+      lappend options [get_ports [lindex $word 1]]
+    } else {
+      lappend options $word
+    }
+  }
+  $command {*}$options
+  incr moved
+}
+puts [format "Top port delays from the strip's mean (%.1f ps), at %s: %d commands" \
+  $strip_mean [get_full_name $strip_reference] $moved]
+
 # ANNOTATION
 # Drivers whose net has no load need no parasitics. These are the spare
 # outputs of adder cells, and nothing else is expected.
