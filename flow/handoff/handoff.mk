@@ -62,7 +62,7 @@ $(HANDOFF_SLICE)/gec_slice_%.lib: $(ROUTED_VIEWS)/gec_slice.lef flow/handoff/che
 # Each mode's budgets are written against the final tree, checked against
 # sign-off's port budgets, and read back at every corner.
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/slice_sdc.sha,$(HANDOFF_SLICE_DB) $(HANDOFF_SLICE_SPEF) $(SLICE_SDC) \
-  signoff/gec_slice.toml flow/handoff/write_sdc.tcl flow/handoff/check_view.tcl flow/handoff/check_budgets.py,\
+  signoff/gec_slice.common.toml flow/handoff/write_sdc.tcl flow/handoff/check_view.tcl flow/handoff/check_budgets.py,\
   $(SLOW_LIBS) $(TOOL_VERSIONS)))
 $(HANDOFF_STAMPS)/slice_sdc.sha: $(HANDOFF_SLICE_DB) $(ROUTED_VIEWS)/gec_slice.lef
 
@@ -71,7 +71,7 @@ $(HANDOFF_SLICE)/gec_slice_%.sdc: $(HANDOFF_STAMPS)/slice_sdc.sha $(HANDOFF_STAM
 	@$(call handoff_session,$(HANDOFF_LOGS)/gec_slice_$*_sdc.log,SDC_MODE=$* HANDOFF_SLOW_LIBS='$(SLOW_LIBS)' \
 	  HANDOFF_TYPICAL_LIBS='$(TYPICAL_LIBS)' HANDOFF_FAST_LIBS='$(FAST_LIBS)' HANDOFF_DB=$(HANDOFF_SLICE_DB) \
 	  HANDOFF_SPEF=$(HANDOFF_SLICE_SPEF) HANDOFF_SDC=$(SLICE_SDC) HANDOFF_OUT=$@,flow/handoff/write_sdc.tcl)
-	$(PYTHON) flow/handoff/check_budgets.py --sdc $@ --config signoff/gec_slice.toml --mode $*
+	$(PYTHON) flow/handoff/check_budgets.py --sdc $@ --config signoff/gec_slice.common.toml --mode $*
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,$(HANDOFF_LOGS)/gec_slice_$*_sdc_$(corner).log, \
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS='$(HANDOFF_LIBS_$(corner))' HANDOFF_DB=$(HANDOFF_SLICE_DB) \
 	  HANDOFF_SPEF=$(HANDOFF_SLICE_SPEF) HANDOFF_CHECK_SDC=$@);)
