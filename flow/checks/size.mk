@@ -62,3 +62,16 @@ hold-buffers-gec_slice hold-buffers-gec_top: hold-buffers-%:
 	$(SIZE_COUNT) classes --level $* --netlist build/$*/1_synth.v --def build/$*/6_final.def \
 	  --out $(SIZE)/$*/classes.txt > /dev/null
 	$(SIZE_COUNT) limit --level $* --classes $(SIZE)/$*/classes.txt --label "Hold buffers" --max $(HOLD_BUFFERS_$*)
+
+# SLVT SHARE
+# At most 35% of the standard cells of each level's final layout are SLVT
+# (the floorplan rules check counts the placed cells). SLVT_MAX=0.10 fails on
+# the 1.2 GHz top, whose share is about 12%.
+SLVT_MAX ?= 0.35
+
+.PHONY: slvt-gec_slice slvt-gec_top
+slvt-gec_slice: $(SLICE)/6_final.def
+	$(PYTHON) flow/checks/slvt_share.py --def $< --max $(SLVT_MAX)
+
+slvt-gec_top: $(TOP)/6_final.def
+	$(PYTHON) flow/checks/slvt_share.py --def $< --max $(SLVT_MAX)
