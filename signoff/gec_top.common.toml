@@ -22,6 +22,14 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typ
 name = ["u_in_skid.*"]
 reason = "the shard inputs' first stage is clocked early by design, for hold at a 0 ps minimum input delay"
 
+# The output buffer's output words take m_axis_tready and drive m_axis_tdata,
+# and the two budgets leave both paths 604 ps together at 1.2 GHz. Where a
+# lane's output paths keep slack, its words' clock leaves are delayed so that
+# the ready's fan-out takes that time (specification, Release 3.0).
+[[timing.offset]]
+name = ["u_out_skid.g_lane*.output_word*"]
+reason = "the output words are clocked late by design where their output paths keep slack, so that m_axis_tready's fan-out to them meets setup at 1.2 GHz"
+
 # POWER
 # Each rail is fed at its bumps, listed in the included file.
 [power]
