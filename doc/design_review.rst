@@ -14,8 +14,10 @@ the ECO plan to work from, and V1 to V16 from the review of the release 2.0
 plan (specification, Release 2.0), which had the requirements and the
 specification, and E1 to E6 and the cases after them from the review of the
 release 2.1 ECO plan (specification, Release 2.1), which had the requirements,
-the specification and the interface note. Where a run has not been made yet
-the last column says so.
+the specification and the interface note, and T1 to T8 from the review of
+the 1.2 GHz grade (specification, Release 3.0), which had the requirements
+and the specification. Where a run has not been made yet the last column
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -591,3 +593,80 @@ the last column says so.
        read the flop, not as a failure.
      - The bench on RTL and netlists (malformed, ahb, reset_core,
        reset_fabric, reset_both runs) and the four-state netlist bench (r23).
+   * - T1
+     - The shard inputs' first stage stays about 62 ps ahead of the strip's
+       mean at SS, 7.5% of 832 ps, where sign-off's port-register figure
+       allows 5% (41.6 ps) to registers not listed as clocked apart. With the
+       450 ps budget and the early derate, the first stage's input paths keep
+       about 278 ps, and the reserved-bit decode took about 360 ps in run
+       r25.
+     - high
+     - The first stage stays listed under ``[[timing.offset]]`` with its
+       reason. Building at 832 ps closed the class at global routing, and one
+       endpoint (-9.1 ps) is left on the routed top. Feeding the second
+       entry's tap after six stages, and decoding the reserved bits after the
+       first stage, are the fixes if it stays open.
+     - Sign-off's clocks and slack at both grades, flat setup from
+       ``s_axis_t*`` (r26: one endpoint at -9.1 ps; open).
+   * - T2
+     - ``m_axis_tready`` and ``m_axis_tdata`` each get 832 - 500 - 30 =
+       302 ps through the same output words. The trial needed about 330 ps
+       for the ready and 296 ps for the data, 626 ps against 604 ps, so no
+       clock offset on those registers closes both.
+     - high
+     - Open. The next attempts are a buffer tree for the ready built by
+       script (one driver a lane, along the strip on M7) and faster output
+       registers and drivers. A pointer buffer whose read pointer selects
+       ``m_axis_tdata`` would keep the ready off the datapath, but drives the
+       port from a multiplexer rather than a register and changes the data
+       seen while ``m_axis_tvalid`` is low.
+     - Sign-off of ``gec_top_1200`` (r26: -16.3 ps, 518 endpoints; open).
+   * - T3
+     - The partitions draw about 93% of the current and their drop rose 1.33
+       times (0.664% against 0.50%), so the top's 1.86% scales to about
+       2.42%, over its 2.25% share, and with the partition's 0.664% the sum
+       is about 3.07%, over 3%.
+     - high
+     - The top's M8 straps are widened from the first layout that reads
+       above 2.15%, and the drop is measured at 1.2 GHz on each layout.
+     - Sign-off's ir at 1.2 GHz at both levels (r26).
+   * - T4
+     - The second entries load on every take, so a proof that pairs
+       registers flags every bit of them while they are invalid, and
+       induction fails on a stall longer than its depth. With ``scan_en`` at
+       1 the RTL differs from release 2.1's, whose gates then open on every
+       edge.
+     - medium
+     - The fold is proved on its own commit. The output buffer's change is
+       covered by the bench and its mutants, as the specification allows
+       where registers differ. The checker gave no answer for it (exit 2) in
+       modes replace and reset with ``scan_en`` held at 0.
+     - ``make fold-equivalence``; the bench and mutants of CI (r26).
+   * - T5
+     - The broadcast registers took 70 to 120 hold buffers for each ps of
+       early lead (runs r21 and r22), so the 353 buffers of headroom under
+       1,036 are 3 to 5 ps, and the repair speeds up the same paths.
+     - medium
+     - The hold buffers are counted by class after each hold repair.
+     - ``make hold-buffers-gec_top`` (not yet run on the 1.2 GHz top).
+   * - T6
+     - The bench runs ``hclk`` at twice the core period, so the chip's ratio
+       of 2.4 between 1.2 GHz and 500 MHz is never simulated.
+     - low
+     - Stated in the specification and the integration notes; the bench is
+       locked.
+     - None.
+   * - T7
+     - With three MAC columns the four-parity workload gives 500 beats per
+       1,000 cycles and a close right behind a four-parity update takes 7
+       cycles. The targets of 1,000 and 6 name no build.
+     - low
+     - The targets hold for four columns, as in release 1.0; ``make
+       sim-mac3`` checks the three-column build.
+     - ``make sim-mac3`` (CI).
+   * - T8
+     - The plan said the trees keep SLVT leaves, but the partition's leaves
+       are LVT (release 1.2, for clock power).
+     - low
+     - The text is corrected.
+     - The partition's clock power in sign-off (r26).

@@ -1823,3 +1823,340 @@ Targets
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.
+
+The files that this section names (``eco/``, ``flow/gec_top_eco2/`` and
+``signoff/gec_top_eco2.toml``) stand at release 2.1's commit. Release 3.0
+folds the patch into the sources and leaves the ECO stage out.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 1.2 GHz speed grade of both levels, with release 2.1's
+function written into the RTL. One layout for each level is signed off at
+both grades, in release 2.1's partition and top outlines and with the top's
+pins and bumps where release 2.1 has them, so that the grade takes the same
+place in the chip. Scan shift (100 MHz) and every I/O budget stay as they
+are, because the I/O budgets stand for delays outside the block, which a
+faster core does not shorten.
+
+Grade
+~~~~~
+
+The testbench runs ``hclk`` at twice the core period and resolves 1 ps, and
+sign-off judges power on that activity with no clock faster than its
+constraint. The grade is therefore built and timed at 832 ps (1.202 GHz),
+whose half period is a whole 416 ps, with ``hclk`` at exactly twice that,
+1,664 ps (601 MHz), above the fabric's 500 MHz. At 833.3 ps the core's half
+period would round to 417 ps and ``hclk``'s stay at 833 ps, so the two clocks
+would drift 2 ps in each ``hclk`` cycle. The AHB budgets stay at 1.0 and
+0.9 ns, which leaves 604 and 704 ps inside the block with the 60 ps of
+uncertainty.
+
+.. list-table:: Clocks of the two grades (``func``)
+   :header-rows: 1
+
+   * - Clock
+     - 1.2 GHz grade
+     - 1.0 GHz grade
+   * - ``core_clk``
+     - 832 ps
+     - 1,000 ps
+   * - ``hclk``
+     - 1,664 ps
+     - 2,000 ps
+   * - Crossings and resets (``set_max_delay``)
+     - 832 ps
+     - 1,000 ps
+
+Each level has one SDC, which takes the grade from ``GRADE`` (1200 unless
+set). The flow builds at 1.2 GHz. The sign-off configurations
+``gec_slice_1200`` and ``gec_top_1200`` hold the 1.2 GHz limits and design
+descriptions, and ``gec_slice`` and ``gec_top`` judge the same databases at
+1.0 GHz. What both grades share (files, budgets, macros, crossings, faults)
+is in ``signoff/gec_slice.common.toml`` and ``signoff/gec_top.common.toml``.
+
+Fold
+~~~~
+
+``rtl/``, ``model/`` and ``tb/`` hold release 2.1's patches, so ``tb/``
+equals release 2.1's testbench and the ID stays 0x4745_4303. ``make
+fold-equivalence`` proves the RTL equal to release 2.1's patched RTL, taken
+from release 2.1's commit, and ``FOLD_FAULT=1`` runs the same proof against
+release 2.0's RTL, which must fail. The proof takes the fold's RTL from the
+fold's commit (e0f1d35). Later RTL changes for timing are proved against the
+fold by the equivalence checker, or, where registers differ, by the locked
+bench and its mutants.
+
+Release 2.1 at 832 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Before any change we timed release 2.1's routed layouts (run r24's build) at
+832 ps with sign-off's own extraction and, for the top, sorted every failing
+endpoint into the classes below (``flow/checks/path_classes.tcl`` and
+``scripts/path_classes.py``, run r25).
+
+- The partition meets 832 ps as it stands: setup +18.6 ps and hold +4.4 ps.
+- Flat timing of the top with its eight partitions reads -105.2 ps at SS,
+  and hold is met (+25.6 ps at SS and +5.6 ps at FF).
+- Every partition port keeps its budget at 832 ps in all eight sites. The
+  top takes at most 379.3 ps of the 450 ps input budget (``cmd_word`` of
+  ``u_slice5``, far row) and keeps at least 35.6 ps over the minima at FF.
+- The AHB side meets its budgets at 1,664 ps with 193.9 ps to spare, and the
+  crossings meet their 832 ps bound with 505 ps to spare.
+
+.. list-table:: The top's failing endpoints at 832 ps, SS (run r25)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Cause
+   * - Register block into the repair sequencer
+     - 8
+     - -96.2
+     - logic depth from ``repair_mask`` to the plan rows
+   * - Register read
+     - 18
+     - -84.4
+     - read multiplexer from the word selects
+   * - Input buffer to the broadcast registers
+     - 105
+     - -84.2
+     - command decode across the strip
+   * - Shard inputs, first stage
+     - 48
+     - -82.1
+     - the reserved-bit decode behind the pins, on early taps 62 ps ahead
+   * - Output ports
+     - 11
+     - -80.6
+     - RVT output registers and drivers
+   * - Clock-gate enables
+     - 20
+     - -66.7
+     - ``m_axis_tready`` into the output buffer's gates
+   * - Accept and pop into the input buffer
+     - 948
+     - -64.6
+     - slot state to the head entry's select, onto early taps
+   * - Command bus into the broadcast registers
+     - 39
+     - -56.4
+     - plan fields across the strip
+   * - ``m_axis_tready`` into registers
+     - 8
+     - -49.2
+     - the ready's fan-out across the strip
+   * - Front end and output model
+     - 24
+     - -32.9
+     - counters and the credit model
+   * - Reset fan-out
+     - 15
+     - -6.3
+     - the synchronized reset to the tables
+   * - All
+     - 1,244
+     - -96.2
+     - total -20.1 ns
+
+The layout was repaired only as far as 1.0 GHz needed, with flops and most
+logic in RVT. The fix is therefore first of all to build both levels at
+832 ps, so that synthesis maps for it and every repair works to it.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+One set of absolute delays serves both grades and all eight sites. It is
+release 2.1's, because the floorplan, the pins and the strip are unchanged
+and the measurement above leaves every port within it at 832 ps. Hold does
+not move with the period, so the minima stay as released.
+
+.. list-table:: Partition port budgets, both grades
+   :header-rows: 1
+
+   * - Ports
+     - Minimum
+     - Maximum
+     - Inside the partition at 832 ps
+   * - ``cmd_valid``, ``cmd_word``, ``in_data``, ``core_rst_n``, ``out_ready``
+     - -20 ps
+     - 450 ps
+     - 352 ps with the 30 ps uncertainty
+   * - ``out_data``, ``out_valid``
+     - -50 ps
+     - 420 ps
+     - 382 ps
+   * - Scan ports (``func``)
+     - 0 ps
+     - 500 ps
+     - as before
+
+The maxima come from the far row's outer columns at SS and the minima from
+the near row's inner columns at FF, as for release 1.0 (integration notes).
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+The trials are judged at global routing on the top with release 2.1's
+routed partition views (run r26).
+
+- Both levels are synthesized and repaired at 832 ps. On the top this alone
+  closed every class but the output buffer's and one shard input, which were
+  17 endpoints at -110.2 ps.
+- The output buffer's clock gates took ``m_axis_tready`` in the same cycle.
+  A gate's clock pin sits 124 ps ahead of its registers, at the root of the
+  gated branch, and its enable has a setup time of 57 to 67 ps in RVT, so
+  the ready had 110 ps less than the 302 ps that its budget leaves. The
+  output words and the output tag now load on a data enable, with the ready
+  selecting last between the word to hold and the word to take. The second
+  entries and the second tag keep their clock gates and load on every take:
+  they are read only once ``second_valid`` is set, which happens only where
+  the take found the output entry full, so the ports see release 2.1's
+  behaviour in every cycle. The ready then reaches 1,024 register inputs
+  across the strip, and 780 of them missed by up to 28.1 ps in the first
+  trial. The second entries differ from release 2.1's while they are
+  invalid, so the checker gives no answer against the fold (exit 2), and
+  the bench and its mutants cover the change.
+- The ready's fan-out was the one class left: 456 endpoints at -14.7 ps on
+  the routed top. Its paths and the output paths leave the same registers,
+  and both have 302 ps, so time moves between them with the registers'
+  clock (design review, T2). Most lanes' output paths kept 20 to 70 ps. The
+  ECO stage on the routed top therefore puts the output words whose output
+  path keeps less than 40 ps on the SLVT twin of their flop, and gives each
+  clock leaf whose words miss setup from the ready delay buffers ahead of
+  its driver (``BUFx2_ASAP7_75t_L``, about 12 ps each at SS), as many as the
+  miss needs plus 3 ps and as the words' output paths can pay for down to
+  3 ps. The routed top then read +2.9 ps (run r26). The delayed words lie
+  up to 48 ps after the strip's mean, beyond sign-off's 41.6 ps for port
+  registers at 832 ps, so they stand as clocked apart by design
+  (``[[timing.offset]]``), as the first stage does. A ready margin of 20 ps
+  took the top to 1,275 hold buffers, against 1,036, and broke the
+  partitions' output hold budget on the delayed words.
+- The first-stage registers that decode more than eight input ports (the
+  malformed flag over the 17 reserved bits, four registers) stay on the
+  strip taps, where the decode has the early lead's 62 ps more. Their own
+  depth covers their hold.
+- Flat timing counts the top's port budgets from the strip's mean, as the
+  top's sign-off and the chip do (Clock tree, below). Read flat, the
+  constraints' helper takes the mean over every register, the partitions'
+  included, which lies 10 to 15 ps later and took that much from every
+  input of the top.
+
+Vt plan
+~~~~~~~
+
+Synthesis and every repair choose among RVT, LVT and SLVT. The scan swap
+puts in RVT scan flops, and repair moves a flop to a faster one where its
+path needs it. The trees keep their cells: SLVT trunks at both levels, SLVT
+leaves at the top and LVT leaves in the partition. We count SLVT
+cells at each level with the floorplan rules check, against 35%, and the
+repair's leakage is judged by sign-off's power at both grades.
+
+Power grid
+~~~~~~~~~~
+
+The bump plan does not change. The partition's drop scales with its current
+from 0.50% at 1.0 GHz, and the rebuilt partition reads 0.664% at 1.2 GHz
+with each SRAM at 2.4 mW, within its 0.75% share. The top's 1.86% at 1.0 GHz
+scales to 2.25% at 1.21 times release 2.1's power, which is about what the
+faster grade draws, so the top's share of 2.25% leaves no margin with the
+same grid. The top's M8 straps, which carry no signals, are widened from
+2.0 to 3.0 um at the same pitch if sign-off's drop at 1.2 GHz exceeds
+2.15%. The M9 straps, whose shapes are the top's supply pins, stay as they
+are.
+
+Clock tree
+~~~~~~~~~~
+
+The structure of Clocking is kept. The strip's delay line and its early
+taps keep their stages, so the first stage stays about 62 ps ahead of the
+strip's mean at SS, which is 7.5% of the period, and stays listed as
+clocked apart for hold (design review, T1). The chip balances its clock
+to the block's insertion delay, so the strip's mean ``core_clk`` arrival
+from the pin must stay within 10 ps of release 2.1's (303.3 ps at SS and
+203.3 ps at FF, flat timing of run r22), and the AHB registers' mean
+``hclk`` arrival within 10 ps of release 2.1's (94.8 ps at SS and 55.2 ps
+at FF, measured on release 2.1's routed top in run r26).
+
+- The output words' leaf delays bring the strip's mean from 299.0 to
+  304.6 ps at SS and to 203.9 ps at FF.
+- The fabric clock's tree came out shallower than release 2.1's, at 69.6 ps
+  at SS. The ECO stage puts delay buffers (``BUFx4_ASAP7_75t_SL``) at the
+  root of the ``hclk`` tree until its mean is within half a step of 94.8 ps:
+  one buffer added 21.5 ps, to 90.5 ps at SS and 52.9 ps at FF.
+- ``make clock-figures-gec_top`` holds all four figures to their windows on
+  flat timing, and fails with ``CLOCK_FAULT=1``.
+
+Hold
+~~~~
+
+Hold does not move with the period, but the faster cells that repair puts
+in shorten the early paths. Hold is repaired at SS and FF at both levels as
+before, and the hold buffers are held to at most 700 in the partition and
+1,036 at the top.
+
+Pins
+~~~~
+
+The top's pins are placed from a list written from release 2.1's final DEF
+(``flow/gec_top/release_2_1_pins.txt``, by ``flow/checks/top_pins.py``)
+rather than by the pin placer, whose positions within each stretch follow
+the netlist. ``make top-pins-gec_top`` compares the outline, every pin's
+layer, shape and order, the supply straps and the bump table of the final
+layout with that list, and fails with ``TOP_PINS_FAULT=1``, which moves one
+pin. The partition keeps its outline, its 53% starting utilization and its
+pins.
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 3.0 targets
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - ``gec_slice_1200`` and ``gec_top_1200``
+     - SIGNOFF PASS, and ``--release`` PASS
+   * - ``gec_slice`` and ``gec_top`` on the same databases
+     - SIGNOFF PASS
+   * - Setup at SS with 5% OCV and 30 ps
+     - met at 832 ps at both levels and flat
+   * - Hold at SS and FF
+     - met at both levels and flat, both modes, both grades
+   * - Partition port budgets
+     - one set for both grades, met flat at both in all eight sites
+   * - Static IR drop, 1.2 GHz activity, SRAMs at 2.4 mW
+     - partition at most 0.75%, top at most 2.25%
+   * - SLVT
+     - at most 35% of cells at each level
+   * - Power, sustained workload
+     - at 1.2 GHz at most 32.8 and 282.4 mW; at 1.0 GHz at most 27.7 and
+       239.0 mW
+   * - Cell area
+     - at most 3,073 and 5,902 um2
+   * - Hold buffers
+     - at most 700 and 1,036
+   * - Outline, pins and insertion
+     - die areas as before; top pins and bumps equal release 2.1's; strip
+       mean ``core_clk`` and AHB mean ``hclk`` arrival within 10 ps of
+       release 2.1's at SS and FF; channels at most 12 um; partition
+       utilization at start 53%
+   * - Spares
+     - release 2.0's bars at both levels; every spare flop on an ungated
+       leaf, none on the early taps
+   * - Clock figures
+     - SRAM clock pins at most 60 ps at TT; port registers within 30 ps of
+       the mean, but for those clocked apart by design (the first stage and
+       the delayed output words); partition offsets within +/-20 ps
+   * - Throughput and latency
+     - 1,000 and 1,000 beats per 1,000 cycles; close latency 6 cycles
+   * - Coverage, mutants, scan, DRC, LVS, equivalence
+     - as release 2.1, at both levels; the equivalence checker on each
+       level's netlist against the folded RTL
+
+The bench runs the fabric clock at half the core clock, so the ratio of
+2.4 between 1.2 GHz and 500 MHz is not simulated.
+
+A target missed after three different, well-founded attempts stays in
+``signoff/pending`` with its best figure and cause, and the release goes on.

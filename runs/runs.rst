@@ -247,3 +247,21 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - as r22; ECO'd top 0 cells added, 30 nets rerouted; power 217.24 mW
+   * - `r25 <r25_release_2_1_at_832ps.rst>`_
+     - both
+     - release 2.1's routed layouts timed at 832 ps
+     - partition +18.6; top -96.1; flat -105.2
+     - top -19,290
+     - +4.4 partition; +25.6 and +5.6 flat
+     - \-
+     - \-
+     - as r24
+   * - `r26 <r26_first_1200_layouts.rst>`_
+     - both
+     - GDS at 832 ps; sign-off of both levels at 1.2 GHz
+     - partition +35.3; top -16.3
+     - top -3,707
+     - partition +3.8; top +5.6 (flow)
+     - 0
+     - 0
+     - partition 2,712.7
