@@ -67,6 +67,36 @@ and parasitics, each partition copy with its own, at SS and FF in both
 modes. It lists the slack of each partition port against its budget in each
 site, and fails if any port misses.
 
+Release 3.0, 1.2 GHz grade
+--------------------------
+
+Release 3.0 is in progress (specification, Release 3.0). It is one layout of
+each level, built at 1.2 GHz and signed off at both grades, so the chip can
+take either grade into the same place.
+
+- ``core_clk`` runs at 832 ps in the 1.2 GHz grade and ``hclk`` is timed at
+  1,664 ps, exactly twice, as the testbench clocks it. The fabric clock
+  stays 500 MHz in the chip. The bench never runs the real ratio of 2.4
+  between the two clocks, which the crossings' one-period bound and the
+  reset lengths of the interface note must cover (design review, T6).
+- Each SDC takes ``GRADE`` (1200 or 1000). The hand-off SDCs are written at
+  the 1.2 GHz grade, and the constraint files give the 1.0 GHz grade with
+  ``GRADE=1000``. The timing views hold no period, so one set serves both.
+- The partition port budgets are one set of absolute delays for both grades
+  and all eight sites, release 2.1's: inputs -20 and 450 ps, outputs -50
+  and 420 ps. At 832 ps the partition keeps 352 ps inside for an input and
+  382 ps for an output, and release 2.1's top took at most 379.3 ps of the
+  input budget (run r25).
+- The top's outline, bumps and every pin keep release 2.1's place, layer and
+  order. The strip's mean ``core_clk`` arrival must stay within 10 ps of
+  release 2.1's 303.3 ps at SS and 203.3 ps at FF, so that a chip balanced
+  to release 2.1's insertion delay takes the new grade unchanged. The AHB
+  registers' mean ``hclk`` arrival is held within 10 ps of release 2.1's
+  94.8 ps at SS and 55.2 ps at FF in the same way.
+- Flat timing counts the top's port budgets from the strip's mean, which is
+  what the chip is balanced to, and not from the mean over every register,
+  the partitions' included (run r26).
+
 Release 2.1
 -----------
 

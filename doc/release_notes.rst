@@ -1,6 +1,32 @@
 Golconda-EC release notes
 =========================
 
+Release 3.0, in progress
+------------------------
+
+Release 3.0 is the 1.2 GHz speed grade of both levels. It is not released:
+the commits after release 2.1's records carry the work so far, and the
+runs r25 and r26 give its figures.
+
+- The fold: ``rtl/``, ``model/`` and ``tb/`` carry release 2.1's patches
+  (commit e0f1d35). ``make fold-equivalence`` proves the fold's RTL equal to
+  release 2.1's patched RTL and finds release 2.0's RTL different. The ECO
+  stage, its configuration and its CI step have left main.
+- Both SDCs take the grade, with ``gec_slice_1200`` and ``gec_top_1200``
+  beside the 1.0 GHz configurations, which judge the same layouts.
+- Release 2.1's layouts at 832 ps (run r25): the partition meets it
+  (+18.6 ps), the top misses by 96.1 ps on 1,219 endpoints, and flat timing
+  by 105.2 ps.
+- The top's pins are placed from a list of release 2.1's, and a check holds
+  the final layout to it.
+- The output buffer's output words load on a data enable, because their
+  clock gates took ``m_axis_tready`` 124 ps early (run r26).
+- First layouts at 832 ps (run r26): ``gec_slice_1200`` passes all but the
+  record; the top misses setup by 16.3 ps on 518 endpoints of the ready's
+  fan-out, which stays open, as do the top's IR drop at 1.2 GHz, both 1.0 GHz
+  sign-off runs on the new layouts, flat timing at both grades and the
+  release run.
+
 Release 2.1
 -----------
 
