@@ -25,10 +25,11 @@ reason = "the shard inputs' first stage is clocked early by design, for hold at 
 # The output buffer's output words take m_axis_tready and drive m_axis_tdata,
 # and the two budgets leave both paths 604 ps together at 1.2 GHz. Where a
 # lane's output paths keep slack, its words' clock leaves are delayed so that
-# the ready's fan-out takes that time (specification, Release 3.0).
+# the ready's fan-out takes that time (specification, Release 3.0). The
+# output tag's registers share some of those leaves.
 [[timing.offset]]
-name = ["u_out_skid.g_lane*.output_word*"]
-reason = "the output words are clocked late by design where their output paths keep slack, so that m_axis_tready's fan-out to them meets setup at 1.2 GHz"
+name = ["u_out_skid.g_lane*.output_word*", "u_out_skid.tag_output*"]
+reason = "the output words, and the output tag that shares their clock leaves, are clocked late by design where the words' output paths keep slack, so that m_axis_tready's fan-out to them meets setup at 1.2 GHz"
 
 # POWER
 # Each rail is fed at its bumps, listed in the included file.
