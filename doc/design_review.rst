@@ -607,29 +607,35 @@ says so.
        entry's tap after six stages, and decoding the reserved bits after the
        first stage, are the fixes if it stays open.
      - Sign-off's clocks and slack at both grades, flat setup from
-       ``s_axis_t*`` (r26: one endpoint at -9.1 ps; open).
+       ``s_axis_t*``: the four decoding registers moved off the early taps
+       closed the last endpoint (r26); flat +4.3 ps at 832 ps (r27).
    * - T2
      - ``m_axis_tready`` and ``m_axis_tdata`` each get 832 - 500 - 30 =
        302 ps through the same output words. The trial needed about 330 ps
        for the ready and 296 ps for the data, 626 ps against 604 ps, so no
        clock offset on those registers closes both.
      - high
-     - Open. The next attempts are a buffer tree for the ready built by
-       script (one driver a lane, along the strip on M7) and faster output
-       registers and drivers. A pointer buffer whose read pointer selects
-       ``m_axis_tdata`` would keep the ready off the datapath, but drives the
-       port from a multiplexer rather than a register and changes the data
-       seen while ``m_axis_tvalid`` is low.
-     - Sign-off of ``gec_top_1200`` (r26: -16.3 ps, 518 endpoints; open).
+     - The ECO stage moves time from the output paths to the ready: the
+       output words whose output paths keep less than 40 ps get SLVT flops,
+       and each clock leaf whose words miss setup from the ready gets delay
+       buffers, as many as the output paths can pay for. The delayed words
+       are listed as clocked apart. A pointer buffer whose read pointer
+       selects ``m_axis_tdata`` was not taken: it drives the port from a
+       multiplexer rather than a register and changes the data seen while
+       ``m_axis_tvalid`` is low.
+     - Sign-off of ``gec_top_1200``: -16.3 ps on 518 endpoints before (r26),
+       +2.8 ps after, flat +4.3 ps (r27).
    * - T3
      - The partitions draw about 93% of the current and their drop rose 1.33
        times (0.664% against 0.50%), so the top's 1.86% scales to about
        2.42%, over its 2.25% share, and with the partition's 0.664% the sum
        is about 3.07%, over 3%.
      - high
-     - The top's M8 straps are widened from the first layout that reads
-       above 2.15%, and the drop is measured at 1.2 GHz on each layout.
-     - Sign-off's ir at 1.2 GHz at both levels (r26).
+     - The drop is measured at 1.2 GHz on each layout. The top read 2.241%
+       (0.009% within its share) and the partition 0.664%, 2.905% in all, so
+       the estimate of 2.42% was high. The planned M8 widening above 2.15%
+       was not done in release 3.0 and stands as a weakness.
+     - Sign-off's ir at 1.2 GHz at both levels (r27).
    * - T4
      - The second entries load on every take, so a proof that pairs
        registers flags every bit of them while they are invalid, and
@@ -648,7 +654,8 @@ says so.
        1,036 are 3 to 5 ps, and the repair speeds up the same paths.
      - medium
      - The hold buffers are counted by class after each hold repair.
-     - ``make hold-buffers-gec_top`` (not yet run on the 1.2 GHz top).
+     - ``make hold-buffers-gec_top``: 680 at the top and 630 in the
+       partition (r27). A ready margin of 20 ps took the top to 1,275 (r26).
    * - T6
      - The bench runs ``hclk`` at twice the core period, so the chip's ratio
        of 2.4 between 1.2 GHz and 500 MHz is never simulated.
@@ -669,4 +676,4 @@ says so.
        are LVT (release 1.2, for clock power).
      - low
      - The text is corrected.
-     - The partition's clock power in sign-off (r26).
+     - The partition's clock power in sign-off (r27).

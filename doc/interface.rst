@@ -29,6 +29,10 @@ streams are 0 to 15 for data, 16 to 19 for L0 to L3 and 20 to 22 for G1 to G3.
 Clocks and resets
 -----------------
 
+Release 3.0 is a 1.2 GHz grade of the same engine. Every port, register and
+outcome below holds cycle for cycle at both grades; only the core period
+changes (specification, Release 3.0, run r27).
+
 .. list-table::
    :header-rows: 1
 
@@ -37,13 +41,15 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.0 GHz. Both streams and all registers run on it.
+     - Core clock, 1.0 GHz, or 1.2 GHz (832 ps) in release 3.0's grade.
+       Both streams and all registers run on it.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous to both clocks.
    * - ``hclk``
      - in
      - Fabric clock for the AHB-Lite port, 500 MHz, asynchronous to ``core_clk``.
+       The 1.2 GHz grade is timed with ``hclk`` at up to 601 MHz.
    * - ``hresetn``
      - in
      - Fabric reset, active low, asynchronous to both clocks.

@@ -1,31 +1,93 @@
 Golconda-EC release notes
 =========================
 
-Release 3.0, in progress
-------------------------
+Release 3.0
+-----------
 
-Release 3.0 is the 1.2 GHz speed grade of both levels. It is not released:
-the commits after release 2.1's records carry the work so far, and the
-runs r25 and r26 give its figures.
+Release 3.0 is the 1.2 GHz speed grade of both levels: one layout of each,
+built at 832 ps and signed off at both grades, in release 2.1's outlines and
+with the top's pins and bumps where release 2.1 has them (specification,
+Release 3.0, reviewed as T1 to T8). The release run is r27, of commit
+b1e02f3 with the sign-off configuration of commit 3945363 for the top at
+1.2 GHz.
 
 - The fold: ``rtl/``, ``model/`` and ``tb/`` carry release 2.1's patches
-  (commit e0f1d35). ``make fold-equivalence`` proves the fold's RTL equal to
-  release 2.1's patched RTL and finds release 2.0's RTL different. The ECO
-  stage, its configuration and its CI step have left main.
-- Both SDCs take the grade, with ``gec_slice_1200`` and ``gec_top_1200``
-  beside the 1.0 GHz configurations, which judge the same layouts.
-- Release 2.1's layouts at 832 ps (run r25): the partition meets it
-  (+18.6 ps), the top misses by 96.1 ps on 1,219 endpoints, and flat timing
-  by 105.2 ps.
-- The top's pins are placed from a list of release 2.1's, and a check holds
-  the final layout to it.
-- The output buffer's output words load on a data enable, because their
-  clock gates took ``m_axis_tready`` 124 ps early (run r26).
-- First layouts at 832 ps (run r26): ``gec_slice_1200`` passes all but the
-  record; the top misses setup by 16.3 ps on 518 endpoints of the ready's
-  fan-out, which stays open, as do the top's IR drop at 1.2 GHz, both 1.0 GHz
-  sign-off runs on the new layouts, flat timing at both grades and the
-  release run.
+  (commit e0f1d35), and ``make fold-equivalence`` proves the fold's RTL
+  equal to release 2.1's patched RTL. The ECO stage of release 2.1 has left
+  main.
+- Both SDCs take the grade. ``gec_slice_1200`` and ``gec_top_1200`` hold the
+  1.2 GHz limits, and ``gec_slice`` and ``gec_top`` judge the same layouts
+  at 1.0 GHz with release 3.0's area bounds and 1.1 times release 2.1's
+  power.
+- The output buffer's output words load on a data enable, and its second
+  entries on every take, because the clock gates took ``m_axis_tready`` 124
+  ps too early at 832 ps (run r26). The bench and its mutants cover the
+  change; the ports behave as in release 2.1 in every cycle.
+- The ECO stage delays the clock leaves of output words whose output paths
+  keep slack, for the ready's fan-out, puts 90 of them on SLVT flops, and
+  puts one delay buffer at the root of the fabric clock's tree to hold the
+  AHB registers' insertion delay to release 2.1's. The output words and the
+  output tag are listed as clocked apart.
+- The top's pins are placed from a list of release 2.1's, and ``make
+  top-pins-gec_top`` holds the final layout to it.
+- Flat timing counts the top's port budgets from the strip's mean, as the
+  top's sign-off and the chip do.
+- ``make signoff`` runs the four configurations and every own check,
+  flat timing at both grades, the top's equivalence, the insertion windows
+  and the SLVT share of each final layout included.
+
+.. list-table:: Figures of releases 2.1 (run r24) and 3.0 (run r27)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 at 1.0 GHz
+     - 3.0 at 1.2 GHz
+     - 3.0 at 1.0 GHz
+   * - Setup at SS: partition, top, flat (ps)
+     - +186.6, +71.9, +62.8
+     - +35.3, +2.8, +4.3
+     - +203.3, +170.8, +172.3
+   * - Hold: partition, top, flat (ps)
+     - +4.4, +3.1, +5.6
+     - +3.8, +3.8, +5.6
+     - +3.8, +3.8, +5.6
+   * - Power: partition, top (mW)
+     - 25.21, 217.24
+     - 30.33, 264.45
+     - 25.26, 220.24
+   * - IR drop: partition, top
+     - 0.50%, 1.86%
+     - 0.664%, 2.241%
+     - 0.552%, 1.866%
+   * - Cell area: partition, top (um2)
+     - 2,672.6, 5,132.2
+     - 2,712.7, 5,342.9
+     - the same layout
+   * - Hold buffers: partition, top
+     - 469, 683
+     - 630, 680
+     - the same layout
+
+Weaknesses:
+
+- The top's IR drop at 1.2 GHz is 2.241% against its 2.25% share, and the
+  plan widens the top's M8 straps above 2.15%, which was not done; the two
+  levels sum to 2.905% of the 3% per rail.
+- Setup at 832 ps keeps 2.8 ps at the top and 4.3 ps flat, on the ready's
+  fan-out and the output paths, which share 604 ps (design review, T2).
+- The output words' leaf delays raise the strip's mean by about 6 ps and
+  cost hold buffers on the partitions' outputs into the delayed words; a
+  ready margin that covered more took the top past its hold-buffer bound.
+- The shard inputs' first stage stays 62 ps ahead of the strip's mean, 7.5%
+  of the period (design review, T1).
+- The bench runs ``hclk`` at twice the core period, so the ratio of 2.4
+  between 1.2 GHz and 500 MHz is not simulated (design review, T6).
+- The equivalence checker gives no answer for the output buffer's change
+  against the fold, because its second entries differ while invalid; the
+  bench and mutants cover it (design review, T4).
+- The two surviving mutants of release 2.1 (``u_out_model`` reset and one
+  bank's update gate) survive here too; the testbench is locked.
+- No crosstalk analysis was run.
 
 Release 2.1
 -----------

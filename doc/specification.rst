@@ -2030,7 +2030,8 @@ routed partition views (run r26).
   3 ps. The routed top then read +2.9 ps (run r26). The delayed words lie
   up to 48 ps after the strip's mean, beyond sign-off's 41.6 ps for port
   registers at 832 ps, so they stand as clocked apart by design
-  (``[[timing.offset]]``), as the first stage does. A ready margin of 20 ps
+  (``[[timing.offset]]``), as the first stage does, and so is the output
+tag, whose registers share some of their leaves. A ready margin of 20 ps
   took the top to 1,275 hold buffers, against 1,036, and broke the
   partitions' output hold budget on the delayed words.
 - The first-stage registers that decode more than eight input ports (the
@@ -2156,7 +2157,8 @@ Targets
        level's netlist against the folded RTL
 
 The bench runs the fabric clock at half the core clock, so the ratio of
-2.4 between 1.2 GHz and 500 MHz is not simulated.
+2.4 between 1.2 GHz and 500 MHz is not simulated. The release run is r27,
+and the README gives each target's result.
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.

@@ -104,3 +104,11 @@ The specification's Release 3.0 section takes the fixes from this: build
 both levels at 832 ps, so that synthesis and every repair work to it, keep
 release 2.1's partition port budgets, and look at the output buffer's gates
 on the first layout at the new period (run r26).
+
+Fold
+----
+
+``make fold-equivalence`` on the fold's commit (e0f1d35) proved its RTL
+equal to release 2.1's patched RTL, taken from release 2.1's commit (exit 0,
+11,875 points, 35 s), and with ``FOLD_FAULT=1`` found release 2.0's RTL
+different (exit 1, first at ``ahb_hrdata[0]``, 214 s).

@@ -265,3 +265,13 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,712.7
+   * - `r27 <r27_release_3_0.rst>`_
+     - both
+     - release run: GDS, four sign-off configurations, own checks, hand-off
+     - 1.2 GHz: partition +35.3, top +2.8, flat +4.3; 1.0 GHz: +203.3,
+       +170.8, +172.3
+     - 0
+     - +3.8, +3.8 and +5.6
+     - 0
+     - 0
+     - partition 2,712.7; top 5,342.9
