@@ -402,7 +402,8 @@ SIGNOFF_TARGETS = gds-gec_slice gds-gec_top signoff-gec_slice_1200 signoff-gec_t
   check-gec_slice check-gec_top equivalence-gec_slice equivalence-gec_top flat-gec_top flat-gec_top_1000 \
   scan-gec_slice scan-gec_top xcheck-gec_slice xcheck-gec_top hold-buffers-gec_slice hold-buffers-gec_top \
   clock-figures-gec_top spares-gec_slice spares-gec_top sram-clock-gec_slice port-offsets-gec_slice \
-  partition-pins-gec_slice top-pins-gec_top slvt-gec_slice slvt-gec_top fold-equivalence
+  partition-pins-gec_slice top-pins-gec_top slvt-gec_slice slvt-gec_top spare-leaves-gec_slice spare-leaves-gec_top \
+  fold-equivalence
 
 signoff:
 	scripts/run_tests.sh $(SIGNOFF_TARGETS)

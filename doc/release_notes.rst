@@ -87,6 +87,8 @@ Weaknesses:
   bench and mutants cover it (design review, T4).
 - The two surviving mutants of release 2.1 (``u_out_model`` reset and one
   bank's update gate) survive here too; the testbench is locked.
+- 9 of the top's 22 spare flops hang on leaves of the early taps, against
+  the target of none there; it stands in ``signoff/pending``.
 - No crosstalk analysis was run.
 
 Release 2.1

@@ -2097,6 +2097,19 @@ in shorten the early paths. Hold is repaired at SS and FF at both levels as
 before, and the hold buffers are held to at most 700 in the partition and
 1,036 at the top.
 
+Spares
+~~~~~~
+
+The spare cells keep release 2.0's scheme and bars at both levels. A spare
+flop must hang on an ungated leaf of its level's tree, and at the top on none
+of the early taps, so that a fix that joins it is clocked as the strip's
+ordinary registers are. ``make spare-leaves-gec_slice`` and
+``spare-leaves-gec_top`` trace each spare flop's clock back to the port. In
+run r27's build, 9 of the top's 22 spare flops hang on early-tap leaves,
+because the spare flop step at the tree takes the nearest ungated leaf
+whatever tap feeds it; that step is to skip the early taps' leaves on the
+next layout. The partition's 14 pass.
+
 Pins
 ~~~~
 

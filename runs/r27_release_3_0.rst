@@ -87,6 +87,11 @@ The top's IR drop at 1.2 GHz is within its 2.25% share by 0.009%, and with
 the partition's 0.664% the levels sum to 2.905%. The plan widens the top's
 M8 straps above 2.15%, which this release did not do.
 
+The spare-leaf check, written after the run from its target, fails on
+this build: 9 of the top's 22 spare flops hang on leaves of the early taps
+(``make spare-leaves-gec_top``), and the partition's 14 pass. It stands in
+``signoff/pending``.
+
 What was not run or not checked: the bench at the chip's real clock ratio of
 2.4 (the locked bench runs ``hclk`` at twice the core period), crosstalk,
 and a second release run of commit 3945363 from a clean checkout. The

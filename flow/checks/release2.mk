@@ -74,3 +74,17 @@ spares-gec_slice spares-gec_top: spares-%:
 	$(call release2_input,$(SPARES_DEF_$*))
 	@$(PYTHON) flow/checks/spares.py --level $* --config $(SPARES_CONFIG_$*) --def $(SPARES_DEF_$*) \
 	  --lefs $(SPARES_LEFS_$*) --distance $(SPARE_DISTANCE_$*) --share $(SPARE_SHARE)
+
+# SPARE FLOP LEAVES
+# Every spare flop on an ungated leaf, and none on the top's early taps
+# (specification, Release 3.0, Targets).
+SPARE_EARLY_PATTERN = clock_trunk_early*
+
+.PHONY: spare-leaves-gec_slice spare-leaves-gec_top
+spare-leaves-gec_slice: $(SLICE)/6_final.def
+	@CHECK_DB=$(SLICE_RESULTS)/6_final.odb CHECK_EARLY_PATTERN='$(SPARE_EARLY_PATTERN)' \
+	  $(call router_session,flow/checks/spare_leaves.tcl) 2>&1 | grep -E '^(PASS|FAIL|  )'
+
+spare-leaves-gec_top: $(TOP)/6_final.def
+	@CHECK_DB=$(BACKEND_RESULTS)/6_final.odb CHECK_EARLY_PATTERN='$(SPARE_EARLY_PATTERN)' \
+	  $(call router_session,flow/checks/spare_leaves.tcl) 2>&1 | grep -E '^(PASS|FAIL|  )'
