@@ -9,7 +9,12 @@ built at 832 ps and signed off at both grades, in release 2.1's outlines and
 with the top's pins and bumps where release 2.1 has them (specification,
 Release 3.0, reviewed as T1 to T8). The release run is r27, of commit
 b1e02f3 with the sign-off configuration of commit 3945363 for the top at
-1.2 GHz.
+1.2 GHz. ``make signoff`` gave SIGNOFF PASS for ``gec_slice_1200``,
+``gec_slice`` and ``gec_top`` and passed every own check, ``signoff run
+--release`` passed on ``gec_slice_1200`` (30 checks) and ``gec_top_1200``
+(32 checks), and ``make handoff HANDOFF_RUN=r27`` wrote all 38 views. The
+spare-leaf check, written after the run, fails on the top and stands in
+``signoff/pending``.
 
 - The fold: ``rtl/``, ``model/`` and ``tb/`` carry release 2.1's patches
   (commit e0f1d35), and ``make fold-equivalence`` proves the fold's RTL

@@ -28,6 +28,19 @@ output words, and one of them lay 46.3 ps after the mean against the grade's
 nothing else, and ``signoff run --release`` on this build (below) is the
 top's sign-off at 1.2 GHz with it.
 
+Release bars
+------------
+
+In the working checkout, on this build and with runs/signoff.csv from the
+run, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gec_slice_1200: 30 passed (lock and record included)
+   SIGNOFF PASS gec_top_1200: 32 passed (lock, record and goals included) (configuration of commit 3945363)
+
+``make handoff HANDOFF_RUN=r27`` wrote and checked all 38 views.
+
 Own checks
 ----------
 
@@ -90,7 +103,13 @@ M8 straps above 2.15%, which this release did not do.
 The spare-leaf check, written after the run from its target, fails on
 this build: 9 of the top's 22 spare flops hang on leaves of the early taps
 (``make spare-leaves-gec_top``), and the partition's 14 pass. It stands in
-``signoff/pending``.
+``signoff/pending``. A trial build whose spare flop step passed by the early
+taps' leaves put all 22 on ordinary leaves, but the ECO stage then delayed
+fewer output-word leaves, the strip's mean fell to 298.4 ps at SS and the
+partition offsets rose to +22.6 ps against their 20 ps bound (flat timing of
+the trial, setup +3.7 ps), so the change was not taken. The strip's mean
+should come from the tree's own delay line rather than from the leaf
+delays.
 
 What was not run or not checked: the bench at the chip's real clock ratio of
 2.4 (the locked bench runs ``hclk`` at twice the core period), crosstalk,
