@@ -95,20 +95,37 @@ Behaviour of each reset on its own:
   ERROR. After that every access completes normally.
 - While the slave is in reset (from the third ``hclk`` edge after ``hresetn``
   falls to the third edge after it rises) it holds ``ahb_hreadyout`` low and
-  ``ahb_hresp`` at OKAY and starts no access, so no transfer is taken. A master
-  that starts a transfer meanwhile sees its address phase extended until the
-  slave leaves reset. This departs from the AHB-Lite convention of HREADYOUT
-  high in reset on purpose. The slave's reset is synchronized, so it ends two
-  edges after the pin, and with HREADYOUT high a transfer started in those two
-  edges would complete with nothing done. A register access that
-  the core had already taken when the fabric reset began is completed intact
-  and its response is dropped. One that the core had not yet taken has no
-  effect. The held address, data and write flag of the bridge are not cleared
-  by ``hresetn`` and cannot be loaded while it is low, so the core never sees
-  them change during an access. Stream traffic goes on unaffected.
+  ``ahb_hresp`` at OKAY and starts no access. A master that starts a transfer
+  meanwhile on a bus where this slave drives HREADY sees its address phase
+  extended until the slave leaves reset. This departs from the AHB-Lite
+  convention of HREADYOUT high in reset on purpose. The slave's reset is
+  synchronized, so it ends two edges after the pin, and with HREADYOUT high a
+  data phase that the bus took in those two edges would end with nothing
+  done. Stream traffic goes on unaffected.
+- The slave follows the bus through its reset, so it knows whether the data
+  phase in progress is its own. When it leaves reset, it answers such a data
+  phase as follows. One whose address phase was taken after ``hresetn`` rose
+  (on a bus whose default slave drives HREADY high then) is carried out with
+  wait states and ends OKAY. One that ``hresetn`` cut, because the pin fell
+  during it or was low on the edge that took its address phase, ends with
+  ERROR, starting at the third edge after ``hresetn`` rises. That includes an
+  address phase taken on the two edges before the slave's reset takes hold.
+- A write's data are taken in the first cycle of its data phase, and its
+  request to the core rises two ``hclk`` edges later, once the synchronized
+  reset shows that ``hresetn`` was still high when the data were taken. So a
+  write whose data phase the pin cuts is never carried out with the data of a
+  master in reset. A read raises its request in the first data-phase cycle.
+- A register access that the core had already taken when the fabric reset
+  began is completed intact, and one that the core had not yet taken has no
+  effect. Either way its data phase ends with ERROR if the reset cut it, so
+  after a fabric reset an ERROR means that a write is not known to be done,
+  and only an OKAY write is known to be done. The held address, data and
+  write flag of the bridge are not cleared by ``hresetn``. They are loaded in
+  the first data-phase cycle, while the request is low and never while the
+  slave is in reset, so the core never sees them change during an access.
 - An access started in the first cycle after ``hresetn`` rises is taken once
-  the slave leaves reset and completes normally, with wait states until the
-  bridge is idle.
+  the slave leaves reset, or by the slave in reset where the bus takes it
+  then, and completes normally, with wait states until the bridge is idle.
 
 At power-up both resets must be applied, and ``hresetn`` must be low before
 ``core_rst_n`` rises. Until the fabric reset has acted once, the slave's state
@@ -406,13 +423,15 @@ states. Every register and table lives on ``core_clk``.
    * - ``ahb_hresp``
      - out
      - ERROR for an unmapped or misaligned address, a size above a word, or
-       an access refused because the core is in reset.
+       an access refused because the core is in reset, or a data phase cut by
+       the fabric reset (Clocks and resets).
    * - ``ahb_hrdata[31:0]``
      - out
      - Read data, valid in the last cycle of a read.
 
 Every access is naturally aligned, and a byte or halfword write changes only
-its own bytes. An ERROR takes the usual two cycles and changes nothing.
+its own bytes. An ERROR takes the usual two cycles and changes nothing, except
+after a fabric reset (Clocks and resets).
 
 .. list-table:: Register map (byte offsets)
    :header-rows: 1
@@ -433,7 +452,9 @@ its own bytes. An ERROR takes the usual two cycles and changes nothing.
      - ``CONFIG``
      - RW
      - 0x0000_0003
-     - [1:0] ``NPAR``, P - 1. A write while any slot is not IDLE is ignored.
+     - [1:0] ``NPAR``, P - 1. A write while any slot is not IDLE is ignored,
+       and so is one that acts at the core edge at which a beat takes a slot
+       out of IDLE.
    * - 0x008
      - ``STATUS``
      - RW1C [4:0], RO above

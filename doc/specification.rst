@@ -164,8 +164,11 @@ Top level
 - AHB-Lite slave and the request side of the register bridge on ``hclk``.
   The request carries a held address, write data, byte mask and write flag,
   and the core side answers with an acknowledge and held read data, in a
-  four-phase handshake. The held bus is loaded only when the request rises,
-  and is kept out of ``hresetn``.
+  four-phase handshake. The held bus is loaded in the first data-phase cycle
+  while the request is low, and is kept out of ``hresetn``. A write's request
+  rises two edges later, once the synchronized fabric reset covers the edge
+  that took its data. The slave follows the bus through its own reset and
+  answers a data phase that the reset cut with ERROR.
 - A core-in-reset flag, ``core_rst_n`` through a two-stage synchronizer on
   ``hclk``. An access that starts while it is set, or is pending when it rises,
   gets ERROR and its request is withdrawn. The core side takes a request only

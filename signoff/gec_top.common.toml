@@ -55,7 +55,7 @@ reason = "register bridge acknowledge, synchronized into hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_mask", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
-reason = "held bus, loaded only as the request rises and read by the core only once the synchronized request is seen"
+reason = "held bus, loaded while the request is low and read by the core only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
