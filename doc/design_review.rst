@@ -302,9 +302,12 @@ says so.
        B is held nowhere, against the note's claim that a later drop loads
        the register anew and stays in ``STATUS``.
      - medium
-     - The note says so and gives an order that finds such a drop: clear the
-       drop bits of ``STATUS``, read and clear ``DROP_INFO``, then read both
-       again. No register bit is added, as bits [30:18] must read zero.
+     - The note says so and gives an order that shows such a drop as a
+       ``STATUS`` drop bit with ``VALID`` at 0 (clear the drop bits of
+       ``STATUS``, read and clear ``DROP_INFO``, then read both again), but
+       only while no later drop of the same cause has loaded the register,
+       since no order of accesses tells the two drops apart after that. No
+       register bit is added, as bits [30:18] must read zero.
      - Interface note, Dropped beats. Bench test of a drop between the read
        and the clearing write (r20).
    * - D3

@@ -70,9 +70,9 @@ site, and fails if any port misses.
 Release 3.0, 1.2 GHz grade
 --------------------------
 
-Release 3.0 is in progress (specification, Release 3.0). It is one layout of
-each level, built at 1.2 GHz and signed off at both grades, so the chip can
-take either grade into the same place.
+The 1.2 GHz grade came with release 3.0 (specification, Release 3.0). It is
+one layout of each level, built at 1.2 GHz and signed off at both grades, so
+the chip can take either grade into the same place.
 
 - ``core_clk`` runs at 832 ps in the 1.2 GHz grade and ``hclk`` is timed at
   1,664 ps, exactly twice, as the testbench clocks it. The fabric clock
@@ -321,7 +321,7 @@ Liberty. The route figures were set from the floorplan estimate.
 
 The skew margin covers two things. A strip register may be clocked up to
 30 ps from the top's mean arrival (sign-off allows registers at ports 5% of
-the period on ASAP7, 50 ps). The top's tree is balanced against the partitions' insertion
+the period on ASAP7, 41.6 ps at 832 ps and 50 ps at 1.0 ns). The top's tree is balanced against the partitions' insertion
 delay, and we allow 20 ps between the two means. The budgets count from the
 partition's mean clock arrival, as sign-off measures them.
 

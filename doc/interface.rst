@@ -48,7 +48,8 @@ changes (specification, Release 3.0, run r27).
      - Core reset, active low, asynchronous to both clocks.
    * - ``hclk``
      - in
-     - Fabric clock for the AHB-Lite port, 500 MHz, asynchronous to ``core_clk``.
+     - Fabric clock for the AHB-Lite port, 500 MHz or any lower frequency,
+       asynchronous to ``core_clk``.
        The 1.2 GHz grade is timed with ``hclk`` at up to 601 MHz.
    * - ``hresetn``
      - in
@@ -81,18 +82,18 @@ Behaviour of each reset on its own:
 - While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
   so neither stream transfers a beat. Both are low from the third
   ``core_clk`` edge after ``core_rst_n`` falls, and a transfer may still take
-  place on the first two edges. ``s_axis_tready`` rises on the third edge after
+  place on the first three edges. ``s_axis_tready`` rises on the third edge after
   ``core_rst_n`` rises. A beat offered from the first cycle after the reset is
   accepted once ``s_axis_tready`` is high, and is processed normally. Beats in
-  flight when the reset began, and any accepted on those first two edges, are
+  flight when the reset began, and any accepted on those first three edges, are
   lost.
 - An AHB access that starts while the core is in reset, or that is waiting for
   the core when its reset begins, gets an ERROR response. The core side takes a
   new request only after it has seen the request line low since its own reset
   ended, so no access from before a core reset is carried out after it. The
-  fabric side sees the core reset through a synchronizer, so an access that
-  starts up to three ``hclk`` cycles after ``core_rst_n`` rises can still get
-  ERROR. After that every access completes normally.
+  fabric side sees the core reset through a synchronizer, so an access whose
+  address phase is taken up to three ``hclk`` cycles after ``core_rst_n``
+  rises can still get ERROR. After that every access completes normally.
 - While the slave is in reset (from the third ``hclk`` edge after ``hresetn``
   falls to the third edge after it rises) it holds ``ahb_hreadyout`` low and
   ``ahb_hresp`` at OKAY and starts no access. A master that starts a transfer
@@ -211,6 +212,10 @@ including back-to-back beats to the same slot, group and column. The input
 buffer holds two beats and its ready is registered. ``s_axis_tready`` falls on
 the edge that accepts a CLOSE and stays low until the last fold step of that
 close has been issued, so a second CLOSE is never accepted behind the first.
+A CLOSE that issues no fold step (of an IDLE or FAILED slot, or a malformed
+CLOSE) holds ``s_axis_tready`` low and ``CLOSE_BUSY`` high from the edge that
+accepts it to the edge at which the front end takes it, and the slot's state
+in ``SLOT_STATE`` changes at that edge.
 With ``MAC_COLUMNS`` = 3 and P = 4, each UPDATE or DELTA beat takes two cycles,
 and the stream runs at half rate.
 
@@ -266,7 +271,8 @@ A parity close (a slot in the open state) emits, for column 0, then 1, 2 and 3:
      - 0
      - CLOSE
 
-Each beat's slot and column fields are those of the close. A parity close has
+Each beat's slot field is the close's, and its column field is the column
+that the beat carries (0 to 3). A parity close has
 4 x (P + 3) beats, 28 for P = 4. ``m_axis_tlast`` is set on the last beat of
 column 3. A group or column that received no beat in the stripe emits zeros.
 
@@ -275,7 +281,9 @@ emitting, the first beat of a close is presented on ``m_axis`` (``m_axis_tvalid`
 rises) on the sixth ``core_clk`` edge after the edge that accepted the CLOSE,
 and the specification bound is 11. With ``MAC_COLUMNS`` = 3 and P = 4 it is the
 seventh edge when the CLOSE was accepted while the UPDATE or DELTA ahead of it
-still needed its second cycle. The following beats of the close come one
+still needed its second cycle. Behind a REPAIR beat that waits for the repair
+outputs after a mask write, the first beat comes up to ``MAC_COLUMNS`` + 1
+edges later, on the eleventh edge with four columns. The following beats of the close come one
 per cycle. All eight slices have the same latency.
 
 Backpressure. When ``m_axis_tready`` is low the engine holds the beat and stops
@@ -338,7 +346,8 @@ state, and sets ``MALFORMED`` only. A malformed CLOSE therefore leaves the slot
 FAILED, and a well-formed CLOSE is needed to free it. ``FAILED_DROP`` is set only
 for a well-formed beat that is dropped because its slot is FAILED. Only one repair is open at a time, because
 there is one decode set. The slot in the REPAIR state holds it until that slot
-is closed, even if the slot fails in the meantime.
+is closed, even if the slot fails in the meantime. ``REPAIR_OPEN`` clears at
+the edge at which that slot returns to IDLE.
 
 Every close, including one that emits nothing, leaves all 16 rows of its slot
 fresh, so the next stripe in the slot starts from zero. The first beat into a
@@ -374,7 +383,8 @@ output unchanged.
 
 A repair close emits, for column 0, then 1, 2 and 3, one beat per output in
 ascending output order, tagged with that output's shard index, the shard's
-group (0 for a global parity), the close's slot and column, and op REPAIR. It
+group (0 for a global parity), the close's slot, the column that the beat
+carries (0 to 3), and op REPAIR. It
 has 4 x n beats for n outputs, whatever P is. ``m_axis_tlast`` is set on the
 last beat.
 
@@ -505,7 +515,8 @@ after a fabric reset (Clocks and resets).
 Bytes 23 to 31 of each ``LOCAL`` and ``CROSS`` row read as zero and ignore
 writes. Writes to the read-only registers are ignored and answered OKAY.
 ``CLOSE_BUSY`` is high from the acceptance of a CLOSE until its last fold step
-has been issued, and ``SLOT_STATE`` shows the closing slot in its old state
+has been issued (for a CLOSE that issues none, until the front end takes it),
+and ``SLOT_STATE`` shows the closing slot in its old state
 until then, so ``CONFIG`` writes are refused during a close. ``REPAIR_SLOT``
 reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
 ERROR. ``STATUS`` bits [4:0] are sticky and are cleared by writing 1.
@@ -548,11 +559,14 @@ alone makes a beat malformed.
 - ``STATUS`` and ``DROP_INFO`` are independent. Clearing ``STATUS.MALFORMED``
   leaves ``DROP_INFO`` as it is, and clearing ``DROP_INFO`` leaves ``STATUS``.
 - A drop that falls between firmware's read of ``DROP_INFO`` and its clearing
-  write is held nowhere once the write and a later ``STATUS`` clear have
-  acted. Firmware that must not miss one clears the three drop bits of
-  ``STATUS`` first, then reads ``DROP_INFO``, clears it, and reads ``STATUS``
-  and ``DROP_INFO`` again. A drop bit set in ``STATUS`` with ``VALID`` at 0
-  then tells of a drop that neither register holds.
+  write is lost from ``DROP_INFO`` once the write acts, and only its
+  ``STATUS`` bit tells of it. Firmware can clear the three drop bits of
+  ``STATUS`` first, then read ``DROP_INFO``, clear it, and read ``STATUS``
+  and ``DROP_INFO`` again. That sequence shows such a drop as a drop bit set
+  in ``STATUS`` with ``VALID`` at 0, but only while no later drop of the same
+  cause has loaded the register. Once one has, the two registers read as for
+  that later drop alone, and no order of reads and writes over them tells the
+  lost drop apart.
 - A core reset clears the register, ``MULTIPLE`` with it, and a drop in the
   first core cycle after the reset loads as a first drop. A fabric reset alone
   leaves the register, ``MULTIPLE`` included, and firmware reads the same
@@ -576,8 +590,9 @@ Order where requests meet
   ``CONFIG`` as they are in the cycle it is issued. The order between a
   register write and a beat that is in the input buffer at the same time is
   free, so firmware changes a table only while no slot uses it.
-- Register reads of ``STATUS`` and ``SLOT_STATE`` give the value at the core
-  edge that serves the read. The order against a beat in flight is free.
+- Register reads of ``STATUS``, ``SLOT_STATE`` and ``DROP_INFO`` against a
+  beat in flight. The order is free, and each read gives the value held in
+  the cycle before the core edge that serves it (below).
 - A write to ``STATUS`` clears the written bits in the same core cycle in which
   a new event could set them. The new event wins.
 - A write that clears ``DROP_INFO`` in the core cycle in which a beat is
@@ -589,8 +604,9 @@ Order where requests meet
   a first drop. Every one of these drops stays visible in ``STATUS``. Any
   write that does not clear leaves ``MULTIPLE`` to be set by a drop at its
   edge, as at any other edge. Writing 1 to bit 18 does nothing.
-- A read of ``DROP_INFO`` or ``STATUS`` gives the value held in the cycle
-  before the core edge that serves the access, and a write acts at that edge.
+- A read of ``STATUS``, ``SLOT_STATE`` or ``DROP_INFO`` gives the value held
+  in the cycle before the core edge that serves the access, and a write acts
+  at that edge.
   That edge is the third after the core side first sees the synchronized
   request, the fifth or sixth core edge after the bridge raises it. A drop that
   loads at the serving edge is not seen by the read, and one that loads at

@@ -36,7 +36,8 @@ Levels, clocks and modes
    * - Core clock and reset
      - ``core_clk`` 1.0 GHz, ``core_rst_n``
    * - Fabric clock and reset
-     - ``hclk`` 500 MHz, asynchronous to the core, ``hresetn``
+     - ``hclk`` 500 MHz or any lower frequency, asynchronous to the core,
+       ``hresetn``
    * - Modes
      - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz)
    * - SRAM
@@ -91,6 +92,10 @@ Edges are counted from the ``core_clk`` edge that accepts a beat on
      - Output buffer takes the beat, and ``m_axis_tvalid`` rises.
 
 A close therefore reaches ``m_axis`` after six cycles, against the bound of 11.
+It comes one cycle later behind a split beat (``MAC_COLUMNS`` = 3 and P = 4),
+and up to ``MAC_COLUMNS`` + 1 cycles later behind a REPAIR beat that waits
+for the repair outputs after a mask write, which is 11 cycles with four
+columns.
 
 Same-row forwarding
 ~~~~~~~~~~~~~~~~~~~
