@@ -16,8 +16,11 @@ specification, and E1 to E6 and the cases after them from the review of the
 release 2.1 ECO plan (specification, Release 2.1), which had the requirements,
 the specification and the interface note, and T1 to T8 from the review of
 the 1.2 GHz grade (specification, Release 3.0), which had the requirements
-and the specification. Where a run has not been made yet the last column
-says so.
+and the specification, and U1 to U12 from the review of release 3.1's fixes
+to the top (the CONFIG write against an opening beat and the AHB slave
+across a fabric reset), which had the requirements, the plan's outline, the
+specification and the interface note. Where a run has not been made yet the
+last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -680,3 +683,101 @@ says so.
      - low
      - The text is corrected.
      - The partition's clock power in sign-off (r27).
+   * - U1
+     - At power-up on a bus where this slave alone drives HREADY, HREADY is
+       low through the reset, so the data phase tracker keeps its random
+       start, and a random "own write taken after the rise" is carried out
+       with an undefined address and data once the slave leaves reset.
+     - high
+     - The tracker is cleared while both domains are in reset, as at
+       power-up, and marks a phase cut while the core is in reset. The note
+       says that with both resets applied the slave forgets its data phase.
+     - The bench from random starts and all ones on the netlists (sign-off's
+       gatesim), the four-state netlist bench, and the reset_both and
+       reset_bus runs.
+   * - U2
+     - HREADYOUT low in reset also stretches an IDLE data phase with the
+       slave selected, so a master outside the fabric reset that parks on
+       this slave holds the whole bus for the length of the reset.
+     - high
+     - Not changed: HREADYOUT low in reset is the interface's behaviour, and
+       the four-state netlist bench, which is locked, checks it. The note and
+       the integration notes require that a master outside the fabric reset
+       does not select the slave while ``hresetn`` is low.
+     - None; a system rule in the integration notes.
+   * - U3
+     - A master whose ``hresetn`` arrives 300 ps before this block's resets
+       its HWDATA before the edge that takes the data, while this block's
+       synchronizer still sees the pin high, and the write is carried out
+       with the reset master's data.
+     - medium
+     - The note and the integration notes require that ``hresetn`` reaches
+       the masters no sooner than this block. Waiting one more edge was not
+       taken, since no skew bound would follow from it either.
+     - None; a system rule in the integration notes.
+   * - U4
+     - A reset that takes hold in the first cycle of an ERROR response holds
+       OKAY with HREADYOUT low, and the ERROR starts again after the reset.
+     - medium
+     - Kept, as the reset's outputs are fixed (HREADYOUT low and OKAY); the
+       note states that such a response starts again.
+     - No run aims at the first ERROR cycle; reset_bus cuts accesses at
+       each quarter cycle, ERROR responses among them.
+   * - U5
+     - With ``hresetn`` applied 1 ns before ``core_rst_n`` rises, the core
+       leaves reset before the slave's reset has acted, and a request from
+       the slave's power-up state can reach the tables.
+     - medium
+     - The power-up rule asks for ``hresetn`` low for three ``hclk`` cycles
+       when ``core_rst_n`` rises, in the note and the integration notes.
+     - The four-state netlist bench runs the two orders that the rule allows.
+   * - U6
+     - A write whose data were taken with the pin high raises its request
+       after the pin fell, and the core can take it just as the slave's
+       reset takes hold, against the note's "not yet taken has no effect".
+     - low
+     - The note counts from the request: an access whose request has risen
+       completes intact once the core takes it, and ``DROP_INFO``'s
+       exception says the same.
+     - reset_fabric (the clear across a fabric reset, taken on the edge
+       where the request rose for one cycle) and reset_write_data.
+   * - U7
+     - A data phase that ends OKAY after the pin fell but before the slave's
+       reset took hold was said to end with ERROR.
+     - low
+     - A cut data phase is one still open when the slave's reset takes hold,
+       or taken on an edge with the pin low.
+     - reset_bus.
+   * - U8
+     - "Loaded in the first data-phase cycle" did not say which edge loads
+       the address and which the data, nor what an address phase taken in
+       reset does.
+     - low
+     - The note names the edges.
+     - reset_bus and reset_write_data.
+   * - U9
+     - The byte mask was missing from the note's list of what ``hresetn``
+       does not clear.
+     - low
+     - The note speaks of the held bus as a whole.
+     - None needed.
+   * - U10
+     - The minimum reset lengths gave cycle counts of both clocks and one
+       time, which disagree away from 500 MHz and 1.0 GHz.
+     - low
+     - The longer of the two counts is the minimum, and the times are named
+       as those of the nominal clocks.
+     - None needed.
+   * - U11
+     - The note gave outcomes for a pin edge right at an ``hclk`` edge, which
+       a synchronizer may take either way.
+     - low
+     - Either neighbouring edge's outcome is allowed there.
+     - None needed.
+   * - U12
+     - "CONFIG writes are refused during a close" is false for the null close
+       of an IDLE slot, and the response to a refused write was not given.
+     - low
+     - The note limits it to the closes of OPEN, REPAIR and FAILED slots, and
+       a refused write is answered OKAY.
+     - None needed.

@@ -770,17 +770,31 @@ domains. They are given in the interface note, Clocks and resets.
    * - Reset
      - Minimum low time
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles (16 ns)
+     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles, whichever is longer
    * - ``hresetn``
-     - 16 ``hclk`` cycles and 8 ``core_clk`` cycles (32 ns)
+     - 16 ``hclk`` cycles and 8 ``core_clk`` cycles, whichever is longer
 
-At power-up the integrator must apply both resets, and ``hresetn`` must be
-low before ``core_rst_n`` rises. Until the fabric reset has acted once, the
+At power-up the integrator must apply both resets, and ``hresetn`` must have
+been low for at least three ``hclk`` cycles when ``core_rst_n`` rises. Until the fabric reset has acted once, the
 slave's state and the bus inputs are undefined, and a request that the bridge
 raises from them can reach the tables once the core has left reset. The
 four-state reset check of run r12 found that applying ``hresetn`` 14 ns or
 more after the core has left reset leaves ``CONFIG`` unknown. Our checks run only the two orders that the rule allows, and no check of ours
 holds the integrator to it.
+
+The fabric reset also binds the bus around the slave (interface note, Clocks
+and resets):
+
+- ``hresetn`` must reach the AHB masters no sooner than this block, so that a
+  write whose data phase the reset cuts is never carried out with the data of
+  a master already in reset.
+- The slave holds ``ahb_hreadyout`` low in reset, also for an IDLE data phase.
+  A master outside the fabric reset must not select the slave while
+  ``hresetn`` is low, or the bus waits until the slave leaves reset.
+- After a fabric reset an ERROR answers a data phase that the reset cut, and
+  a write so answered may or may not have been carried out. Only OKAY means
+  done. With both resets applied together the slave forgets its data phase,
+  so a master outside both resets must not hold an access open across them.
 
 Scan
 ----

@@ -60,7 +60,9 @@ The synchronized reset follows the pin on the second edge of its clock, and
 the registers behind it take their reset values on the third, so the logic is
 in reset from the third edge after the pin falls until the third edge after it
 rises. The minimum pulse widths cover both synchronizers and the handshake
-between the domains.
+between the domains. Where a pin changes within the setup and hold window of
+an edge, that edge may take it either way, and the outcome stated for either
+neighbouring edge is allowed.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +71,14 @@ between the domains.
      - Minimum low time
      - What it clears
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles (16 ns)
+     - 16 ``core_clk`` cycles and 8 ``hclk`` cycles, whichever is longer
+       (16 ns at 1.0 GHz and 500 MHz)
      - Both streams, the command front end, the slices' pipelines and FIFOs,
        every register and coefficient table, every slot state and the fresh
        bits. SRAM contents are kept, and every row is marked fresh.
    * - ``hresetn``
-     - 16 ``hclk`` cycles and 8 ``core_clk`` cycles (32 ns)
+     - 16 ``hclk`` cycles and 8 ``core_clk`` cycles, whichever is longer
+       (32 ns at 500 MHz)
      - The AHB-Lite slave and the request side of the register bridge only.
 
 Behaviour of each reset on its own:
@@ -102,34 +106,49 @@ Behaviour of each reset on its own:
   convention of HREADYOUT high in reset on purpose. The slave's reset is
   synchronized, so it ends two edges after the pin, and with HREADYOUT high a
   data phase that the bus took in those two edges would end with nothing
-  done. Stream traffic goes on unaffected.
+  done. An IDLE data phase with this slave selected also waits, so a master
+  outside the fabric reset must not select the slave while ``hresetn`` is
+  low. Stream traffic goes on unaffected.
 - The slave follows the bus through its reset, so it knows whether the data
-  phase in progress is its own. When it leaves reset, it answers such a data
-  phase as follows. One whose address phase was taken after ``hresetn`` rose
-  (on a bus whose default slave drives HREADY high then) is carried out with
-  wait states and ends OKAY. One that ``hresetn`` cut, because the pin fell
-  during it or was low on the edge that took its address phase, ends with
-  ERROR, starting at the third edge after ``hresetn`` rises. That includes an
-  address phase taken on the two edges before the slave's reset takes hold.
-- A write's data are taken in the first cycle of its data phase, and its
-  request to the core rises two ``hclk`` edges later, once the synchronized
-  reset shows that ``hresetn`` was still high when the data were taken. So a
-  write whose data phase the pin cuts is never carried out with the data of a
-  master in reset. A read raises its request in the first data-phase cycle.
-- A register access that the core had already taken when the fabric reset
-  began is completed intact, and one that the core had not yet taken has no
-  effect. Either way its data phase ends with ERROR if the reset cut it, so
-  after a fabric reset an ERROR means that a write is not known to be done,
-  and only an OKAY write is known to be done. The held address, data and
-  write flag of the bridge are not cleared by ``hresetn``. They are loaded in
-  the first data-phase cycle, while the request is low and never while the
-  slave is in reset, so the core never sees them change during an access.
+  phase in progress is its own, and answers it when it leaves reset. A data
+  phase that is still open when the slave's reset takes hold (the third edge
+  after ``hresetn`` falls), or whose address phase was taken on an edge at
+  which ``hresetn`` was low, is cut. It ends with ERROR, whose first cycle
+  follows the third edge after ``hresetn`` rises. That includes an address
+  phase taken on the two edges before the slave's reset takes hold, and an
+  ERROR response whose first cycle the reset interrupted, which then starts
+  again. A data phase that ended before the reset took hold keeps the
+  response it ended with. One whose address phase was taken after
+  ``hresetn`` rose, while the slave was still in reset (on a bus whose
+  default slave drives HREADY high then), is carried out with wait states
+  and ends OKAY.
+- The edge that takes an address phase registers its address, byte mask and
+  write flag. The bridge's held bus (those three and the write data) is
+  loaded on the next edge, or, for an address phase taken while the slave
+  was in reset, on the edge after the slave leaves reset. A read raises its
+  request to the core on that edge. A write raises it two edges later, once
+  the synchronized reset shows that ``hresetn`` was still high when its data
+  were taken, so a write whose data phase the pin cuts is never carried out
+  with the data of a master that the pin has reset. This holds where
+  ``hresetn`` reaches the master no sooner than this block.
+- A register access whose request has risen is completed intact once the
+  core takes it, even where ``hresetn`` fell after its data were taken, and
+  its data phase then ends with ERROR if the reset cut it. One whose request
+  had not risen when the slave's reset took hold has no effect. So after a
+  fabric reset an ERROR means that a write is not known to be done, and only
+  an OKAY write is known to be done. The held bus is not cleared by
+  ``hresetn`` and is never loaded while the slave is in reset or its request
+  is high, so the core never sees it change during an access.
+- With both domains in reset, as at power-up, the slave forgets the data
+  phase in progress. A master outside both resets that has an access open
+  across them sees it end OKAY with nothing done.
 - An access started in the first cycle after ``hresetn`` rises is taken once
   the slave leaves reset, or by the slave in reset where the bus takes it
   then, and completes normally, with wait states until the bridge is idle.
 
-At power-up both resets must be applied, and ``hresetn`` must be low before
-``core_rst_n`` rises. Until the fabric reset has acted once, the slave's state
+At power-up both resets must be applied, and ``hresetn`` must have been low
+for at least three ``hclk`` cycles when ``core_rst_n`` rises, so that the
+slave's reset has acted. Until the fabric reset has acted once, the slave's state
 and the bus inputs are undefined, and a request that the bridge raises from
 them could reach the tables once the core has left reset. The four-state
 netlist check found this order (``hresetn`` applied 14 ns or more after
@@ -517,7 +536,8 @@ writes. Writes to the read-only registers are ignored and answered OKAY.
 ``CLOSE_BUSY`` is high from the acceptance of a CLOSE until its last fold step
 has been issued (for a CLOSE that issues none, until the front end takes it),
 and ``SLOT_STATE`` shows the closing slot in its old state
-until then, so ``CONFIG`` writes are refused during a close. ``REPAIR_SLOT``
+until then, so ``CONFIG`` writes are refused during the close of an OPEN,
+REPAIR or FAILED slot. A refused ``CONFIG`` write is answered OKAY. ``REPAIR_SLOT``
 reads zero while no repair is open. Unused bits of the other registers read as zero. Any other offset gets
 ERROR. ``STATUS`` bits [4:0] are sticky and are cleared by writing 1.
 
@@ -571,7 +591,7 @@ alone makes a beat malformed.
   first core cycle after the reset loads as a first drop. A fabric reset alone
   leaves the register, ``MULTIPLE`` included, and firmware reads the same
   value once the slave is out of reset, unless a
-  clearing write that the core had already taken when the fabric reset began
+  clearing write whose request had risen when the slave's reset took hold
   completes meanwhile (Clocks and resets).
 
 Order where requests meet
