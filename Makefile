@@ -312,10 +312,11 @@ test-gec_slice: place-gec_slice equivalence-gec_slice early-gec_slice check-gec_
 -include flow/gec_top/top.mk
 
 # FOUR-STATE SIMULATION
-# Every bench run in the four-state simulator, and the same runs on a build
-# with three MAC columns, which sign-off cannot make because its bench may
-# not override the design's size.
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gec_top.json"))["bench"]["plusargs"]))')
+# Every bench run, the second bench's too, in the four-state simulator, and
+# the same runs on a build with three MAC columns, which sign-off cannot make
+# because its bench may not override the design's size.
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gec_top.json"))["bench"]["plusargs"]))') \
+  $(shell $(PYTHON) -c 'import tomllib; print(" ".join(run for bench in tomllib.load(open("signoff/gec_top.common.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
 
 .PHONY: sim-gec_top sim-mac3
 sim-gec_top:
@@ -365,14 +366,19 @@ SLICE_COPIES = 8
 signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF PASS ' || { tail -30 $(1); exit 1; }
 
 # REBUILT FILES
-# The feed points and the test cases are committed generated files. The build
-# writes them anew here, and sign-off compares the two. They are defined ahead
+# The feed points, the output registers clocked apart and the test cases are
+# committed generated files. The build writes them anew here, and sign-off
+# compares the two. They are defined ahead
 # of the rule that needs them, because make reads a prerequisite list at once.
-REBUILT = $(TOP)/bumps/gec_top.bumps.toml build/cases/encode.hex
+REBUILT = $(TOP)/bumps/gec_top.bumps.toml $(TOP)/offsets/gec_top.offsets.toml build/cases/encode.hex
 
 $(TOP)/bumps/gec_top.bumps.toml: $(BACKEND)/placed/gec_top.def flow/gec_top/bump_sources.tcl
 	mkdir -p $(@D)
 	tclsh flow/gec_top/bump_sources.tcl $(BACKEND)/placed/bumps.tsv $(BUMP_PAD) $@
+
+$(TOP)/offsets/gec_top.offsets.toml: $(BACKEND_RESULTS)/6_1_fill.odb scripts/offset_config.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/offset_config.py $(BACKEND)/eco/clocked_apart.txt $@
 
 build/cases/encode.hex: model/gen_cases.py model/gec_model.py
 	$(PYTHON) model/gen_cases.py --cases $(@D)

@@ -17,19 +17,40 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typ
 # PORT REGISTERS CLOCKED APART
 # The shard inputs' first stage hangs on early taps one delay stage ahead of
 # the strip's other registers, so that its hold at a 0 ps minimum input delay
-# needs few buffers (specification, Release 2.0).
+# needs few buffers (specification, Release 2.0). The clock-tree script keeps
+# two kinds of input buffer register on the strip tap, and they are not
+# listed: s_axis_tready's register, which drives an output port, and the four
+# that decode more than FIRST_STAGE_DECODE_PORTS inputs (bit 10 of head_info
+# and second_info, the malformed flag, and bit 5 of head_user and
+# second_user, the reserved flag).
 [[timing.offset]]
-name = ["u_in_skid.*"]
+name = ["u_in_skid.head_data*", "u_in_skid.second_data*", "u_in_skid.head_row_select*",
+  "u_in_skid.second_row_select*", "u_in_skid.head_valid*", "u_in_skid.second_valid*", "u_in_skid.close_hold*",
+  "u_in_skid.head_info[0]*", "u_in_skid.head_info[1]*", "u_in_skid.head_info[2]*", "u_in_skid.head_info[3]*",
+  "u_in_skid.head_info[4]*", "u_in_skid.head_info[5]*", "u_in_skid.head_info[6]*", "u_in_skid.head_info[7]*",
+  "u_in_skid.head_info[8]*", "u_in_skid.head_info[9]*", "u_in_skid.head_info[11]*", "u_in_skid.head_info[12]*",
+  "u_in_skid.head_info[13]*", "u_in_skid.head_info[14]*", "u_in_skid.head_info[15]*", "u_in_skid.second_info[0]*",
+  "u_in_skid.second_info[1]*", "u_in_skid.second_info[2]*", "u_in_skid.second_info[3]*", "u_in_skid.second_info[4]*",
+  "u_in_skid.second_info[5]*", "u_in_skid.second_info[6]*", "u_in_skid.second_info[7]*", "u_in_skid.second_info[8]*",
+  "u_in_skid.second_info[9]*", "u_in_skid.second_info[11]*", "u_in_skid.second_info[12]*",
+  "u_in_skid.second_info[13]*", "u_in_skid.second_info[14]*", "u_in_skid.second_info[15]*",
+  "u_in_skid.head_user[0]*", "u_in_skid.head_user[1]*", "u_in_skid.head_user[2]*", "u_in_skid.head_user[3]*",
+  "u_in_skid.head_user[4]*", "u_in_skid.second_user[0]*", "u_in_skid.second_user[1]*", "u_in_skid.second_user[2]*",
+  "u_in_skid.second_user[3]*", "u_in_skid.second_user[4]*"]
 reason = "the shard inputs' first stage is clocked early by design, for hold at a 0 ps minimum input delay"
 
-# The output buffer's output words take m_axis_tready and drive m_axis_tdata,
-# and the two budgets leave both paths 604 ps together at 1.2 GHz. Where a
-# lane's output paths keep slack, its words' clock leaves are delayed so that
-# the ready's fan-out takes that time (specification, Release 3.0). The
-# output tag's registers share some of those leaves.
-[[timing.offset]]
-name = ["u_out_skid.g_lane*.output_word*", "u_out_skid.tag_output*"]
-reason = "the output words, and the output tag that shares their clock leaves, are clocked late by design where the words' output paths keep slack, so that m_axis_tready's fan-out to them meets setup at 1.2 GHz"
+# The output words and tag registers that the top's ECO stage clocks late
+# are listed in signoff/gec_top.offsets.toml, which that stage writes.
+
+# BENCH RUNS BEYOND THE TWELVE
+# The design description holds twelve runs, the most that its bench may
+# have. The runs added for release 3.1's top fixes are a second bench of the
+# same testbench.
+[[extra_bench]]
+top = "gec_top_tb"
+files = ["tb/models/fakeregfile_128x64.v", "tb/gec_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=config_race", "+test=reset_write_data", "+test=reset_bus"]
 
 # POWER
 # Each rail is fed at its bumps, listed in the included file.
@@ -76,6 +97,10 @@ reason = "scan inputs change only in shift mode; in func mode scan_en at 0 desel
 [[rebuilt]]
 committed = "signoff/gec_top.bumps.toml"
 built = "build/gec_top/bumps/gec_top.bumps.toml"
+
+[[rebuilt]]
+committed = "signoff/gec_top.offsets.toml"
+built = "build/gec_top/offsets/gec_top.offsets.toml"
 
 [[rebuilt]]
 committed = "tests/cases/*.hex"
@@ -126,3 +151,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/repair_second_slot.patch"
 fails = "bench:run/test=conflict"
+
+# Release 3.1: a CONFIG write acts at the edge at which a beat opens a slot
+[[fault]]
+patch = "tests/faults/config_write_opening.patch"
+command = "make sim-gec_top BENCH_RUNS=+test=config_race"
+says = "FAIL  config_race"
+
+# Release 3.1: a write raises its request before the fabric reset is known
+[[fault]]
+patch = "tests/faults/write_data_unsettled.patch"
+command = "make sim-gec_top BENCH_RUNS=+test=reset_write_data"
+says = "FAIL  reset_write_data"
+
+# Release 3.1: the slave leaves reset ready and OKAY over its own data phase
+[[fault]]
+patch = "tests/faults/reset_phase_okay.patch"
+command = "make sim-gec_top BENCH_RUNS=+test=reset_bus"
+says = "FAIL  reset_bus"

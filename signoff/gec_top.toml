@@ -1,4 +1,4 @@
-include = ["signoff/gec_top.limits.toml", "signoff/gec_top.bumps.toml", "signoff/gec_top.common.toml"]
+include = ["signoff/gec_top.limits.toml", "signoff/gec_top.bumps.toml", "signoff/gec_top.common.toml", "signoff/gec_top.offsets.toml"]
 design = "designs/gec_top.json"
 
 # MODES

@@ -1,4 +1,4 @@
-include = ["signoff/gec_top_1200.limits.toml", "signoff/gec_top.bumps.toml", "signoff/gec_top.common.toml"]
+include = ["signoff/gec_top_1200.limits.toml", "signoff/gec_top.bumps.toml", "signoff/gec_top.common.toml", "signoff/gec_top.offsets.toml"]
 design = "designs/gec_top_1200.json"
 
 # MODES

@@ -63,6 +63,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/place_release.tcl
+export PRE_DETAIL_PLACE_TCL          = $(TOP_FLOW_DIR)/place_detail.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/place_outputs.tcl
 export TOP_BROADCAST_BAND            = 4.32
 

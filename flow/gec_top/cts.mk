@@ -8,6 +8,10 @@ export PRE_CTS_TCL  = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_SDC_FILE := $(SDC_FILE)
 
+# A buffer for an input port whose pin meets logic after placement (hook
+# after the tree).
+export PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
+
 # TRUNK AND LEAVES
 # The trunk's cells are placed by the hook before the tree (specification,
 # Clocking). Four delay stages leave the partitions' means a little behind the

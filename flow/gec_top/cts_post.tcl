@@ -35,6 +35,15 @@ source $::env(FLOW_COMMON)/spare_flops.tcl
 # that the tree keeps the cells it was built and balanced with.
 puts "Clock cells kept from repair: [keep_clock_cells]"
 
+# INPUT PORT BUFFERS
+# Placement can fold an input port's buffer into the gates behind it, and in
+# run r28 it left m_axis_tready driving two gates straight. Such a port gets
+# its buffer here, ahead of the first timing repair, which then times the
+# ready through it.
+source $::env(FLOW_COMMON)/port_buffers.tcl
+puts "Input ports buffered: [buffer_bare_inputs $::env(PORT_BUFFER_CELL)]"
+detailed_placement
+
 # TIMING REPAIR
 repair_timing_helper -setup
 

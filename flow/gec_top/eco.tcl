@@ -1,6 +1,7 @@
 source flow/common/stage_load.tcl
 source flow/common/eco_route.tcl
 source flow/common/hold_trim.tcl
+source flow/common/port_buffers.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 
@@ -38,6 +39,25 @@ set balance_step 33
 set balance_cell BUFx12_ASAP7_75t_R
 set balance_rounds 3
 
+# STRIP BALANCE
+# The other way round, where the partitions trail the strip by more than
+# strip_trail_limit at the slow corner, the strip is late enough only once
+# the output word step has delayed many of its leaves, and a layout that
+# needs few such delays keeps the strip early (run r28). Each column's delay
+# line then gets one more stage ahead of its first, beside it, which moves
+# the strip's tap and the early taps later together and leaves the
+# partitions' pins as they are. A stage is the delay line's own cell, and
+# adds about 13 ps at SS.
+set strip_trail_limit 19
+set strip_cell BUFx12f_ASAP7_75t_SL
+set strip_rounds 2
+
+# INPUT PORT BUFFERS
+# The repairs after the tree can still take out an input port's buffer, as
+# global routing's setup repair did on s_axis_tdata[514] in run r28. Such a
+# port gets its buffer back ahead of the last repair, which keeps it.
+set port_cell BUFx6f_ASAP7_75t_SL
+
 # PARTITION INPUT WIRES
 # Hold buffers that went in while the far row's clock was an estimate can
 # outlast their need once its wires are routed, and then spend the top's share
@@ -68,7 +88,12 @@ set fabric_rounds 4
 # whose words keep less than word_ready_margin from the ready gets delay
 # buffers ahead of its driver, as many as that needs and as the words'
 # output paths can pay for down to word_output_margin, each worth about
-# word_leaf_step at SS. A ready margin of 20 ps, which would cover flat
+# word_leaf_step at SS. The output tag's registers take the same ready to
+# m_axis_tuser and m_axis_tlast, and a leaf that drives some of them counts
+# their own slacks with the words', so that their delay is paid by their own
+# output paths. The words and tag registers on delayed leaves are the ones
+# that sign-off lists as clocked apart, from the list that this stage
+# writes. A ready margin of 20 ps, which would cover flat
 # timing's later mean, took the top to 1,275 hold buffers and broke the
 # partitions' output hold budget on the delayed words (run r26).
 set word_fast_below 40
@@ -78,12 +103,19 @@ set word_ready_margin 3
 set word_output_margin 3
 set word_leaf_rounds 3
 
-# Returns, for each clock leaf driver of the output words, the worst setup
-# slack at the words' D pins and at their outputs, in ps at the slow corner.
+# Returns the clock pins of the output words and of the output tag's
+# registers.
+proc output_clock_pins {} {
+  return [concat [get_pins -quiet u_out_skid.g_lane*.output_word*/CLK] [get_pins -quiet u_out_skid.tag_output*/CLK]]
+}
+
+# Returns, for each clock leaf driver of the output words and tag registers,
+# the worst setup slack at their D pins and at their outputs, in ps at the
+# slow corner.
 proc output_word_leaves {} {
   set to_ps [expr {[sta::unit_scale time] / 1e-12}]
   set leaves {}
-  foreach clock_pin [get_pins -quiet u_out_skid.g_lane*.output_word*/CLK] {
+  foreach clock_pin [output_clock_pins] {
     set inst [get_full_name [$clock_pin instance]]
     set net [[[ord::get_db_block] findITerm [get_full_name $clock_pin]] getNet]
     set driver ""
@@ -376,6 +408,72 @@ while {$round < $word_leaf_rounds} {
   set state [eco_state]
   puts [format "ECO output word leaves, round %d: setup %.1f ps, hold %.1f ps" $round [dict get $state max] [dict get $state min]]
 }
+
+# STRIP DELAY LINES
+set round 0
+set trail [tcl::mathfunc::max {*}[dict values [partition_offsets slow]]]
+while {$trail > $strip_trail_limit && $round < $strip_rounds} {
+  incr round
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set dbu [$block getDbUnitsPerMicron]
+  foreach first [$block getInsts] {
+    if {![regexp {^clock_trunk_delay([0-9]+)_0$} [$first getName] -> column]} {
+      continue
+    }
+    set feed [[$first findITerm A] getNet]
+    unset_dont_touch [get_cells [$first getName]]
+    unset_dont_touch [get_nets [$feed getName]]
+    lassign [$first getLocation] x y
+    insert_buffer -buffer_cell $strip_cell -load_pins [get_pins [$first getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name strip_delay${column}_$round -net_name strip_delay${column}_${round}_net
+    set_dont_touch [get_cells [$first getName]]
+    set_dont_touch [get_nets [$feed getName]]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match strip_delay* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  route_changes $snapshot $::env(ECO_DRC)
+  extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
+  puts [format "ECO strip delay lines, round %d: partitions trailed by up to %.1f ps at SS" $round $trail]
+  set trail [tcl::mathfunc::max {*}[dict values [partition_offsets slow]]]
+}
+puts [format "ECO strip delay lines: %d stages added, partitions trail by up to %.1f ps at SS" $round $trail]
+
+# CLOCKED APART
+# Every output word and tag register whose leaf has a delay buffer ahead of
+# it, one name a line, for sign-off's list of registers clocked apart.
+set delayed {}
+foreach clock_pin [output_clock_pins] {
+  set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set feed [[[$iterm getInst] findITerm A] getNet]
+    foreach source [$feed getITerms] {
+      if {[$source isOutputSignal] && [string match word_leaf_delay* [[$source getInst] getName]]} {
+        lappend delayed [get_full_name [$clock_pin instance]]
+      }
+    }
+  }
+}
+set list_file [open $::env(ECO_OFFSETS) w]
+puts $list_file [join [lsort -unique $delayed] "\n"]
+close $list_file
+puts "ECO output registers on delayed leaves: [llength [lsort -unique $delayed]]"
+
+# PORT BUFFERS BACK
+set snapshot [layout_snapshot]
+global_route -start_incremental
+set buffered [buffer_bare_inputs $port_cell]
+route_changes $snapshot $::env(ECO_DRC)
+puts "ECO input ports buffered: [llength $buffered] $buffered"
 
 # TRIM AND REPAIR
 # The parasitics of nets that the trims join are known again only after

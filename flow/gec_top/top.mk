@@ -11,11 +11,12 @@ TOP_REPORTS = $(TOP)/flow/reports/asap7/gec_top/base
 # The back end's settings and hooks, the scripts run outside the flow and the
 # rule checks in flow/common are left out, so that a change to them does not
 # place the top again.
-TOP_CTS_FILES = $(wildcard flow/gec_top/cts*) flow/common/hold_trim.tcl flow/common/clock_trunk.tcl
+TOP_CTS_FILES = $(wildcard flow/gec_top/cts*) flow/common/hold_trim.tcl flow/common/clock_trunk.tcl flow/common/port_buffers.tcl
 TOP_ROUTE_FILES = $(wildcard flow/gec_top/route.mk flow/gec_top/grt_*) flow/common/hold_trim.tcl
-TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl
+TOP_ECO_FILES = flow/gec_top/eco.tcl flow/common/stage_load.tcl flow/common/eco_route.tcl flow/common/hold_trim.tcl \
+  flow/common/port_buffers.tcl
 TOP_FINAL_FILES = $(wildcard flow/gec_top/final*)
-TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl %/clock_trunk.tcl,$(wildcard flow/common/*.tcl)) \
+TOP_FLOW_FILES = $(filter-out %/stage_load.tcl %/stage_report.tcl %/clock_insertion.tcl %/write_abstract.tcl %/hold_trim.tcl %/eco_route.tcl %/clock_trunk.tcl %/port_buffers.tcl,$(wildcard flow/common/*.tcl)) \
   $(wildcard flow/common/*.mk) tools/place_report.tcl tools/router_settings.tcl tools/tools.mk \
   $(filter-out %/top.mk %/partition_paths.tcl %/image.tcl %/flat_timing.tcl %/flat_report.tcl %/bump_sources.tcl \
     $(TOP_CTS_FILES) $(TOP_ROUTE_FILES) $(TOP_ECO_FILES) $(TOP_FINAL_FILES),$(wildcard flow/gec_top/*))
@@ -32,7 +33,7 @@ view_settings = SLICE_VIEWS=$(abspath $(1))
 
 .PHONY: synth-gec_top place-gec_top image-gec_top paths-gec_top early-gec_top check-gec_top \
         place-routed-gec_top cts-gec_top grt-gec_top route-gec_top eco-gec_top final-gec_top gds-gec_top \
-        picture-gec_top flat-gec_top bumps-gec_top
+        picture-gec_top flat-gec_top bumps-gec_top offsets-gec_top
 
 # PLACED PARTITION VIEWS
 # Each corner's timing view is written in a session of its own.
@@ -242,6 +243,7 @@ $(BACKEND_RESULTS)/6_1_fill.odb: $(TOP)/stamps/eco.sha
 	mkdir -p $(BACKEND)/eco
 	@$(TOP_STAGE_SESSION) STAGE_DB=$(BACKEND_RESULTS)/5_route.odb ECO_DB=$@ ECO_DRC=$(BACKEND)/eco/drc.rpt \
 	  ECO_DONT_USE='$(DONT_USE)' ECO_INSERTION=$(ROUTED_VIEWS)/gec_slice_insertion.tsv \
+	  ECO_OFFSETS=$(BACKEND)/eco/clocked_apart.txt \
 	  $(call router_session,flow/gec_top/eco.tcl) > $(BACKEND)/eco/eco.log 2>&1 || { tail -20 $(BACKEND)/eco/eco.log; exit 1; }
 	cp $(BACKEND_RESULTS)/5_route.sdc $(BACKEND_RESULTS)/6_1_fill.sdc
 	grep '^ECO' $(BACKEND)/eco/eco.log | tee $(BACKEND)/eco/eco.txt
@@ -324,6 +326,12 @@ BUMP_PAD = 16.0
 
 bumps-gec_top: $(BACKEND)/placed/gec_top.def
 	tclsh flow/gec_top/bump_sources.tcl $(BACKEND)/placed/bumps.tsv $(BUMP_PAD) signoff/gec_top.bumps.toml
+
+# SIGN-OFF LIST OF REGISTERS CLOCKED APART
+# The output registers on the leaves that the ECO stage delays, written to
+# the committed copy.
+offsets-gec_top: $(BACKEND_RESULTS)/6_1_fill.odb
+	$(PYTHON) scripts/offset_config.py $(BACKEND)/eco/clocked_apart.txt signoff/gec_top.offsets.toml
 
 # EARLY SIGN-OFF
 # The placed partition's views stand in for the routed ones.
