@@ -2183,3 +2183,76 @@ and the README gives each target's result.
 
 A target missed after three different, well-founded attempts stays in
 ``signoff/pending`` with its best figure and cause, and the release goes on.
+
+
+Release 3.1
+-----------
+
+Release 3.1 fixes three faults of release 3.0's top RTL, each of which lost
+or corrupted data on legal input, and restores the top's port-register
+clock check. The partition is release 3.0's: its sources and scripts are
+unchanged, and it is rebuilt from them. The top is laid out anew by the same
+flow, and both levels are signed off again at both grades.
+
+Fixes
+~~~~~
+
+- A ``CONFIG`` write that acted at the core edge at which a beat opened a
+  slot was taken, while the beat used the old P, so the stripe was folded
+  with the new P over banks that the beat never wrote. The front end now
+  gives the slot that leaves IDLE at that edge, and the write is refused
+  with it (interface note, Registers).
+- A write whose data phase the fabric reset cut took the data of a master
+  in reset, since the synchronized reset lags the pin by two edges. A
+  write's request now rises two edges after its data are taken, once the
+  synchronized reset covers that edge.
+- After a fabric reset the slave answered OKAY for data phases that it had
+  never carried out. It now follows the bus through its reset, answers a
+  data phase that the reset cut with ERROR, and carries out one that the bus
+  took after ``hresetn`` rose (interface note, Clocks and resets).
+
+Each fix has a bench run that fails on release 3.0's RTL (config_race,
+reset_write_data, reset_bus), and a fault in sign-off that puts the fault
+back and must be caught. The bench's design description holds twelve runs,
+the most that sign-off allows, so the three runs are a second bench of the
+same testbench. The review of the changed plan is U1 to U12 in the design
+review.
+
+Port registers clocked apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the top's port registers within 5% of the period of the
+strip's mean arrival, except those listed as clocked apart. The list names
+only registers that the clock-tree script or the ECO stage puts on clock
+paths of their own:
+
+- the first-stage registers of the input buffer on the early taps, by name,
+  without ``s_axis_tready``'s register and the four that decode more than
+  ``FIRST_STAGE_DECODE_PORTS`` inputs, which stay on the strip tap;
+- the output words and output tag registers on the leaves that the ECO stage
+  delays, from the list that the stage writes (``signoff/gec_top.offsets.toml``,
+  compared with the built one by sign-off). The tag registers' own slacks now
+  count in that choice, so a tag register is delayed only as far as its own
+  output path pays for.
+
+Layout of the top
+~~~~~~~~~~~~~~~~~
+
+The top is placed, clocked and routed as in release 3.0, with three changes
+that the new layout needed (run r28):
+
+- The register read multiplexer's cells are legalized with one site more on
+  each side, since global routing came out one track over in the register
+  block.
+- An input port whose pin meets logic after placement gets a buffer before
+  the first timing repair, which sign-off's electrical check wants, and the
+  buffer is kept. ``m_axis_tready`` was such a port.
+- The ECO stage gives each column's delay line one more stage where the
+  partitions trail the strip by more than 19 ps at SS, since a layout that
+  needs few delayed output leaves keeps the strip early.
+
+Targets
+~~~~~~~
+
+Every target of release 3.0 holds at both grades, the port-register figure
+now over every register not listed as clocked apart.
