@@ -22,11 +22,14 @@ proc buffer_bare_inputs {cell} {
     if {!$bare} {
       continue
     }
+    # A bus bit's brackets stay out of the names, which the netlist and the
+    # parasitics would otherwise spell apart, leaving both nets unannotated.
+    set name [regsub -all {[][]} [$bterm getName] _]
     set loads [lmap iterm [$net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set box [$bterm getBBox]
     insert_buffer -buffer_cell $cell -load_pins $loads \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]] \
-      -buffer_name port_buffer_[$bterm getName] -net_name [$bterm getName]_buffered
+      -buffer_name port_buffer_$name -net_name ${name}_buffered
     lappend buffered [$bterm getName]
   }
   foreach inst [$block getInsts] {

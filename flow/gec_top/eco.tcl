@@ -55,7 +55,8 @@ set strip_rounds 2
 # INPUT PORT BUFFERS
 # The repairs after the tree can still take out an input port's buffer, as
 # global routing's setup repair did on s_axis_tdata[514] in run r28. Such a
-# port gets its buffer back ahead of the last repair, which keeps it.
+# port gets its buffer back ahead of the last repair, which keeps it. The
+# buffer is the one that the tree's stage puts in.
 set port_cell BUFx6f_ASAP7_75t_SL
 
 # PARTITION INPUT WIRES
