@@ -67,6 +67,25 @@ and parasitics, each partition copy with its own, at SS and FF in both
 modes. It lists the slack of each partition port against its budget in each
 site, and fails if any port misses.
 
+Release 3.1
+-----------
+
+Release 3.1 fixes three defects of release 3.0's top (specification, Release
+3.1). The partition and its views are release 3.0's, rebuilt from unchanged
+sources. The top is a new layout in the same outline, with every pin and
+bump in release 2.1's place. For the integrator:
+
+- Every register write takes two ``hclk`` cycles more, since its request to
+  the core waits for the synchronized fabric reset. Reads keep their timing.
+- A ``CONFIG`` write that meets a stripe's opening beat is refused, as a
+  write during a stripe always was.
+- After a fabric reset the slave answers a data phase that the reset cut
+  with ERROR, and carries out one that the bus took after ``hresetn`` rose.
+  The bus rules of the fabric reset below bind the chip.
+- The strip's mean ``core_clk`` arrival is 310.8 ps at SS and 208.7 ps at
+  FF, and the AHB registers' mean ``hclk`` arrival 87.0 and 51.2 ps, within
+  10 ps of release 2.1's (run r29).
+
 Release 3.0, 1.2 GHz grade
 --------------------------
 

@@ -1,6 +1,98 @@
 Golconda-EC release notes
 =========================
 
+Release 3.1
+-----------
+
+Release 3.1 fixes three defects of release 3.0's top RTL, each of which
+lost or corrupted data on legal input, and restores the top's port-register
+clock check (specification, Release 3.1, reviewed as U1 to U12). The
+partition is release 3.0's, rebuilt from unchanged sources. The top was laid
+out anew by the flow (run r28), and both levels were signed off again at
+both grades. The release run is r29, of commit 9d5d9aa.
+
+- A ``CONFIG`` write that acts at the core edge at which a beat opens a slot
+  is refused, so the stripe keeps one P.
+- A write raises its request to the core two ``hclk`` edges after its data
+  are taken, once the synchronized fabric reset covers that edge, so a
+  write whose data phase ``hresetn`` cuts is never carried out with a reset
+  master's data. Every register write takes two ``hclk`` cycles more; reads
+  keep their timing.
+- The AHB slave follows the bus through its reset, answers a data phase that
+  the reset cut with ERROR, and carries out one that the bus took after
+  ``hresetn`` rose. With both resets applied together it forgets its data
+  phase, as at power-up.
+- The top's port-register check lists only registers on clock paths of
+  their own: the first stage on the early taps without ``s_axis_tready``'s
+  register and the four decoders, and the output words and tag registers
+  that the ECO stage delays, from its own list. On this layout it delays
+  none.
+- The flow pads the register read multiplexer, puts a buffer at every input
+  port that meets logic, and lengthens each column's delay line where the
+  partitions trail the strip by more than 19 ps.
+- The bench has three new runs (config_race, reset_write_data, reset_bus) as
+  a second bench in sign-off, and sign-off plants each defect as a fault
+  that its run must catch. The reset_fabric run's check of a clearing write
+  across a fabric reset counts from the new write timing.
+- The scripts and patches of the ECOs of releases 1.3 and 2.1 are back in
+  the tree, outside the build and continuous integration.
+
+.. list-table:: Figures of releases 3.0 (run r27) and 3.1 (run r29)
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 at 1.2 GHz
+     - 3.1 at 1.2 GHz
+     - 3.1 at 1.0 GHz
+   * - Setup at SS: partition, top, flat (ps)
+     - +35.3, +2.8, +4.3
+     - +35.3, +13.9, +13.4
+     - +203.3, +181.9, +181.4
+   * - Hold: partition, top, flat (ps)
+     - +3.8, +3.8, +5.6
+     - +3.7, +3.7, +4.9
+     - the same layout
+   * - Power: partition, top (mW)
+     - 30.33, 264.45
+     - 30.23, 263.09
+     - 25.18, 219.12
+   * - IR drop: partition, top
+     - 0.664%, 2.241%
+     - 0.660%, 2.233%
+     - 0.549%, 1.860%
+   * - Cell area: partition, top (um2)
+     - 2,712.7, 5,342.9
+     - 2,712.7, 5,361.0
+     - the same layout
+   * - Hold buffers: partition, top
+     - 630, 680
+     - 630, 488
+     - the same layout
+   * - Top port registers from the mean, not listed (ps)
+     - 46.3 on a tag register
+     - 19.8
+     - 19.8
+
+Weaknesses:
+
+- A master outside the fabric reset must not select the slave while
+  ``hresetn`` is low, since HREADYOUT stays low in reset even for an IDLE
+  data phase (design review, U2), and ``hresetn`` must reach the masters no
+  sooner than this block (U3). Both are system rules that no check of ours
+  holds the chip to.
+- A master outside both resets that has an access open across a reset of
+  both domains sees it end OKAY with nothing done.
+- An ERROR after a fabric reset does not say whether a write was carried
+  out; only OKAY does.
+- The first ERROR cycle that a reset interrupts is not aimed at by any run
+  (U4).
+- 13 of the top's 22 spare flops hang on early-tap leaves (9 in release
+  3.0), against the target of none there; it stands in ``signoff/pending``.
+- The weaknesses of release 3.0 stand: the top's IR drop near its 2.25%
+  share without the planned M8 widening, the first stage 62 ps ahead of the
+  strip's mean, the ``hclk`` ratio of 2.4 not simulated, release 2.1's two
+  surviving mutants, and no crosstalk analysis.
+
 Release 3.0
 -----------
 

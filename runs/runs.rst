@@ -275,3 +275,23 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,712.7; top 5,342.9
+   * - `r28 <r28_release_3_1_top.rst>`_
+     - gec_top
+     - GDS from the fixed RTL, nine trials; sign-off's slack, clocks,
+       electrical and parasitics at 1.2 GHz
+     - +13.9 (flat +13.4)
+     - 0
+     - +3.7 (flat +4.9)
+     - none after padding (1 track before)
+     - 0
+     - top 5,360.8
+   * - `r29 <r29_release_3_1.rst>`_
+     - both
+     - release run: GDS, four sign-off configurations, own checks, hand-off
+     - 1.2 GHz: partition +35.3, top +13.9, flat +13.4; 1.0 GHz: +203.3,
+       +181.9, +181.4
+     - 0
+     - +3.7, +3.7 and +4.9
+     - 0
+     - 0
+     - partition 2,712.7; top 5,361.0
