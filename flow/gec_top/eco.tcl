@@ -59,6 +59,17 @@ set strip_rounds 2
 # buffer is the one that the tree's stage puts in.
 set port_cell BUFx6f_ASAP7_75t_SL
 
+# SPARE FLOPS OFF THE EARLY TAPS
+# The tree's stage hangs each spare flop on the nearest ungated leaf, and a
+# spare flop among the shard inputs' first stage then lands on a leaf of the
+# early taps: 13 of 22 in run r29. A fix that joins a spare flop is to be
+# clocked as the strip's ordinary registers are (specification, Release 3.0,
+# Targets), so each such flop moves here to the nearest leaf of core_clk
+# whose way back to the port passes buffers alone and none of these taps.
+# Moved at the tree's stage instead, the flops changed every later repair and
+# left the ready's fan-out 1.3 ps of setup (run r30, trial a).
+set spare_skip_taps clock_trunk_early*
+
 # PARTITION INPUT WIRES
 # Hold buffers that went in while the far row's clock was an estimate can
 # outlast their need once its wires are routed, and then spend the top's share
@@ -248,6 +259,75 @@ proc partition_input_trim {hold_slack wire_limit} {
   return $trim
 }
 
+# Returns the cells on the clock path from a net back to its port, the
+# port's name, and whether the path passes buffers alone.
+proc clock_path {net} {
+  set path {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list $path "" 0]
+    }
+    lappend path [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return [list $path "" 0]
+  }
+  return [list $path [[lindex [$net getBTerms] 0] getName] 1]
+}
+
+# Returns the clock pins of the spare flops whose leaf lies below a tap that
+# matches the pattern.
+proc spare_flops_on_taps {pattern} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lassign [clock_path [$iterm getNet]] path
+    if {[llength [lsearch -all -glob $path $pattern]] > 0} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Returns, for each leaf of core_clk that clocks standard-cell registers and
+# whose way back to the port passes buffers alone and no tap that matches the
+# pattern, the places of its pins.
+proc ordinary_leaves {pattern} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [clock_path $net] path port ungated
+    if {!$ungated || $port ne "core_clk" || [llength [lsearch -all -glob $path $pattern]] > 0} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend points $x $y
+      }
+    }
+    dict set leaves $net $points
+  }
+  return $leaves
+}
+
 extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
 stage_constraints
 set before [eco_state]
@@ -261,7 +341,7 @@ foreach corner {slow fast} {
 set early [dict filter $offsets script {inst offset} {expr {$offset < -$balance_step / 2.0}}]
 if {[dict size $early] == 0 && [dict get $before max] >= 0 && [dict get $before min] >= $hold_margin
     && [dict get $before limits] == 0 && [llength [partition_input_trim $trim_hold_slack $trim_wire]] == 0
-    && [hold_trim $hold_margin 0] == 0} {
+    && [hold_trim $hold_margin 0] == 0 && [llength [spare_flops_on_taps $spare_skip_taps]] == 0} {
   puts "ECO: nothing to repair, the routed database passes unchanged."
   write_db $::env(ECO_DB)
   exit
@@ -277,6 +357,46 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+
+# SPARE FLOPS
+set moved [spare_flops_on_taps $spare_skip_taps]
+if {[llength $moved] > 0} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  set leaves [ordinary_leaves $spare_skip_taps]
+  if {[dict size $leaves] == 0} {
+    error "ECO spare flops: no leaf of core_clk outside $spare_skip_taps."
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm $moved {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "Spare flop [$inst getName] has no clock pin shape."
+    }
+    set nearest inf
+    dict for {net points} $leaves {
+      foreach {leaf_x leaf_y} $points {
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set nearest_net $net
+        }
+      }
+    }
+    set old_net [$iterm getNet]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $nearest_net
+    $inst setDoNotTouch 1
+    puts [format "ECO spare flop %s: from %s to %s, %.1f um from its nearest pin" [$inst getName] \
+      [$old_net getName] [$nearest_net getName] [expr {$nearest / double($dbu)}]]
+  }
+  route_changes $snapshot $::env(ECO_DRC)
+  extract_parasitics -ext_model_file $::env(STAGE_RULES) -for_timing
+  stage_constraints
+}
+puts "ECO spare flops: [llength $moved] moved off the early taps, [llength [spare_flops_on_taps $spare_skip_taps]] left there"
 
 # BALANCE
 set round 0
