@@ -82,9 +82,13 @@ bump in release 2.1's place. For the integrator:
 - After a fabric reset the slave answers a data phase that the reset cut
   with ERROR, and carries out one that the bus took after ``hresetn`` rose.
   The bus rules of the fabric reset below bind the chip.
-- The strip's mean ``core_clk`` arrival is 310.8 ps at SS and 208.7 ps at
+- The strip's mean ``core_clk`` arrival is 310.9 ps at SS and 208.8 ps at
   FF, and the AHB registers' mean ``hclk`` arrival 87.0 and 51.2 ps, within
-  10 ps of release 2.1's (run r29).
+  10 ps of release 2.1's (run r30).
+- Every spare flop of the top hangs on an ordinary strip leaf of
+  ``core_clk``, none on the early taps of the shard inputs' first stage, so
+  a metal fix that uses one is clocked as the strip's registers are. The
+  hand-off's spare list gives each spare's place.
 
 Release 3.0, 1.2 GHz grade
 --------------------------

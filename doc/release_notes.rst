@@ -8,8 +8,8 @@ Release 3.1 fixes three defects of release 3.0's top RTL, each of which
 lost or corrupted data on legal input, and restores the top's port-register
 clock check (specification, Release 3.1, reviewed as U1 to U12). The
 partition is release 3.0's, rebuilt from unchanged sources. The top was laid
-out anew by the flow (run r28), and both levels were signed off again at
-both grades. The release run is r29, of commit 9d5d9aa.
+out anew by the flow (runs r28 and r30), and both levels were signed off
+again at both grades. The release run is r30, of commit a079ec3.
 
 - A ``CONFIG`` write that acts at the core edge at which a beat opens a slot
   is refused, so the stripe keeps one P.
@@ -30,6 +30,10 @@ both grades. The release run is r29, of commit 9d5d9aa.
 - The flow pads the register read multiplexer, puts a buffer at every input
   port that meets logic, and lengthens each column's delay line where the
   partitions trail the strip by more than 19 ps.
+- The ECO stage moves each spare flop that the tree's stage hung on a leaf
+  of the early taps to the nearest strip leaf (13 of 22 on this layout), so
+  that every spare flop of the top is clocked as the strip's ordinary
+  registers are.
 - The bench has three new runs (config_race, reset_write_data, reset_bus) as
   a second bench in sign-off, and sign-off plants each defect as a fault
   that its run must catch. The reset_fabric run's check of a clearing write
@@ -37,7 +41,7 @@ both grades. The release run is r29, of commit 9d5d9aa.
 - The scripts and patches of the ECOs of releases 1.3 and 2.1 are back in
   the tree, outside the build and continuous integration.
 
-.. list-table:: Figures of releases 3.0 (run r27) and 3.1 (run r29)
+.. list-table:: Figures of releases 3.0 (run r27) and 3.1 (run r30)
    :header-rows: 1
 
    * - Figure
@@ -46,15 +50,15 @@ both grades. The release run is r29, of commit 9d5d9aa.
      - 3.1 at 1.0 GHz
    * - Setup at SS: partition, top, flat (ps)
      - +35.3, +2.8, +4.3
-     - +35.3, +13.9, +13.4
-     - +203.3, +181.9, +181.4
+     - +35.3, +11.9, +12.7
+     - +203.3, +179.9, +180.7
    * - Hold: partition, top, flat (ps)
      - +3.8, +3.8, +5.6
-     - +3.7, +3.7, +4.9
+     - +3.8, +4.5, +5.6
      - the same layout
    * - Power: partition, top (mW)
      - 30.33, 264.45
-     - 30.23, 263.09
+     - 30.23, 263.10
      - 25.18, 219.12
    * - IR drop: partition, top
      - 0.664%, 2.241%
@@ -62,16 +66,20 @@ both grades. The release run is r29, of commit 9d5d9aa.
      - 0.549%, 1.860%
    * - Cell area: partition, top (um2)
      - 2,712.7, 5,342.9
-     - 2,712.7, 5,361.0
+     - 2,712.7, 5,361.9
      - the same layout
    * - Hold buffers: partition, top
      - 630, 680
-     - 630, 488
+     - 630, 500
      - the same layout
    * - Top port registers from the mean, not listed (ps)
      - 46.3 on a tag register
-     - 19.8
-     - 19.8
+     - 22.1
+     - 22.1
+   * - Top spare flops on early-tap leaves
+     - 9 of 22
+     - 0 of 22
+     - the same layout
 
 Weaknesses:
 
@@ -86,8 +94,11 @@ Weaknesses:
   out; only OKAY does.
 - The first ERROR cycle that a reset interrupts is not aimed at by any run
   (U4).
-- 13 of the top's 22 spare flops hang on early-tap leaves (9 in release
-  3.0), against the target of none there; it stands in ``signoff/pending``.
+- A release counts the design's own bench alone for mutants, and its twelve
+  runs hold none of release 3.1's. There the mutant that holds the front
+  end's slot-opening flag low, which brings back the ``CONFIG`` race,
+  survives (control draw, 19 of 20 caught); ``config_race`` in the second
+  bench catches it (run r30).
 - The weaknesses of release 3.0 stand: the top's IR drop near its 2.25%
   share without the planned M8 widening, the first stage 62 ps ahead of the
   strip's mean, the ``hclk`` ratio of 2.4 not simulated, release 2.1's two

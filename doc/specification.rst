@@ -2039,7 +2039,7 @@ routed partition views (run r26).
   up to 48 ps after the strip's mean, beyond sign-off's 41.6 ps for port
   registers at 832 ps, so they stand as clocked apart by design
   (``[[timing.offset]]``), as the first stage does, and so is the output
-tag, whose registers share some of their leaves. A ready margin of 20 ps
+  tag, whose registers share some of their leaves. A ready margin of 20 ps
   took the top to 1,275 hold buffers, against 1,036, and broke the
   partitions' output hold budget on the delayed words.
 - The first-stage registers that decode more than eight input ports (the
@@ -2112,11 +2112,11 @@ The spare cells keep release 2.0's scheme and bars at both levels. A spare
 flop must hang on an ungated leaf of its level's tree, and at the top on none
 of the early taps, so that a fix that joins it is clocked as the strip's
 ordinary registers are. ``make spare-leaves-gec_slice`` and
-``spare-leaves-gec_top`` trace each spare flop's clock back to the port. In
-run r27's build, 9 of the top's 22 spare flops hang on early-tap leaves,
-because the spare flop step at the tree takes the nearest ungated leaf
-whatever tap feeds it; that step is to skip the early taps' leaves on the
-next layout. The partition's 14 pass.
+``spare-leaves-gec_top`` trace each spare flop's clock back to the port. The
+spare flop step at the tree takes the nearest ungated leaf whatever tap
+feeds it, so at the top the ECO stage moves each spare flop that landed on
+an early tap's leaf to the nearest leaf of ``core_clk`` whose way back to
+the port passes buffers alone and no early tap (release 3.1).
 
 Pins
 ~~~~
@@ -2238,8 +2238,8 @@ paths of their own:
 Layout of the top
 ~~~~~~~~~~~~~~~~~
 
-The top is placed, clocked and routed as in release 3.0, with three changes
-that the new layout needed (run r28):
+The top is placed, clocked and routed as in release 3.0, with four changes
+that the new layout needed (runs r28 and r30):
 
 - The register read multiplexer's cells are legalized with one site more on
   each side, since global routing came out one track over in the register
@@ -2250,6 +2250,11 @@ that the new layout needed (run r28):
 - The ECO stage gives each column's delay line one more stage where the
   partitions trail the strip by more than 19 ps at SS, since a layout that
   needs few delayed output leaves keeps the strip early.
+- The ECO stage moves each spare flop that the tree's stage hung on a leaf
+  of the early taps to the nearest strip leaf, with incremental routing: 13
+  of the 22 on this layout. Done at the tree's stage, the move changed every
+  later repair and left the ready's fan-out 1.3 ps of setup (run r30, trial
+  a).
 
 Targets
 ~~~~~~~

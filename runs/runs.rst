@@ -295,3 +295,15 @@ until the clock tree is built. A dash means the stage was not reached.
      - 0
      - 0
      - partition 2,712.7; top 5,361.0
+   * - `r30 <r30_release_3_1.rst>`_
+     - both
+     - the top's spare flops moved off the early taps by the ECO stage (two
+       trials); release run: GDS, four sign-off configurations, own
+       checks, hand-off
+     - 1.2 GHz: partition +35.3, top +11.9, flat +12.7; 1.0 GHz: +203.3,
+       +179.9, +180.7
+     - 0
+     - +3.8, +4.5 and +5.6
+     - 0
+     - 0
+     - partition 2,712.7; top 5,361.9

@@ -41,38 +41,38 @@ gec_top,bench_cycles,6189
 gec_top,bench_update_beats_per_kcycle,1000
 gec_top,bench_workload_end_ns,6122
 gec_top,bench_workload_start_ns,458
-gec_top,cell_area_um2,5360.99
+gec_top,cell_area_um2,5361.87
 gec_top,core_area_um2,14925
 gec_top,die_area_um2,105340
 gec_top,excepted_endpoints,412
 gec_top,exceptions,10
-gec_top,hold_slack_ns,0.003651
+gec_top,hold_slack_ns,0.004456
 gec_top,max_delays_ns,1
 gec_top,period_ns,1
-gec_top,power_mw,219.116
-gec_top,setup_slack_ns,0.18189
+gec_top,power_mw,219.122
+gec_top,setup_slack_ns,0.179862
 gec_top,synth_cells,24476
 gec_top,timed_endpoints,39240
-gec_top,wire_length_um,509988
+gec_top,wire_length_um,510071
 gec_top_1200,bench_close_beats_per_kcycle,1000
 gec_top_1200,bench_close_latency_cycles,6
 gec_top_1200,bench_cycles,6189
 gec_top_1200,bench_update_beats_per_kcycle,1000
 gec_top_1200,bench_workload_end_ns,5094
 gec_top_1200,bench_workload_start_ns,381
-gec_top_1200,cell_area_um2,5360.99
+gec_top_1200,cell_area_um2,5361.87
 gec_top_1200,core_area_um2,14925
 gec_top_1200,die_area_um2,105340
 gec_top_1200,excepted_endpoints,412
 gec_top_1200,exceptions,10
-gec_top_1200,hold_slack_ns,0.003651
+gec_top_1200,hold_slack_ns,0.004456
 gec_top_1200,max_delays_ns,0.832
 gec_top_1200,period_ns,0.832
-gec_top_1200,power_mw,263.093
-gec_top_1200,setup_slack_ns,0.01389
+gec_top_1200,power_mw,263.1
+gec_top_1200,setup_slack_ns,0.011862
 gec_top_1200,synth_cells,24476
 gec_top_1200,timed_endpoints,39240
-gec_top_1200,wire_length_um,509988
+gec_top_1200,wire_length_um,510071
 gec_top_eco2,bench_close_beats_per_kcycle,1000
 gec_top_eco2,bench_close_latency_cycles,6
 gec_top_eco2,bench_cycles,6121
